@@ -1,0 +1,637 @@
+===========================
+Didsburo-IDC specification
+===========================
+
+Didsburo-IDC compresses the 512 x 512 frames of a staring detector on a
+satellite payload. Pixels arrive on the west side with their own clock, pass
+through a three-level integer 9/7 wavelet transform, are gathered into strips of
+eight rows and are coded bit plane by bit plane. The coded segments leave on the
+east and south sides to the payload's mass memory at 40 MHz. The chip is built in
+IHP SG13G2 with 64 pads, about 31,000 standard cells and nine SRAM macros. It is
+signed off flat as one level, ``idc``. The top module ``idc_chip`` holds the pad
+ring and the core ``idc_core``.
+
+This document is the specification. The ports and registers, with what is seen
+at them, are in the *Didsburo-IDC interface* document. The reference model in
+``model/`` implements every numbered rule below bit for bit.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   pix_* --> idc_pixel_if --> idc_dwt --> idc_strip_asm --> idc_strip_store
+             (clk_pix|core)   (L1,L2,L3)                    (SB0..SB3)
+                                                                 |
+   mm_* <-- idc_mm_if <-- idc_out_fifo <-- idc_framer <-- idc_packer <-- idc_bpe
+            (clk_mm)      (2P macro)                                    (SIG)
+
+   spi_* <--> idc_spi <--> idc_regs      idc_bist      idc_clock_reset
+
+========================  ===============  ==================================================  ==================
+Unit                      Clock            Job                                                 Memories
+========================  ===============  ==================================================  ==================
+``idc_pixel_if``          clk_pix, core    capture, framing check, 8-entry Gray FIFO           flops
+``idc_dwt``               clk_core         column then row lifting, three levels                L1, L2, L3
+``idc_strip_asm``         clk_core         sign-magnitude, saturation, block address, depth    writes SB
+``idc_strip_store``       clk_core         two strip buffers, capture flops at every macro     SB0 to SB3
+``idc_bpe``               clk_core         sizing pass and one coding pass a plane              SIG
+``idc_packer``            clk_core         joins variable-length codes into 32-bit words       flops
+``idc_framer``            clk_core         header, byte count, truncation                      flops
+``idc_out_fifo``          core, clk_mm     Gray-pointer FIFO on the two-port macro             OUT
+``idc_mm_if``             clk_mm           16-bit valid/ready port with sync marker            flops
+``idc_spi``, ``idc_regs``  clk_core         SPI mode 0 slave, oversampled, and registers        flops
+``idc_bist``              clk_core         March C- of each macro through its BIST port        none
+``idc_clock_reset``       all              reset synchronizers, soft resets, BIST clock mux    none
+========================  ===============  ==================================================  ==================
+
+The memories are the kit's single-port macros with a BIST port, except the
+output FIFO, which is the two-port one.
+
+======  ====================================  ==========================================
+Name    Macro                                 Use
+======  ====================================  ==========================================
+L1      ``RM_IHPSG13_1P_512x64_c2_bm_bist``   level-1 column state, one word a column
+L2      ``RM_IHPSG13_1P_256x64_c2_bm_bist``   level-2 column state
+L3      ``RM_IHPSG13_1P_256x32_c2_bm_bist``   level-3 column state
+SB0-3   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   strip A in SB0 and SB2, strip B in SB1 and SB3
+SIG     ``RM_IHPSG13_1P_64x64_c2_bm_bist``    group lengths of each block of the strip in coding
+OUT     ``RM_IHPSG13_2P_512x32_c2_bm_bist``   output FIFO, written at clk_core, read at clk_mm
+======  ====================================  ==========================================
+
+Frames, lines and strips
+========================
+
+A line is always 512 pixels of 12 bits. A frame has LINES lines, 8 to 512 in
+steps of eight (register ``LINES``, 512 after reset), so it is cut into
+``LINES/8`` strips of eight rows each. Strip ``s`` holds frame rows ``8s`` to
+``8s+7``. A pixel is captured at each rising ``clk_pix`` edge at which
+``pix_fval`` and ``pix_lval`` are both 1. A line ends when ``pix_lval`` falls.
+A frame starts at a rising edge of ``pix_fval`` and ends when it falls. Lines must
+be separated by at least one ``clk_pix`` cycle with ``pix_lval`` low, and frames
+by at least four cycles with ``pix_fval`` low.
+
+``LINES`` is read when a frame starts, so a write during a frame takes effect at
+the next one. A framing error is any of the following:
+
+1. a line of more or fewer than 512 pixels;
+2. ``pix_fval`` falling before the frame's last line has ended;
+3. a line starting after the frame's last line, while ``pix_fval`` is still high.
+
+In cases 1 and 2 the strip in progress is dropped: it is never coded, and the
+segment index is not used. In case 3 every strip of the frame was complete and is
+sent, and only the extra lines are ignored. In every case ``STATUS.FRAME_ERR`` is
+set and capture stops until the next rising edge of ``pix_fval``, which starts a
+new frame with the next frame index.
+
+Transform
+=========
+
+We transform each strip on its own. Strip confinement keeps a strip's
+coefficients independent of its neighbours, so every segment decodes alone, and
+the strip store holds exactly one strip per buffer. A full-frame column
+transform would make the level-1 coefficients wait about 24 rows for their
+level-3 parents, some 12,000 coefficients in flight against the 8,192 that the
+strip store holds.
+
+One-dimensional lifting
+-----------------------
+
+Let ``x[0..N-1]`` be a sequence of even length ``N >= 2``. Out-of-range samples
+are taken by whole-sample symmetric extension with period ``2N-2``: for an index
+``i``, let ``m = i mod (2N-2)`` (taken non-negative); the sample is ``x[m]`` when
+``m < N`` and ``x[2N-2-m]`` otherwise. For ``N = 8`` this gives
+``x[-2] = x[2]``, ``x[8] = x[6]`` and ``x[10] = x[4]``.
+
+The high-pass and low-pass outputs, ``j = 0 .. N/2-1``, are:
+
+.. code-block:: text
+
+   H[j] = x[2j+1] - floor((9*(x[2j] + x[2j+2]) - (x[2j-2] + x[2j+4]) + 8) / 16)
+   L[j] = x[2j]   - floor((-(H[j-1] + H[j]) + 2) / 4),      with H[-1] = H[0]
+
+``floor`` rounds toward minus infinity (an arithmetic right shift). All
+arithmetic is exact: the hardware is sized so that no intermediate value wraps
+for any input, and the widths are derived in `Transform widths`_.
+
+Two dimensions and three levels
+-------------------------------
+
+Each level takes an ``R x W`` array. The columns are transformed first: each
+column gives ``R/2`` low rows and ``R/2`` high rows. Then every one of those rows
+is transformed along its length. The four subbands of a level, each
+``R/2 x W/2``, are:
+
+=========  ===========  ===========  ==================================
+Subband    Column pass  Row pass     Use
+=========  ===========  ===========  ==================================
+LL         low          low          input of the next level
+HL         low          high         family 0 (horizontal detail)
+LH         high         low          family 1 (vertical detail)
+HH         high         high         family 2 (diagonal detail)
+=========  ===========  ===========  ==================================
+
+Level 1 takes the strip's raw pixels, 8 x 512, unsigned (0 to 4095, no offset).
+Level 2 takes LL1 (4 x 256) and level 3 takes LL2 (2 x 128). LL3 is 1 x 64. Each
+of the 4,096 output coefficients is then converted to sign and magnitude. A
+magnitude above 32,767 is set to 32,767 and sets ``STATUS.SAT``. No natural
+image or noise frame reaches that, because the worst-case gain that needs it
+takes a pattern of alternating full-scale pixels.
+
+Transform widths
+----------------
+
+The bounds below follow from the lifting equations with every input at its
+worst sign, for pixels from 0 to 4095. The high-pass step can gain 2.25 times
+its input range and the low-pass step 2.125 times.
+
+=======================  =======================  ========================
+Value                    Bound                    Two's complement width
+=======================  =======================  ========================
+level-1 inputs           0 to 4095                13 bits
+level-1 outputs          below 2^15               16 bits
+level-2 outputs          below 2^17               18 bits
+level-3 outputs          below 2^20               21 bits
+=======================  =======================  ========================
+
+The sums inside a lifting step are wider than its output (``9*(a+b)`` needs
+four more bits than ``a``), and the transform unit sizes each from these
+bounds.
+
+Blocks
+======
+
+A strip is coded as 64 blocks of 64 coefficients. Block ``b`` (0 to 63) is the
+spatial tree under LL3 column ``b``:
+
+* the DC coefficient ``LL3[0][b]``;
+* three parents ``P0 = HL3[0][b]``, ``P1 = LH3[0][b]``, ``P2 = HH3[0][b]``;
+* three children groups ``C0``, ``C1``, ``C2`` of level 2, from HL2, LH2 and
+  HH2, each the 2 x 2 square at rows 0 to 1 and columns ``2b`` to ``2b+1``;
+* twelve grandchildren groups of level 1. Family ``f`` (HL1, LH1 or HH1) has a
+  4 x 4 square at rows 0 to 3 and columns ``4b`` to ``4b+3``, cut into four
+  2 x 2 groups ``G(4f+q)``: ``q = 0`` is rows 0 to 1, columns 0 to 1 of the
+  square, ``q = 1`` rows 0 to 1, columns 2 to 3, ``q = 2`` rows 2 to 3,
+  columns 0 to 1, and ``q = 3`` rows 2 to 3, columns 2 to 3.
+
+Inside every 2 x 2 group the order is row 0 column 0, row 0 column 1, row 1
+column 0, row 1 column 1. A block is kept as eight words of eight coefficients.
+The lane is the coefficient's place in its word.
+
+======  ========================================  =========================
+Word    Lanes 0 to 3                              Lanes 4 to 7
+======  ========================================  =========================
+0       DC, P0, P1, P2 (group Q)                  C0
+1       C1                                        C2
+2       G0                                        G1
+3       G2                                        G3
+4       G4                                        G5
+5       G6                                        G7
+6       G8                                        G9
+7       G10                                       G11
+======  ========================================  =========================
+
+So a block has 16 groups of four: Q, C0 to C2 and G0 to G11. Family ``f``
+(``f`` = 0, 1, 2) is the five groups ``Cf``, ``G(4f)`` to ``G(4f+3)``. Group Q
+belongs to no family.
+
+The strip store keeps lanes 0 to 3 of a word in the north macro and lanes 4 to 7
+in the south macro, at address ``8*b + word``. Lane ``k`` of a macro word is bits
+``16k+15 .. 16k``, and a coefficient is stored as ``{sign, magnitude[14:0]}``.
+
+Bit-plane code
+==============
+
+Definitions
+-----------
+
+* ``bitlen(m)`` is the number of bits of the magnitude ``m``: 0 for 0, 1 for 1,
+  2 for 2 and 3, and so on up to 15.
+* The segment bit depth ``D`` is the bitlen of the largest magnitude in the
+  strip (0 to 15). The assembler finds it while it writes the strip.
+* A group's length ``Lg`` is the largest bitlen of its four coefficients. A
+  family's length ``Lf`` is the largest ``Lg`` of its five groups.
+* At bit plane ``p`` a group is significant when ``Lg > p``, and a family when
+  ``Lf > p``. A coefficient becomes significant at plane ``bitlen(m) - 1``.
+
+The code is fixed, not adaptive. It has no block or segment flag, and a segment
+with ``D = 0`` has no coded bits.
+
+Order of a coding pass
+----------------------
+
+There are ``D`` passes, for planes ``p = D-1`` down to 0. Each pass visits the
+blocks in order 0 to 63, and each block emits, in this order:
+
+1. Group Q.
+2. For family 0: its family flag, then group C0 if the family is significant.
+3. The same for family 1 with C1.
+4. The same for family 2 with C2.
+5. Groups G0 to G11 in order, each only if its family is significant.
+
+A family flag is emitted only while the family is not yet significant at the
+plane above, that is when ``Lf <= p+1``. Its value is 1 when ``Lf > p``, so the
+last flag that a family sends is its 1.
+
+A group is emitted as follows. If the group was not significant at the plane
+above (``Lg <= p+1``, always true for group Q at plane ``D-1``), a group flag
+with the value ``Lg > p`` comes first, and the group stops there if that flag is
+0. Then, for each of its four coefficients in order, the bit ``p`` of the
+magnitude follows, and, if that bit is the coefficient's first 1
+(``bitlen(m) = p+1``), the sign follows it (1 for negative).
+
+A group inside a family starts to send its flag at the plane where its family
+becomes significant, and group Q at plane ``D-1``.
+
+Example: a block whose coefficients are all zero but ``P1 = -5`` (bitlen 3), in
+a segment with ``D = 4``. Plane 3 emits ``0`` (Q flag) and ``0 0 0`` (the three
+family flags). Plane 2 emits ``1`` (Q flag), then ``0 0 1 1 0`` (the bits of
+DC, P0 and P1, the sign of P1, the bit of P2), then ``0 0 0``. Plane 1 emits
+``0 0 0 0`` and plane 0 emits ``0 0 1 0`` for the Q bits, each followed by
+``0 0 0`` for the families. That is 27 bits, as the closed form below gives.
+
+Segment length
+--------------
+
+The sizing pass computes the coded length of a segment in bits before any pass
+runs, from ``D``, the group lengths and the count of nonzero coefficients
+``n(g)`` of each group. With ``flags(T, L) = T - L + 1`` for ``L >= 1`` and
+``flags(T, 0) = T``:
+
+.. code-block:: text
+
+   bits = sum over blocks of
+            flags(D, Lg(Q)) + 4*Lg(Q) + n(Q)
+          + sum over families f of
+              flags(D, Lf)
+              + (if Lf >= 1) sum over the five groups g of f of
+                    flags(Lf, Lg(g)) + 4*Lg(g) + n(g)
+
+Each coefficient of a significant group sends one bit a plane from the plane
+where its group turns significant down to 0, which is ``Lg`` bits, plus a sign
+if it is nonzero. Each flag is sent once a plane from the plane where the flag
+above it turns significant (or ``D-1``) down to the plane where it turns
+significant itself. The bench compares this figure with the bits emitted on
+natural, noise, sparse and all-zero segments, and the model does the same in its
+own unit test.
+
+The segment's byte count is ``coded = ceil(bits / 8)``. With truncation enabled
+(``CTRL.TRUNC``) and ``coded`` above the byte limit ``LIMIT``, the count is
+``LIMIT`` and the truncated flag is set. Otherwise the count is ``coded``.
+``CTRL.TRUNC`` and ``LIMIT`` are latched when the sizing pass of a segment ends,
+so a write in mid-segment applies from the next one. The encoder stops as soon
+as the count's bytes are out.
+
+Segment format
+==============
+
+A segment is a two-word header followed by ``ceil(count / 4)`` data words.
+The bit stream is packed most significant bit first: the first coded bit is bit
+31 of the first data word. Bits after the last coded bit in the last byte, and
+bytes after ``count`` in the last word, are 0. A segment with a count of 0 has no
+data words.
+
+=======  ========  ==================================================================
+Word     Bits      Field
+=======  ========  ==================================================================
+H0       31:16     sync pattern, ``0x1ACF``
+H0       15:8      frame index, counted from 0 after the pipeline reset, modulo 256
+H0       7:2       strip index ``s`` in the frame
+H0       1         first strip of the frame (``s = 0``)
+H0       0         last strip of the frame (``s = LINES/8 - 1``)
+H1       31:28     segment bit depth ``D``
+H1       27        truncated
+H1       26        skipped: a strip of this frame was dropped since the last segment sent
+H1       25:16     zero
+H1       15:0      byte count
+=======  ========  ==================================================================
+
+The frame index counts frames whose capture started, whether or not all their
+strips were sent. The skipped flag is set on the first segment after a strip of
+the same frame was dropped by an overrun. A strip dropped by a framing error
+ends its frame, so the flag never carries over to the next frame.
+
+Timing of a segment
+===================
+
+The encoder takes eight coefficients a cycle (``LANES = 8``). The sizing pass
+reads the 512 words of the strip once, and each coding pass reads them again,
+so a segment of depth ``D`` takes ``512 * (D + 1)`` read cycles, at most 8,192
+for ``D = 15`` plus the pipeline's few cycles. Its strip arrives in 16,384 core
+cycles (8 lines of 512 pixels at four core cycles a pixel), so the encoder has
+half of that time spare.
+
+The output port moves 16 bits a 25 ns cycle, 80 MB/s. Incompressible noise
+codes to about 14 bits a coefficient, 7,200 bytes a segment, which the port
+drains in about 90 us (10,400 core cycles). The packer stalls the encoder while
+the output FIFO is full.
+
+If the encoder still holds a strip buffer when the assembler needs it for a new
+strip, the new strip is dropped, its segment index is skipped, ``STATUS.OVERRUN``
+is set, and the next segment sent in that frame carries the skipped flag.
+The output never holds a partial segment for that reason.
+
+Clocks
+======
+
+=========  =============  ====================  =========================================
+Clock      Port           Period                Domain
+=========  =============  ====================  =========================================
+clk_core   ``clk_core``   8.62 ns (116 MHz)     everything but the two below
+clk_pix    ``clk_pix``    34.48 ns (29 MHz)     pixel capture, pixel FIFO write side
+clk_mm     ``clk_mm``     25.0 ns (40 MHz)      output FIFO read side, mm port
+=========  =============  ====================  =========================================
+
+The three clocks are asynchronous. Data crosses them only through the pixel
+FIFO, the output FIFO, two-flop synchronizers for SPI and quasi-static control
+and pulse synchronizers for events. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps.
+
+The kit's two-port Liberty times ``B_DOUT`` from ``B_CLK`` only. While BIST runs,
+``idc_clock_mux`` therefore puts clk_core on the output macro's read side
+(``B_CLK``, ``B_BIST_CLK`` and the read side's capture flops), and clk_mm at all
+other times. Its select is the BIST select gated off by ``test_mode``. The mux is
+glitch free and switches only while the read side is held in reset.
+
+Resets
+======
+
+``rst_n`` asserts asynchronously everywhere and is released in each domain by
+its own two-flop synchronizer. It must be held low for at least 200 ns with all
+three clocks running, which covers three cycles of the slowest clock.
+
+Three soft resets are bits of ``CTRL``. Each is held for as long as its bit is 1,
+and one SPI write to set it and another to clear it always keep it longer than
+its minimum of four ``clk_pix`` cycles (138 ns). The registers and the SPI slave
+are reset only by ``rst_n``.
+
+============  ==============================================================  =================================
+Reset         Clears                                                           Implies
+============  ==============================================================  =================================
+pixel         capture and the FIFO's write side (clk_pix), the FIFO's read    nothing
+              side, the transform's and the assembler's partial strip
+pipeline      transform, assembler, strip buffers, encoder, packer, framer,   pixel and output resets
+              the frame index and the segment counter
+output        the output FIFO on both sides and the mm port                   nothing
+============  ==============================================================  =================================
+
+After the pixel or the pipeline reset is released, capture waits for the next
+rising ``pix_fval``. A partial strip is dropped and flagged as a framing error
+would be, so the frame that was cut is never completed. A strip already complete
+in a buffer is still coded and sent after a pixel reset alone.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+pixel reset is held no pixel is captured. While the output reset is held
+``mm_valid`` is 0, the framer writes nothing and drops words until its next
+header after the release, so the stream always restarts at a header. The mm
+side parses headers by byte count from an empty FIFO, so each reset that can cut
+a segment flushes the FIFO on both sides.
+
+While BIST runs, the hardware holds the pipeline and output resets whatever the
+register bits say, until BIST has ended and the clock mux has returned the read
+side to clk_mm.
+
+Modes and test
+==============
+
+The modes are ``func``, ``shift`` and ``bist``. Scan is full, in eight chains.
+Their inputs are ``pix_data[7:0]`` and their outputs ``mm_data[7:0]``. Chains 0 to
+5 are in clk_core, chain 6 in clk_pix and chain 7 in clk_mm, so no chain crosses
+a clock. With ``test_mode`` = 1:
+
+* the reset synchronizers pass ``rst_n`` straight through;
+* every clock gate is opened by ``scan_en``;
+* the BIST clock select is 0, so the output macro's read side runs on clk_mm;
+* ``mm_data[7:0]`` carry the scan outputs.
+
+In ``shift`` all three clocks run at 20 MHz and only ``test_mode = 1`` is held by
+case analysis, so ``scan_en`` and ``rst_n`` are timed inputs and the mode covers
+both shift and capture.
+
+BIST is started and read through SPI and runs at 116 MHz. It runs March C- on
+each macro in turn (L1, L2, L3, SB0, SB1, SB2, SB3, SIG, OUT) through the
+macro's own BIST port, with solid backgrounds of all zeros and all ones:
+
+.. code-block:: text
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+A start is accepted only while ``CTRL.PIPE_RST`` and ``CTRL.OUT_RST`` are both 1.
+Otherwise it sets ``STATUS.BIST_REFUSED``. A start while BIST runs also sets
+``STATUS.BIST_REFUSED`` and leaves the running test alone. Memory enables are
+held low for one cycle around every change of a macro's BIST enable. The
+``bist`` mode is the functional constraint set with the BIST select held at 1,
+and ``func`` holds it at 0.
+
+Pads and floorplan
+==================
+
+Each side has 16 pads, listed here in their order along the side (west and east
+from south to north, north and south from west to east).
+
+=======  ========================================================================================
+Side     Pads
+=======  ========================================================================================
+West     ``pix_data[0..5]``, VSS, ``pix_data[6..11]``, VDD, ``pix_lval``, ``pix_fval``
+North    ``clk_pix``, ``test_mode``, ``scan_en``, IOVDD, ``rst_n``, VDD, ``spi_cs_n``,
+         ``spi_sck``, ``spi_mosi``, ``spi_miso``, VSS, IOVSS, ``clk_core``, IOVDD, ``irq``,
+         ``clk_mm``
+East     ``mm_data[9..15]`` interleaved with VDD, VSS, IOVDD, IOVSS, VDD, VSS, then
+         ``mm_sync``, ``mm_valid``, ``mm_ready``
+South    ``mm_data[0..8]`` interleaved with VSS, VDD, IOVSS, IOVDD, VSS, VDD, IOVSS
+=======  ========================================================================================
+
+Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``, which into
+the board's 5 pF is the faster drive. The layout scripts give the exact
+sequence.
+
+The macros take 1.09 mm2. With about 0.65 mm2 of cells after scan and the clock
+tree, 52% utilization gives a core of about 1.83 mm square and a die of about
+2.4 mm square. The outline is fixed at RTL freeze. Every macro has all its
+signal pins on one long edge, and that edge faces the logic that uses it:
+
+* SB0 and SB1 stand side by side along the north edge and SB2 and SB3 along the
+  south edge, so the encoder and packer sit in the band between them (about
+  1,390 um tall), with the 128-bit reads entering from both sides.
+* SIG stands unrotated in that band with its pins toward the encoder.
+* On the west, L1 and L3 stand rotated in one column at the edge with their pins
+  east, and L2 in a second column with its pins west, so the transform logic sits
+  between them next to the pixel pads.
+* OUT stands rotated alone on the east edge near the south-east corner, where the
+  mm logic and port flops sit.
+* SPI and the registers sit under the north pads, which reach the core through
+  gaps between the north macros.
+
+Channels between macros are at least 40 um wide, with soft blockages at their
+mouths. The grid is TopMetal2 and TopMetal1 over the whole core, fed from a core
+ring that the twelve core supply pads join. Metal5 straps cross the macros'
+Metal4 supply pins and are added over the encoder and packer, where the power
+virus puts the hot spot. Signals route on Metal1 to Metal5.
+
+Budgets
+=======
+
+========================  ===============================  ============================================
+Path                      Budget                           Plan
+========================  ===============================  ============================================
+mm output from the pad    25 - 16.25 = 8.75 ns, less 0.75   clock pad 0.2, tree under 2.0, flop 0.4,
+                                                           scan mux and wire 0.3, output pad 3.4
+mm input hold             2.0 ns minimum input delay       tree at most 2.0 ns, else delay on mm_ready
+mm clock insertion        3.5 ns from its pad              aim at 2.0 ns, port flops at the south-east
+SPI output                45% of 8.62 ns from the mean     flop 0.4, wire 0.2, pad 3.4, launch flop
+                          clock arrival, into 5 pF         at its pad
+pixel input               15 ns of 34.48 ns                ample
+SRAM read                 8.62 ns less 3%                  access 6.6 ns, captured at the macro
+========================  ===============================  ============================================
+
+SPI is asynchronous and oversampled, so its 45% is a budget on the core clock as
+the registers see it. Counted from the pad it would leave 0.3 ns for the clock
+pad and tree, which no tree meets. The pixel and mm budgets count from the clock
+pad.
+
+Static IR drop is linear in current, so 2% at 1.25 times the power-virus power
+is 1.6% at that power, and 1.5% at every clock buffer is 1.2%.
+
+Workload and power virus
+========================
+
+The workload run of the testbench (``+test=workload``) is a 16-line frame
+(two strips) of noise at full pixel rate with truncation off, so the second
+strip arrives while the first is coded and sent. It prints:
+
+* ``FIGURE segment_cycles N``, the longest time of any segment, in core cycles
+  from the strip's release to the encoder to its last word in the output FIFO
+  (at most 16,384);
+* ``FIGURE workload_cycles N``, core cycles from reset release to the end of the
+  run (at most 50,000);
+* ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, the start and end of the
+  first segment's coding. Power and IR are taken over that window, in which the
+  transform, the encoder, the packer and the SRAMs all run at once.
+
+Unit interfaces
+===============
+
+The units meet at the ports below. Every signal is active high unless its name
+ends in ``_n``, and every register has an asynchronous reset from its domain's
+reset. A "pulse" is one clk_core cycle long.
+
+Resets from ``idc_clock_reset``
+-------------------------------
+
+===============  =========  ===================================================================
+Signal           Domain     Asserted while
+===============  =========  ===================================================================
+rst_core_n       clk_core   ``rst_n``; for the registers, SPI, BIST and the clock mux control
+rst_pipe_n       clk_core   ``rst_n``, ``CTRL.PIPE_RST`` or BIST running
+pix_clear        clk_core   level, 1 while the pixel or pipeline reset is held (synchronized)
+rst_pix_n        clk_pix    ``rst_n``, ``CTRL.PIX_RST``, ``CTRL.PIPE_RST`` or BIST running
+rst_outwr_n      clk_core   ``rst_n``, ``CTRL.OUT_RST``, ``CTRL.PIPE_RST`` or BIST running
+out_clear        clk_core   level, the same condition as ``rst_outwr_n`` without ``rst_n``
+rst_mm_n         clk_mm     ``rst_n`` or the output reset, synchronized to clk_mm
+clk_out_rd       muxed      clk_mm, or clk_core while BIST runs
+rst_out_rd_n     clk_out_rd ``rst_n`` or the output reset, synchronized to ``clk_out_rd``
+===============  =========  ===================================================================
+
+With ``test_mode`` = 1 every one of these resets follows ``rst_n`` directly.
+
+Memory wrappers
+---------------
+
+Every macro sits in a wrapper, ``idc_sram_1p`` (with ``WORDS``, ``ADDR_BITS``
+and ``BITS`` choosing the macro) or ``idc_sram_2p``, that ties
+``A_DLY`` and ``B_DLY`` to 1 and captures the read data in a register at the
+macro's pins. A read whose enable and address are sampled at clock edge ``t``
+gives ``dout`` (the register) from edge ``t+1`` on, so data is used two cycles
+after the request. A write with ``wen`` writes the bits whose ``bm`` bit is 1.
+
+Every wrapper has the same BIST port. The controller drives the shared signals
+to all macros and one ``bist_en`` to each. The wrapper compares the read data
+with a solid background and reports a mismatch.
+
+==============  =====  ================================================================
+Signal          Dir    Function
+==============  =====  ================================================================
+bist_en         in     this macro is on its BIST port
+bist_men        in     memory enable of the BIST port
+bist_wen        in     write, all bits, with value ``bist_data``
+bist_ren        in     read
+bist_addr[8:0]  in     address (upper bits ignored by smaller macros)
+bist_data       in     background: every data bit written or expected equals it
+bist_check      in     compare the data of the read sampled at this edge
+bist_error      out    register, set at edge ``t+2`` when the read sampled at edge ``t``
+                       with ``bist_check`` mismatched
+==============  =====  ================================================================
+
+Front end to strip store
+------------------------
+
+The assembler writes one coefficient a cycle.
+
+================  ==============================================================
+Signal            Function
+================  ==============================================================
+sb_wr_en          write this cycle
+sb_wr_buf         buffer (0 = A in SB0 and SB2, 1 = B in SB1 and SB3)
+sb_wr_addr[8:0]   ``8*block + word``
+sb_wr_lane[2:0]   lane; 0 to 3 go to the north macro, 4 to 7 to the south one
+sb_wr_data[15:0]  ``{sign, magnitude[14:0]}``
+================  ==============================================================
+
+Encoder to strip store
+----------------------
+
+================  ==============================================================
+Signal            Function
+================  ==============================================================
+sb_rd_en          read this cycle
+sb_rd_buf         buffer
+sb_rd_addr[8:0]   ``8*block + word``
+sb_rd_data[127:0] lane ``k`` in bits ``16k+15 .. 16k``, two cycles after the request
+================  ==============================================================
+
+Segment hand-over
+-----------------
+
+The assembler offers a full buffer with ``seg_valid`` and holds it, with the
+fields below, until ``seg_ready``. The encoder then owns that buffer and holds
+``buf_busy`` for it from the next cycle until its last read of the buffer has
+been sampled. The assembler treats a buffer as free when it is not filling, not
+offered and its ``buf_busy`` bit is 0.
+
+================  ==============================================================
+Signal            Function
+================  ==============================================================
+seg_valid         a full buffer is offered
+seg_ready         the encoder takes it in this cycle
+seg_buf           buffer
+seg_depth[3:0]    ``D``
+seg_frame[7:0]    frame index
+seg_strip[5:0]    strip index
+seg_first         first strip of the frame
+seg_last          last strip of the frame
+seg_skip          a strip of this frame was dropped since the last segment offered
+buf_busy[1:0]     from the encoder, one bit a buffer
+================  ==============================================================
+
+Framer to output FIFO
+---------------------
+
+``fifo_wr_en`` writes ``fifo_wr_data[31:0]`` and is never asserted while
+``fifo_full`` is 1. ``fifo_full`` is a registered flag from the FIFO's write
+side. While ``out_clear`` is 1 the framer writes nothing.
+
+Registers to units
+------------------
+
+=================  ===========  ==========================================================
+Signal             To           Function
+=================  ===========  ==========================================================
+ctrl_lines[9:0]    front end    ``LINES``
+ctrl_trunc         encoder      ``CTRL.TRUNC``
+ctrl_limit[15:0]   encoder      ``LIMIT``
+ev_frame_err       registers    pulse, framing error
+ev_overrun         registers    pulse, a strip dropped for want of a buffer
+ev_sat             registers    pulse, a magnitude limited
+ev_segment         registers    pulse, a header written into the FIFO
+in_frame           registers    level, capture is inside a frame
+=================  ===========  ==========================================================
