@@ -166,7 +166,7 @@ Writing 1 to bit 0 starts BIST. The start is accepted only while ``CTRL.PIPE_RST
 and ``CTRL.OUT_RST`` are both 1 and BIST is not running. A refused start sets
 ``STATUS.BIST_REFUSED``. Bit 0 reads as 1 while BIST runs. A run ends with
 ``STATUS.BIST_DONE``, and with ``STATUS.BIST_FAIL`` and ``STATUS.BIST_MACRO`` if
-a macro failed. A run takes about 41,000 core cycles (350 us).
+a macro failed. A run takes 36,577 core cycles (315 us).
 
 SEGS
 ----

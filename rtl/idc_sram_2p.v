@@ -1,7 +1,6 @@
 // Two-port 512x32 SRAM of the output FIFO: write on port A, read on port B
 module idc_sram_2p (
   input             clk_wr,
-  input             rst_wr_n,
   input             wr_en,
   input      [8:0]  wr_addr,
   input      [31:0] wr_data,

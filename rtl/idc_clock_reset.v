@@ -1,0 +1,174 @@
+// Reset synchronizers, soft resets and the BIST clock mux of the output macro's read side.
+// Each soft reset condition is registered in clk_core and gated into its domain's synchronizer, so every reset
+// asserts at once and releases on its own clock, and test_mode turns them all into plain rst_n.
+// While BIST runs the pipeline and output resets are held. The mux select only changes while the macro's read
+// capture flops (rst_out_ram_n) are held in reset, and bist_clk_ack tells BIST when the requested clock is settled.
+module idc_clock_reset (
+  input  clk_core,
+  input  clk_pix,
+  input  clk_mm,
+  input  rst_n,
+  input  test_mode,
+  input  ctrl_pix_rst,
+  input  ctrl_pipe_rst,
+  input  ctrl_out_rst,
+  input  bist_busy,
+  input  bist_clk_sel,
+  output bist_clk_ack,
+  output rst_core_n,
+  output rst_pipe_n,
+  output pix_clear,
+  output rst_pix_n,
+  output rst_outwr_n,
+  output out_clear,
+  output rst_mm_n,
+  output clk_out_rd,
+  output rst_out_rd_n,
+  output rst_out_ram_n
+);
+
+  // chip reset
+  wire rst_mm_hard_n;
+
+  idc_reset_sync u_sync_core (
+    .clk(clk_core),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_core_n)
+  );
+
+  idc_reset_sync u_sync_mm_hard (
+    .clk(clk_mm),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_mm_hard_n)
+  );
+
+  // soft reset conditions
+  reg pipe_hold;
+  reg pix_hold;
+  reg out_hold;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pipe_hold <= 1'b1;
+      pix_hold <= 1'b1;
+      out_hold <= 1'b1;
+    end else begin
+      pipe_hold <= ctrl_pipe_rst | bist_busy;
+      pix_hold <= ctrl_pix_rst | ctrl_pipe_rst | bist_busy;
+      out_hold <= ctrl_out_rst | ctrl_pipe_rst | bist_busy;
+    end
+  end
+
+  wire pipe_in_n = rst_n & (test_mode | ~pipe_hold);
+  wire pix_in_n = rst_n & (test_mode | ~pix_hold);
+  wire out_in_n = rst_n & (test_mode | ~out_hold);
+
+  idc_reset_sync u_sync_pipe (
+    .clk(clk_core),
+    .rst_in_n(pipe_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_pipe_n)
+  );
+
+  idc_reset_sync u_sync_pix (
+    .clk(clk_pix),
+    .rst_in_n(pix_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_pix_n)
+  );
+
+  idc_reset_sync u_sync_outwr (
+    .clk(clk_core),
+    .rst_in_n(out_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_outwr_n)
+  );
+
+  idc_reset_sync u_sync_mm (
+    .clk(clk_mm),
+    .rst_in_n(out_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_mm_n)
+  );
+
+  idc_reset_sync u_sync_out_rd (
+    .clk(clk_out_rd),
+    .rst_in_n(out_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_out_rd_n)
+  );
+
+  // Keep pix_clear up until the clk_pix side is seen out of reset, so the core side of the pixel FIFO never
+  // runs against a write side that is still held.
+  wire pix_running;
+
+  idc_sync u_pix_running (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(rst_pix_n),
+    .q(pix_running)
+  );
+
+  assign pix_clear = pix_hold | ~pix_running;
+  assign out_clear = out_hold | ~rst_outwr_n;
+
+  // read side clock select
+  wire on_core;
+  wire on_mm;
+  wire on_mm_seen;
+  reg mux_sel;
+  reg ram_hold;
+  reg settle_1;
+  reg settle_2;
+
+  idc_sync u_on_mm (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(on_mm),
+    .q(on_mm_seen)
+  );
+
+  wire switching = (bist_clk_sel != mux_sel) | (mux_sel & ~on_core) | (~mux_sel & ~on_mm_seen);
+
+  // The select moves one cycle after ram_hold rises, so the read side is already in reset when the mux starts.
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mux_sel <= 1'b0;
+      ram_hold <= 1'b1;
+      settle_1 <= 1'b0;
+      settle_2 <= 1'b0;
+    end else begin
+      ram_hold <= switching;
+      if (ram_hold)
+        mux_sel <= bist_clk_sel;
+      settle_1 <= ~ram_hold & ~switching;
+      settle_2 <= settle_1 & ~switching;
+    end
+  end
+
+  assign bist_clk_ack = settle_2 & ~switching;
+
+  idc_clock_mux u_clock_mux (
+    .clk_mm(clk_mm),
+    .clk_core(clk_core),
+    .rst_mm_n(rst_mm_hard_n),
+    .rst_core_n(rst_core_n),
+    .test_mode(test_mode),
+    .sel(mux_sel),
+    .clk_out(clk_out_rd),
+    .on_core(on_core),
+    .on_mm(on_mm)
+  );
+
+  wire ram_in_n = rst_n & (test_mode | ~ram_hold);
+
+  idc_reset_sync u_sync_out_ram (
+    .clk(clk_out_rd),
+    .rst_in_n(ram_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_out_ram_n)
+  );
+
+endmodule

@@ -1,0 +1,151 @@
+// Output FIFO of 512 words on the two-port macro, written at clk_core and read at clk_out_rd.
+// The pointers are ten bits with a wrap bit and cross in Gray code through two-flop synchronizers. The read side
+// prefetches words into a four-word buffer, counting the reads in flight against its free places, so the mm port
+// sees a word with its valid flag and takes it at once.
+module idc_out_fifo (
+  input         clk_core,
+  input         rst_outwr_n,
+  input         fifo_wr_en,
+  input  [31:0] fifo_wr_data,
+  output reg    fifo_full,
+  input         clk_out_rd,
+  input         rst_out_rd_n,
+  input         rst_out_ram_n,
+  output        word_valid,
+  output [31:0] word_data,
+  input         word_take,
+  input         bist_en,
+  input         bist_men,
+  input         bist_wen,
+  input         bist_ren,
+  input  [8:0]  bist_addr,
+  input         bist_data,
+  input         bist_check,
+  output        bist_error
+);
+
+  // write side
+  reg [9:0] wr_bin;
+  reg [9:0] wr_gray;
+  wire [9:0] rd_gray_seen;
+
+  wire write = fifo_wr_en & ~fifo_full;
+  wire [9:0] wr_bin_next = wr_bin + 10'd1;
+  wire [9:0] wr_gray_next = wr_bin_next ^ {1'b0, wr_bin_next[9:1]};
+  wire [9:0] wr_gray_new = write ? wr_gray_next : wr_gray;
+  wire [9:0] full_gray = {~rd_gray_seen[9:8], rd_gray_seen[7:0]};
+
+  // The flag resets to full so nothing is written before the write side is out of reset.
+  always @(posedge clk_core or negedge rst_outwr_n) begin
+    if (!rst_outwr_n) begin
+      wr_bin <= 10'd0;
+      wr_gray <= 10'd0;
+      fifo_full <= 1'b1;
+    end else begin
+      if (write)
+        wr_bin <= wr_bin_next;
+      wr_gray <= wr_gray_new;
+      fifo_full <= wr_gray_new == full_gray;
+    end
+  end
+
+  // pointer crossings
+  wire [9:0] wr_gray_seen;
+  reg [9:0] rd_gray;
+
+  genvar i;
+  generate
+    for (i = 0; i < 10; i = i + 1) begin : g_cross
+      idc_sync u_to_read (
+        .clk(clk_out_rd),
+        .rst_n(rst_out_rd_n),
+        .d(wr_gray[i]),
+        .q(wr_gray_seen[i])
+      );
+
+      idc_sync u_to_write (
+        .clk(clk_core),
+        .rst_n(rst_outwr_n),
+        .d(rd_gray[i]),
+        .q(rd_gray_seen[i])
+      );
+    end
+  endgenerate
+
+  // read issue
+  reg [9:0] rd_bin;
+  reg [2:0] credits;
+  reg       in_flight_1;
+  reg       in_flight_2;
+  reg [2:0] head;
+  reg [2:0] tail;
+
+  wire read = (rd_gray != wr_gray_seen) & (credits != 3'd0);
+  wire take = word_take & word_valid;
+  wire [9:0] rd_bin_next = rd_bin + 10'd1;
+
+  always @(posedge clk_out_rd or negedge rst_out_rd_n) begin
+    if (!rst_out_rd_n) begin
+      rd_bin <= 10'd0;
+      rd_gray <= 10'd0;
+      credits <= 3'd4;
+      in_flight_1 <= 1'b0;
+      in_flight_2 <= 1'b0;
+    end else begin
+      if (read) begin
+        rd_bin <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ {1'b0, rd_bin_next[9:1]};
+      end
+      credits <= credits - {2'd0, read} + {2'd0, take};
+      in_flight_1 <= read;
+      in_flight_2 <= in_flight_1;
+    end
+  end
+
+  // prefetch buffer
+  wire [31:0] ram_data;
+  reg  [31:0] slot [0:3];
+
+  always @(posedge clk_out_rd or negedge rst_out_rd_n) begin
+    if (!rst_out_rd_n) begin
+      head <= 3'd0;
+      tail <= 3'd0;
+      slot[0] <= 32'd0;
+      slot[1] <= 32'd0;
+      slot[2] <= 32'd0;
+      slot[3] <= 32'd0;
+    end else begin
+      if (in_flight_2) begin
+        slot[tail[1:0]] <= ram_data;
+        tail <= tail + 3'd1;
+      end
+      if (take)
+        head <= head + 3'd1;
+    end
+  end
+
+  assign word_valid = head != tail;
+  assign word_data = slot[head[1:0]];
+
+  // macro
+  idc_sram_2p u_sram_out (
+    .clk_wr(clk_core),
+    .wr_en(write),
+    .wr_addr(wr_bin[8:0]),
+    .wr_data(fifo_wr_data),
+    .clk_rd(clk_out_rd),
+    .rst_rd_n(rst_out_ram_n),
+    .rd_en(read),
+    .rd_addr(rd_bin[8:0]),
+    .rd_data(ram_data),
+    .bist_en(bist_en),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_check(bist_check),
+    .bist_error(bist_error)
+  );
+
+endmodule
