@@ -134,7 +134,7 @@ only.
 STATUS
 ------
 
-Bits 5:0 are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. When
+Bits 5:3 and 1:0 are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. When
 an event and a write that clears its bit fall in the same clk_core cycle, the
 event wins and the bit stays set.
 
@@ -143,7 +143,7 @@ Bit      Name            Kind   Set by
 =======  ==============  =====  =============================================================
 0        FRAME_ERR       W1C    a framing error
 1        OVERRUN         W1C    a strip dropped because both strip buffers were busy
-2        SAT             W1C    a coefficient magnitude limited to 32,767
+2        (reserved)      R      0
 3        BIST_REFUSED    W1C    a BIST start that was refused
 4        BIST_DONE       W1C    the end of a BIST run
 5        BIST_FAIL       W1C    a BIST run that found a fault
@@ -156,8 +156,9 @@ Bit      Name            Kind   Set by
 IRQ_EN
 ------
 
-Bits 5:0 enable the matching ``STATUS`` bits onto ``irq``. ``irq`` is 1 while
-``STATUS[5:0] & IRQ_EN[5:0]`` is not zero.
+Bits 5:3 and 1:0 enable the matching ``STATUS`` bits onto ``irq``, and bit 2
+reads 0. ``irq`` is 1 while ``STATUS[5:0] & IRQ_EN[5:0]`` is not zero, one clk_core cycle after the
+status bit.
 
 BIST
 ----

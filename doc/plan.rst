@@ -33,7 +33,7 @@ Unit                      Clock            Job                                  
 ========================  ===============  ==================================================  ==================
 ``idc_pixel_if``          clk_pix, core    capture, framing check, 8-entry Gray FIFO           flops
 ``idc_dwt``               clk_core         column then row lifting, three levels                L1, L2, L3
-``idc_strip_asm``         clk_core         sign-magnitude, saturation, block address, depth    writes SB
+``idc_strip_asm``         clk_core         sign-magnitude, block address, depth                writes SB
 ``idc_strip_store``       clk_core         two strip buffers, capture flops at every macro     SB0 to SB3
 ``idc_bpe``               clk_core         sizing pass and one coding pass a plane              SIG
 ``idc_packer``            clk_core         joins variable-length codes into 32-bit words       flops
@@ -133,10 +133,12 @@ HH         high         high         family 2 (diagonal detail)
 
 Level 1 takes the strip's raw pixels, 8 x 512, unsigned (0 to 4095, no offset).
 Level 2 takes LL1 (4 x 256) and level 3 takes LL2 (2 x 128). LL3 is 1 x 64. Each
-of the 4,096 output coefficients is then converted to sign and magnitude. A
-magnitude above 32,767 is set to 32,767 and sets ``STATUS.SAT``. No natural
-image or noise frame reaches that, because the worst-case gain that needs it
-takes a pattern of alternating full-scale pixels.
+of the 4,096 output coefficients is then converted to sign and magnitude with
+15 magnitude bits. No input can exceed that. The largest gain of any
+coefficient over the pixels is 6.73 (an HH2 coefficient, the sum of the
+magnitudes of its weights), so a magnitude never exceeds about 13,800 for pixels
+from 0 to 4095, and the worst-case pattern found by search gives ``D = 14``.
+The chip therefore has no saturation logic and ``STATUS`` bit 2 is reserved.
 
 Transform widths
 ----------------
@@ -631,7 +633,6 @@ ctrl_trunc         encoder      ``CTRL.TRUNC``
 ctrl_limit[15:0]   encoder      ``LIMIT``
 ev_frame_err       registers    pulse, framing error
 ev_overrun         registers    pulse, a strip dropped for want of a buffer
-ev_sat             registers    pulse, a magnitude limited
 ev_segment         registers    pulse, a header written into the FIFO
 in_frame           registers    level, capture is inside a frame
 =================  ===========  ==========================================================

@@ -16,7 +16,6 @@ module idc_regs (
   output     [15:0] ctrl_limit,
   input             ev_frame_err,
   input             ev_overrun,
-  input             ev_sat,
   input             ev_segment,
   input             in_frame,
   output reg        bist_start,
@@ -39,8 +38,9 @@ module idc_regs (
   reg [3:0]  ctrl;
   reg [6:0]  strips;
   reg [15:0] limit;
-  reg [5:0]  status;
-  reg [5:0]  irq_en;
+  // STATUS and IRQ_EN bit 2 is reserved
+  reg [4:0]  status;
+  reg [4:0]  irq_en;
   reg [15:0] segs;
 
   wire wr_ctrl = reg_wr & (reg_addr == A_CTRL);
@@ -62,7 +62,7 @@ module idc_regs (
       ctrl <= 4'd0;
       strips <= 7'd64;
       limit <= 16'h2000;
-      irq_en <= 6'd0;
+      irq_en <= 5'd0;
       bist_start <= 1'b0;
     end else begin
       if (wr_ctrl)
@@ -72,18 +72,18 @@ module idc_regs (
       if (wr_limit)
         limit <= reg_wdata;
       if (wr_irq_en)
-        irq_en <= reg_wdata[5:0];
+        irq_en <= {reg_wdata[5:3], reg_wdata[1:0]};
       bist_start <= wr_bist & bist_accept;
     end
   end
 
   // sticky status, events win over a clear
-  wire [5:0] status_set = {bist_done & bist_fail, bist_done, bist_refused, ev_sat, ev_overrun, ev_frame_err};
-  wire [5:0] status_clear = wr_status ? reg_wdata[5:0] : 6'd0;
+  wire [4:0] status_set = {bist_done & bist_fail, bist_done, bist_refused, ev_overrun, ev_frame_err};
+  wire [4:0] status_clear = wr_status ? {reg_wdata[5:3], reg_wdata[1:0]} : 5'd0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status <= 6'd0;
+      status <= 5'd0;
       irq <= 1'b0;
     end else begin
       status <= status_set | (status & ~status_clear);
@@ -108,8 +108,8 @@ module idc_regs (
       A_CTRL: reg_rdata = {12'd0, ctrl};
       A_LINES: reg_rdata = {6'd0, strips, 3'd0};
       A_LIMIT: reg_rdata = limit;
-      A_STATUS: reg_rdata = {bist_macro, 2'd0, in_frame, bist_busy, 2'd0, status};
-      A_IRQ_EN: reg_rdata = {10'd0, irq_en};
+      A_STATUS: reg_rdata = {bist_macro, 2'd0, in_frame, bist_busy, 2'd0, status[4:2], 1'b0, status[1:0]};
+      A_IRQ_EN: reg_rdata = {10'd0, irq_en[4:2], 1'b0, irq_en[1:0]};
       A_BIST: reg_rdata = {15'd0, bist_busy};
       A_SEGS: reg_rdata = segs;
       default: reg_rdata = 16'd0;
