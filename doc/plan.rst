@@ -198,8 +198,10 @@ So a block has 16 groups of four: Q, C0 to C2 and G0 to G11. Family ``f``
 belongs to no family.
 
 The strip store keeps lanes 0 to 3 of a word in the north macro and lanes 4 to 7
-in the south macro, at address ``8*b + word``. Lane ``k`` of a macro word is bits
-``16k+15 .. 16k``, and a coefficient is stored as ``{sign, magnitude[14:0]}``.
+in the south macro, at address ``8*b + word``. Lane ``k`` is bits ``16k+15 ..
+16k`` of the north macro word for ``k`` below 4, and bits ``16(k-4)+15 ..
+16(k-4)`` of the south one otherwise, so the 128-bit read is ``{south, north}``.
+A coefficient is stored as ``{sign, magnitude[14:0]}``.
 
 Bit-plane code
 ==============
@@ -318,14 +320,15 @@ Timing of a segment
 
 The encoder takes eight coefficients a cycle (``LANES = 8``). The sizing pass
 reads the 512 words of the strip once, and each coding pass reads them again,
-so a segment of depth ``D`` takes ``512 * (D + 1)`` read cycles, at most 8,192
-for ``D = 15`` plus the pipeline's few cycles. Its strip arrives in 16,384 core
+so a segment of depth ``D`` takes ``512 * (D + 1)`` read cycles plus the
+pipeline's few cycles. Pixels give at most ``D = 14``, so that is at most 7,680
+cycles, and 8,192 for the ``D = 15`` that the format allows. Its strip arrives in 16,384 core
 cycles (8 lines of 512 pixels at four core cycles a pixel), so the encoder has
 half of that time spare.
 
 The output port moves 16 bits a 25 ns cycle, 80 MB/s. Incompressible noise
-codes to about 14 bits a coefficient, 7,200 bytes a segment, which the port
-drains in about 90 us (10,400 core cycles). The packer stalls the encoder while
+codes to about 13 bits a coefficient (``D = 13``), 6,600 bytes a segment, which
+the port drains in about 83 us (9,600 core cycles). The packer stalls the encoder while
 the output FIFO is full.
 
 If the encoder still holds a strip buffer when the assembler needs it for a new
