@@ -1,0 +1,75 @@
+# Layout up to a placed database
+
+PNR := $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/idc_chip.v
+PNR_SDC ?= constraints/idc_func.sdc
+PNR_SDC_FILES ?= $(wildcard constraints/*.sdc)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD ?= openroad
+
+PNR_ENV = PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# stage inputs
+setup_inputs = flow/setup.tcl flow/kit.tcl $(PNR_NETLIST) $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+floorplan_inputs = flow/floorplan.tcl flow/memories.tcl $(PNR)/setup.odb
+scan_inputs = flow/scan.tcl $(PNR)/floorplan.odb
+pdn_inputs = flow/pdn.tcl flow/memories.tcl $(PNR)/scan.odb
+place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
+  $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+
+.PHONY: setup floorplan scan pdn place picture check-floorplan check-floorplan-selftest FORCE
+setup: $(PNR)/setup.odb
+floorplan: $(PNR)/floorplan.odb
+scan: $(PNR)/scan.odb
+pdn: $(PNR)/pdn.odb
+place: $(PNR)/place.odb
+
+# Each stage runs again only when the content of its inputs changes. The stamp holds
+# their checksums and the command, and is rewritten only when that text changes, so
+# a stage that rebuilds an identical database leaves the next one alone.
+.PRECIOUS: $(PNR)/%.inputs $(PNR)/%.odb $(PNR)/%.def
+$(PNR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(PNR_RUN)'; echo '$(PNR_ENV)'; md5sum $($*_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR)/setup.inputs: $(PNR_NETLIST)
+$(PNR)/floorplan.inputs: $(PNR)/setup.odb
+$(PNR)/scan.inputs: $(PNR)/floorplan.odb
+$(PNR)/pdn.inputs: $(PNR)/scan.odb
+$(PNR)/place.inputs: $(PNR)/pdn.odb
+
+$(PNR)/%.odb: $(PNR)/%.inputs
+	@test -n '$(PNR_RUN)' || { echo 'PNR_RUN is not set: tools/tools.mk defines it'; exit 1; }
+	@echo 'layout: $*'
+	@$(PNR_ENV) $(PNR_RUN) flow/$*.tcl > $(PNR)/$*.log 2>&1 || { tail -20 $(PNR)/$*.log; exit 1; }
+
+$(PNR)/%.def: $(PNR)/%.odb ;
+
+# picture
+picture: $(PNR)/place.png
+$(PNR)/place.png: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1
+
+# floorplan check
+CHECK_FLOORPLAN = CHECK_SETTINGS="$(PNR)/floorplan.settings $(PNR)/place.settings" \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PNR)/place.def
+	@CHECK_DEF=$< $(CHECK_FLOORPLAN) > $(PNR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)' $(PNR)/check_floorplan.log; \
+	  grep -q '^check_floorplan: PASS' $(PNR)/check_floorplan.log && exit $$status; exit 1
+
+# The self-test turns SB0 upside down in a copy of the placed DEF, so that its pins
+# face the north pads, and passes only if the check fails on exactly that memory.
+check-floorplan-selftest: $(PNR)/place.def
+	@sed -E '/u_sram_sb0[^ ]* RM_/ s/\) N ;$$/) FS ;/' $< > $(PNR)/selftest_turned.def
+	@grep -q 'u_sram_sb0[^ ]* RM_.*) FS ;' $(PNR)/selftest_turned.def || \
+	  { echo 'check-floorplan-selftest: SB0 does not stand upright in $<'; exit 1; }
+	@if CHECK_DEF=$(PNR)/selftest_turned.def $(CHECK_FLOORPLAN) > $(PNR)/selftest.log 2>&1; then \
+	  echo 'check-floorplan-selftest: FAIL, the check passed a turned memory'; exit 1; fi
+	@grep -E '^FAIL' $(PNR)/selftest.log
+	@grep -q '^FAIL  orientation *u_sram_sb0 ' $(PNR)/selftest.log || \
+	  { echo 'check-floorplan-selftest: FAIL, the turned memory went unseen'; exit 1; }
+	@echo 'check-floorplan-selftest: PASS, the turned SB0 was caught'

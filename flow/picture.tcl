@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+foreach file $lef_files {
+  read_lef $file
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply grid would hide the cells.
+save_image -resolution 1.0 -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $::env(PICTURE)
