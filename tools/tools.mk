@@ -1,0 +1,62 @@
+# Tool commands, synthesis and equivalence
+
+SYNTH_RUN = gatesyn
+PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM_RUN = poppy sim
+EQ_RUN = eqcheck
+EQ_REFERENCE = gatesyn ref
+
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+.PHONY: synth eqcheck
+
+# synthesis
+SYNTH = $(BUILD)/synth
+
+synth: $(SYNTH)/idc_chip.v $(SYNTH)/cells.txt
+
+$(SYNTH)/idc_chip.v $(SYNTH)/cells.txt &: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	@mkdir -p $(SYNTH)
+	@rm -rf $(SYNTH)/stages
+	@echo 'synthesis: idc_chip'
+	@THREADS=$(THREADS) $(SYNTH_RUN) tools/synth.tcl $(SYNTH) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@grep -E '^Note: \[FLOW-040\]' $(SYNTH)/synth.log
+
+# equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so the job runs in the real
+# folder with its inputs copied one level below. The stages of synthesis guide the search.
+# eqcheck takes the kit's pads for boxes, which would stop the constants on scan_en and test_mode
+# at their pads, so the check reads the pads' functions from eqcheck_pads.lib instead.
+EQ_NETLIST ?= $(BUILD)/pnr/place.v
+EQ_DIR = $(BUILD)/eqcheck
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CURDIR)/tools/eqcheck_pads.lib \
+  $(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))
+
+$(BUILD)/pnr/%.v: $(BUILD)/pnr/%.odb
+	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/pnr/$*_netlist.tcl
+	@$(PNR_RUN) $(BUILD)/pnr/$*_netlist.tcl > $(BUILD)/pnr/$*_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/pnr/$*_netlist.log; exit 1; }
+
+eqcheck: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.lib
+	@rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_DIR)/in
+	@$(EQ_REFERENCE) --top idc_chip $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(EQ_DIR)/in/ref.v \
+	  --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@cp $(EQ_NETLIST) $(EQ_DIR)/in/idc_chip.v
+	@cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages
+	@golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings && golden_x=dont_care; \
+	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	@echo 'eqcheck: $(EQ_NETLIST) against rtl/'
+	@cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
