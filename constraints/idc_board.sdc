@@ -1,0 +1,4 @@
+# Board drive and load at the pads
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]

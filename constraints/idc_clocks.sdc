@@ -1,0 +1,23 @@
+# Clocks of idc_chip; the mode file sets the three periods
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
+create_clock -name clk_mm -period $mm_period [get_ports clk_mm]
+
+# uncertainty
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $pix_period}] [get_clocks clk_pix]
+set_clock_uncertainty -setup [expr {0.03 * $mm_period}] [get_clocks clk_mm]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_pix clk_mm}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The flow sources the constraints again after clock tree synthesis with clock_tree_built set,
+# and from then on the clocks arrive through the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
