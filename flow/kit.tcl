@@ -1,6 +1,10 @@
 # IHP SG13G2 views: technology, cells, pads and the memories of the plan
 
+# Views are taken from the open flow's IHP platform where it has them and from the kit
+# otherwise, in the order that the sign-off command looks for them, so the layout is
+# made with the very LEF and Liberty that sign-off reads.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -9,23 +13,31 @@ set memories {
   RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
+proc view {kind name kit_folder} {
+  global kit platform
+  if {[file exists $platform/$kind/$name]} {
+    return $platform/$kind/$name
+  }
+  return $kit/$kit_folder/$kind/$name
+}
+
 set lef_files [list \
-  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $kit/sg13g2_io/lef/sg13g2_io.lef]
+  [view lef sg13g2_tech.lef sg13g2_stdcell] \
+  [view lef sg13g2_stdcell.lef sg13g2_stdcell] \
+  [view lef sg13g2_io.lef sg13g2_io]]
 foreach memory $memories {
-  lappend lef_files $kit/sg13g2_sram/lef/$memory.lef
+  lappend lef_files [view lef $memory.lef sg13g2_sram]
 }
 
 set liberty(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+  [view lib sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell] \
+  [view lib sg13g2_io_slow_1p08V_3p0V_125C.lib sg13g2_io]]
 set liberty(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+  [view lib sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_stdcell] \
+  [view lib sg13g2_io_fast_1p32V_3p6V_m40C.lib sg13g2_io]]
 foreach memory $memories {
-  lappend liberty(slow) $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
-  lappend liberty(fast) $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib
+  lappend liberty(slow) [view lib ${memory}_slow_1p08V_125C.lib sg13g2_sram]
+  lappend liberty(fast) [view lib ${memory}_fast_1p32V_m55C.lib sg13g2_sram]
 }
 
 proc read_corners {} {

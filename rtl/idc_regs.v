@@ -77,8 +77,12 @@ module idc_regs (
     end
   end
 
+  // A pipeline reset holds the pixel interface in reset, so it cannot flag the frame it
+  // cuts. The flag is raised here when the reset bit is set during a frame.
+  wire pipe_cut = wr_ctrl & reg_wdata[1] & ~ctrl[1] & in_frame;
+
   // sticky status, events win over a clear
-  wire [4:0] status_set = {bist_done & bist_fail, bist_done, bist_refused, ev_overrun, ev_frame_err};
+  wire [4:0] status_set = {bist_done & bist_fail, bist_done, bist_refused, ev_overrun, ev_frame_err | pipe_cut};
   wire [4:0] status_clear = wr_status ? {reg_wdata[5:3], reg_wdata[1:0]} : 5'd0;
 
   always @(posedge clk or negedge rst_n) begin

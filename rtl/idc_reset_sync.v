@@ -19,6 +19,13 @@ module idc_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // A kit mux keeps the bypass a clean select, so no gate on rst_n is left open in
+  // functional mode once test_mode is held at 0.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_in_n),
+    .S(test_mode),
+    .X(rst_out_n)
+  );
 
 endmodule
