@@ -1,0 +1,130 @@
+=====================
+Design review record
+=====================
+
+The plan was reviewed against the customer's requirements before any design
+work, by reviewers who had no part in it and who worked concrete cases through
+it. Each row below is a fault that they showed, with the fix that the
+specification now carries and the test or run that covers it. A second reading
+of the plan raised the cases S1 and S2. The state column says what has been run
+at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 24 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - critical
+     - A sizing pass from group maxima and D alone gives {5,0,0,0} and
+       {5,1,1,1} the same length, although they code to 13 and 16 bits (a zero
+       sends no sign). Every natural byte count, and each later ``mm_sync``,
+       would be wrong.
+     - The closed form also counts each group's nonzero coefficients. The code
+       stays fixed.
+     - model unit test (closed form against emitted bits); bench compares every
+       header with the model on natural, noise, sparse and all-zero strips
+     - open
+   * - R2
+     - major
+     - Counted from the ``clk_core`` pad, the SPI output leaves 0.3 ns for the
+       clock pad and tree.
+     - SPI is asynchronous and oversampled, so its 45% counts from the mean
+       clock arrival at the registers. The MISO flop sits at its pad.
+     - sign-off timing in ``func`` and ``bist``, slow and fast
+     - open
+   * - R3
+     - minor
+     - Without a frame height the framer learns that a strip is the last only
+       when ``pix_fval`` falls, after the header has gone.
+     - LINES register (8 to 512 in steps of eight). An early or late
+       ``pix_fval`` is a framing error.
+     - bench runs with 8-, 16- and 512-line frames and with framing errors
+     - open
+   * - R4
+     - major
+     - A soft reset in mid-segment leaves a cut segment in the FIFO, so counting
+       bytes puts ``mm_sync`` on a data word.
+     - Counts are exact. The pipeline reset implies the output reset, which
+       flushes both FIFO sides, and the framer drops words until its next
+       header.
+     - bench: each reset in mid-segment, ``mm_sync`` checked on the next header
+     - open
+   * - R5
+     - major
+     - A pixel reset alone moves the write pointer to 0 while the read pointer
+       stays, so the core reads stale entries and a partial frame.
+     - The pixel reset clears the FIFO's read side through a synchronized copy.
+       Nothing is forwarded until the next rising ``pix_fval``.
+     - bench: pixel reset in mid-line
+     - open
+   * - R6
+     - major
+     - The two-port macro's Liberty times ``B_DOUT`` from ``B_CLK`` only, so
+       BIST reads at 116 MHz would cross clocks untimed.
+     - ``idc_clock_mux`` puts clk_core on the read side while BIST runs.
+     - sign-off timing in ``bist``; BIST on the final netlist; crossings
+     - open
+   * - R7
+     - minor
+     - BIST started while frames flow overwrites the strip being coded.
+     - A start needs both reset bits, else an error bit is set. Memory enables
+       are low for a cycle around each BIST enable change.
+     - bench: BIST pass, refused start, detected stuck bit
+     - open
+   * - R8
+     - minor
+     - With ``scan_en`` held in every mode the scan enable tree and the capture
+       cycle are never timed.
+     - ``shift`` holds only ``test_mode``. ``scan_en`` and ``rst_n`` are timed.
+     - sign-off timing in ``shift``; scan flush simulation
+     - open
+   * - R9
+     - major
+     - The macro columns of the first plan did not fit between the strip-store
+       bands or along the west edge.
+     - SIG unrotated in the encoder band, OUT alone on the east edge, L1 over L3
+       at the west edge and L2 in a second column.
+     - floorplan script and the CI floorplan check
+     - open
+   * - R10
+     - major
+     - The 16-line virus run keeps every unit busy for only about 18% of its
+       cycles, so whole-run power understates the hot spot.
+     - The workload prints the window of the first segment's coding, and power
+       and IR are taken over it.
+     - sign-off power and IR; the project's 1.25x and clock-buffer IR script
+     - open
+   * - R11
+     - major
+     - The mm hold from the pad reaches zero at a 2.0 ns tree, and at 3.5 ns the
+       output misses by 0.19 ns.
+     - The pixel and mm budgets count from the clock pad. The tree aims at
+       2.0 ns.
+     - sign-off slack on ``mm_*``; the project's clock insertion script
+     - open
+   * - S1
+     - major
+     - A pipeline reset alone left pixel capture running, so its FIFO overflowed
+       and the transform restarted mid-frame. A pixel reset alone left the
+       transform's partial strip for the next frame to complete.
+     - The pipeline reset implies the pixel reset. The pixel reset drops the
+       partial strip in the transform and the assembler. After either, capture
+       resumes at the next rising ``pix_fval``.
+     - bench: each reset alone during a frame, the stream checked against the
+       model
+     - open
+   * - S2
+     - major
+     - The reset bits that guard BIST were checked only at the start, so
+       clearing them during a run let traffic meet macros still on their BIST
+       ports and a switched clock mux.
+     - The hardware holds the pipeline and output resets while BIST runs and
+       until the clock mux is back on clk_mm.
+     - bench: reset bits cleared during a BIST run
+     - open

@@ -1,0 +1,97 @@
+# Sign-off of the chip level: the implementation's part
+include = "signoff/idc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/idc_chip.v"
+def = "build/pnr/final.def"
+gds = "build/gds/idc_chip.gds"
+
+# corners, with the pad ring's Liberty beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/idc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/idc_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/idc_bist.sdc"]
+
+# The SRAM models wrap the kit's behaviour and let the bench stick one read bit
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+# ports that the specification's budgets leave out
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+# rst_n is asynchronous and bounded by the crossings' maximum delay
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+driver = "sg13g2_buf_4"
+
+# irq is a level that the host polls or takes as an interrupt
+[[timing.port]]
+name = "irq"
+modes = ["func", "bist"]
+load_ff = 5000
+
+# scan shift and capture on the tester at 20 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 5000
+
+# asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_sck", "spi_mosi"]
+reason = "SPI is asynchronous to clk_core and oversampled through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the chip reset asserts asynchronously and is released by each domain's own synchronizer"
