@@ -3,14 +3,6 @@
 # pixel port
 set_input_delay -clock clk_pix 15.0 [get_ports {pix_data[*] pix_lval pix_fval}]
 
-# scan inputs
-set scan_data [get_pins -quiet */SCD]
-if {[llength $scan_data]} {
-  # pix_data[7:0] also feed the first flops of the scan chains, which sit in all three domains.
-  # Scan data matters only in shift, so we cut it in the functional modes once the chains exist.
-  set_false_path -from [get_ports {pix_data[0] pix_data[1] pix_data[2] pix_data[3] pix_data[4] pix_data[5] pix_data[6] pix_data[7]}] -to $scan_data
-}
-
 # mass-memory port
 set_input_delay -clock clk_mm -max 16.25 [get_ports mm_ready]
 set_input_delay -clock clk_mm -min 2.0 [get_ports mm_ready]

@@ -28,7 +28,7 @@ make_tracks TopMetal2
 # The ring stands 60 um inside the die edge to leave room for the seal ring.
 set pad_offset 60
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $pad_offset
+  -corner_site sg13g2_ioSite -offset $pad_offset
 
 proc pad_names {side entries} {
   set names {}

@@ -17,7 +17,7 @@ pdn_inputs = flow/pdn.tcl flow/memories.tcl $(PNR)/scan.odb
 place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 
-.PHONY: setup floorplan scan pdn place picture check-floorplan check-floorplan-selftest FORCE
+.PHONY: setup floorplan scan pdn place picture doc-picture check-floorplan check-floorplan-selftest FORCE
 setup: $(PNR)/setup.odb
 floorplan: $(PNR)/floorplan.odb
 scan: $(PNR)/scan.odb
@@ -51,6 +51,11 @@ picture: $(PNR)/place.png
 $(PNR)/place.png: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1
+
+# The README's picture, 640 pixels across the 2.4 mm die
+doc-picture: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
+	PICTURE_DEF=$< PICTURE=doc/images/layout.png PICTURE_RESOLUTION=3.75 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/doc_picture.log 2>&1
 
 # floorplan check
 CHECK_FLOORPLAN = CHECK_SETTINGS="$(PNR)/floorplan.settings $(PNR)/place.settings" \
