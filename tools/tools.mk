@@ -2,7 +2,7 @@
 
 SYNTH_RUN = gatesyn
 PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
-SIM_RUN = poppy sim
+SIM_RUN = poppy sim --threads 2 --build-threads 2
 EQ_RUN = eqcheck
 EQ_REFERENCE = gatesyn ref
 
@@ -60,3 +60,10 @@ eqcheck: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads
 	@echo 'eqcheck: $(EQ_NETLIST) against rtl/'
 	@cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+# the four tools must be on the machine
+.PHONY: tools-check
+tools-check:
+	@for command in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
