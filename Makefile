@@ -21,8 +21,10 @@ test:
 	bash .ci/run
 
 # sign-off of function alone: lock, design, bench and mutants
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff-function:
-	$(SIGNOFF) run signoff/idc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/idc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed layout
 signoff-early: $(BUILD)/pnr/place.def
