@@ -12,7 +12,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 
-.PHONY: all test signoff-function signoff-early signoff
+.PHONY: all test signoff-function signoff-early signoff check-place
 
 all: place
 
@@ -29,3 +29,14 @@ signoff-function:
 # constraints and taps on the placed layout
 signoff-early: $(BUILD)/pnr/place.def
 	$(SIGNOFF) run signoff/idc.toml --early $(BUILD)/pnr/place.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+# the placed database in each mode: constraints, legal placement, macros and supplies
+check-place: $(BUILD)/pnr/place.odb
+	@for mode in func shift bist; do \
+	  PNR_DIR=$(BUILD)/pnr CHECK_SDC=constraints/idc_$$mode.sdc $(PNR_RUN) flow/check_place.tcl \
+	    > $(BUILD)/pnr/check_place_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_place)|ERROR' $(BUILD)/pnr/check_place_$$mode.log | head -20; \
+	  if grep -iE 'not found|matches no' $(BUILD)/pnr/check_place_$$mode.log; then \
+	    echo "check_place: FAIL, a constraint of $$mode matches nothing"; exit 1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
