@@ -23,3 +23,8 @@ set_disable_timing -from A -to X [get_cells u_core.u_clock_reset.u_clock_mux.u_g
 source $sdc_dir/idc_board.sdc
 source $sdc_dir/idc_ports.sdc
 source $sdc_dir/idc_exceptions.sdc
+
+# mass-memory port during BIST
+# BIST holds the output reset, so the mm port and the FIFO's read side, then on clk_core, never
+# act on mm_ready; its board budget of 16.25 ns would otherwise run into the crossing bound.
+set_false_path -from [get_ports mm_ready] -to [get_clocks clk_core]

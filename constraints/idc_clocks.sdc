@@ -10,14 +10,4 @@ set_clock_uncertainty -setup [expr {0.03 * $pix_period}] [get_clocks clk_pix]
 set_clock_uncertainty -setup [expr {0.03 * $mm_period}] [get_clocks clk_mm]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_pix clk_mm}]
 
-# on-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# The flow sources the constraints again after clock tree synthesis with clock_tree_built set,
-# and from then on the clocks arrive through the tree.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
+source [file join [file dirname [info script]] idc_variation.sdc]
