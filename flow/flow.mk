@@ -1,6 +1,7 @@
-# Layout up to a placed database
+# Layout from the netlist to a filled GDS
 
 PNR := $(BUILD)/pnr
+GDS := $(BUILD)/gds
 PNR_NETLIST ?= $(BUILD)/synth/idc_chip.v
 PNR_SDC ?= constraints/idc_func.sdc
 PNR_SDC_FILES ?= $(wildcard constraints/*.sdc)
@@ -16,13 +17,23 @@ scan_inputs = flow/scan.tcl $(PNR)/floorplan.odb
 pdn_inputs = flow/pdn.tcl flow/memories.tcl $(PNR)/scan.odb
 place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+stitch_inputs = flow/stitch.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+cts_inputs = flow/cts.tcl flow/kit.tcl $(PNR)/stitch.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+route_inputs = flow/route.tcl flow/kit.tcl $(PNR)/cts.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 
-.PHONY: setup floorplan scan pdn place picture doc-picture check-floorplan check-floorplan-selftest FORCE
+.PHONY: setup floorplan scan pdn place stitch cts route finish gds picture doc-picture \
+  check-floorplan check-floorplan-selftest FORCE
 setup: $(PNR)/setup.odb
 floorplan: $(PNR)/floorplan.odb
 scan: $(PNR)/scan.odb
 pdn: $(PNR)/pdn.odb
 place: $(PNR)/place.odb
+stitch: $(PNR)/stitch.odb
+cts: $(PNR)/cts.odb
+route: $(PNR)/route.odb
+finish: $(PNR)/final.odb
+gds: $(GDS)/idc_chip.gds
 
 # Each stage runs again only when the content of its inputs changes. The stamp holds
 # their checksums and the command, and is rewritten only when that text changes, so
@@ -38,6 +49,10 @@ $(PNR)/floorplan.inputs: $(PNR)/setup.odb
 $(PNR)/scan.inputs: $(PNR)/floorplan.odb
 $(PNR)/pdn.inputs: $(PNR)/scan.odb
 $(PNR)/place.inputs: $(PNR)/pdn.odb
+$(PNR)/stitch.inputs: $(PNR)/place.odb
+$(PNR)/cts.inputs: $(PNR)/stitch.odb
+$(PNR)/route.inputs: $(PNR)/cts.odb
+$(PNR)/finish.inputs: $(PNR)/route.odb
 
 $(PNR)/%.odb: $(PNR)/%.inputs
 	@test -n '$(PNR_RUN)' || { echo 'PNR_RUN is not set: tools/tools.mk defines it'; exit 1; }
@@ -45,6 +60,38 @@ $(PNR)/%.odb: $(PNR)/%.inputs
 	@$(PNR_ENV) $(PNR_RUN) flow/$*.tcl > $(PNR)/$*.log 2>&1 || { tail -20 $(PNR)/$*.log; exit 1; }
 
 $(PNR)/%.def: $(PNR)/%.odb ;
+$(PNR)/chains.txt: $(PNR)/stitch.odb ;
+
+# The last stage writes the database under the name that sign-off reads.
+$(PNR)/final.odb: $(PNR)/finish.inputs
+	@test -n '$(PNR_RUN)' || { echo 'PNR_RUN is not set: tools/tools.mk defines it'; exit 1; }
+	@echo 'layout: finish'
+	@$(PNR_ENV) $(PNR_RUN) flow/finish.tcl > $(PNR)/finish.log 2>&1 || { tail -20 $(PNR)/finish.log; exit 1; }
+
+$(PNR)/final.def $(PNR)/final.v: $(PNR)/final.odb ;
+
+# GDS
+# The routed DEF is streamed with the cells', pads' and memories' layouts, then the
+# kit's seal ring and fill go into the top cell.
+KLAYOUT ?= klayout
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+  $(KLAYOUT) -n sg13g2 -zz
+DIE_SIZE = 2400
+# The kit's Activ and poly fill had not ended after six minutes and 16 GB on this die.
+FILL_OPTIONS ?= -rd no_activ
+
+$(GDS)/idc_chip.gds: $(PNR)/final.def flow/gds.py
+	@mkdir -p $(GDS)
+	@echo 'gds: idc_chip'
+	@$(PYTHON_EXE) flow/gds.py --def $< --out $(GDS)/merged.gds > $(GDS)/gds.log 2>&1 \
+	  || { tail -20 $(GDS)/gds.log; exit 1; }
+	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$(GDS)/merged.gds -rd output=$(GDS)/sealed.gds >> $(GDS)/gds.log 2>&1 \
+	  || { tail -20 $(GDS)/gds.log; exit 1; }
+	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py $(FILL_OPTIONS) -rd output_file=$(GDS)/filled.gds \
+	  $(GDS)/sealed.gds >> $(GDS)/gds.log 2>&1 || { tail -20 $(GDS)/gds.log; exit 1; }
+	@mv $(GDS)/filled.gds $@
 
 # picture
 picture: $(PNR)/place.png

@@ -1,0 +1,309 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+read_corners
+read_db $::env(PNR_DIR)/place.odb
+set block [ord::get_db_block]
+set clock_ports {clk_core clk_pix clk_mm}
+
+# clock domains
+# A clock pin is traced back to the clock ports through pads, buffers, gates and the
+# BIST clock mux, counting inverters on the way. The output FIFO's read side sees
+# both clk_core and clk_mm behind the mux, and belongs to clk_mm.
+proc net_clocks {net} {
+  global clocks_of clock_ports
+  set name [$net getName]
+  if {[info exists clocks_of($name)]} {
+    return $clocks_of($name)
+  }
+  set clocks_of($name) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[lsearch $clock_ports [$bterm getName]] >= 0} {
+      lappend found [list [$bterm getName] 0]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set inverting 0
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* $master]} {
+      continue
+    } elseif {[string match sg13g2_IOPad* $master]} {
+      set inputs [list [$inst findITerm pad]]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set inputs [list [$inst findITerm CLK]]
+    } else {
+      set inverting [string match sg13g2_inv* $master]
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+    }
+    foreach input $inputs {
+      if {[$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [net_clocks [$input getNet]] {
+        lassign $source port inverted
+        lappend found [list $port [expr {$inverted ^ $inverting}]]
+      }
+    }
+  }
+  set clocks_of($name) [lsort -unique $found]
+  return $clocks_of($name)
+}
+
+proc flop_domain {flop} {
+  set sources [net_clocks [[$flop findITerm CLK] getNet]]
+  set ports [lsort -unique [lmap source $sources {lindex $source 0}]]
+  if {$ports eq {clk_core clk_mm}} {
+    set port clk_mm
+  } elseif {[llength $ports] == 1} {
+    set port [lindex $ports 0]
+  } else {
+    error "[$flop getName]: clock from '$ports'"
+  }
+  set edges [lsort -unique [lmap source $sources {
+    if {[lindex $source 0] ne $port} continue
+    lindex $source 1
+  }]]
+  if {[llength $edges] != 1} {
+    error "[$flop getName]: both edges of $port"
+  }
+  return [list $port [lindex $edges 0]]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [flop_domain $inst] domain inverted
+    set domain_of([$inst getName]) $domain
+    set falling([$inst getName]) $inverted
+    lappend flops $inst
+  }
+}
+
+# chain ends
+# A chain must end on a flop whose data comes through logic from flops of its own
+# domain alone. A synchronizer's first stage there fails the crossing checks, so flops
+# fed by a port, a tie cell or straight from another flop never end a chain.
+proc ends_cleanly {flop} {
+  global domain_of
+  set domain $domain_of([$flop getName])
+  set data [[$flop findITerm D] getNet]
+  if {$data eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  set pending [list $data]
+  set seen {}
+  set own 0
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > 400 || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        if {$domain_of([$inst getName]) ne $domain} {
+          return 0
+        }
+        set own 1
+      } elseif {[string match sg13g2_tie* $master] || [[$inst getMaster] isBlock]} {
+        return 0
+      } else {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $own
+}
+
+# chain order
+# Each domain's flops are cut into bands by height, one band a chain, and each band is
+# walked in columns from west to east, up one column and down the next. Flops on the
+# falling edge go first, so that their captured value is shifted out before the chain
+# overwrites it.
+proc location {flop} {
+  lassign [$flop getLocation] x y
+  return [list $x $y]
+}
+
+proc order_band {members column_width} {
+  global falling
+  set leading {}
+  set walk {}
+  set x_min [lindex [lsort -integer [lmap flop $members {lindex [location $flop] 0}]] 0]
+  foreach flop $members {
+    lassign [location $flop] x y
+    if {$falling([$flop getName])} {
+      lappend leading [list $flop 0 $y]
+      continue
+    }
+    set column [expr {($x - $x_min) / $column_width}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend walk [list $flop $column $key]
+  }
+  set walk [lsort -integer -index 2 $walk]
+  set walk [lsort -integer -index 1 $walk]
+  return [lmap entry [concat $leading $walk] {lindex $entry 0}]
+}
+
+proc move_end {chain} {
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    set flop [lindex $chain $i]
+    if {[ends_cleanly $flop]} {
+      return [concat [lreplace $chain $i $i] [list $flop]]
+    }
+  }
+  error "no flop of the chain can end it"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set column_width [expr {40 * $dbu}]
+set chain_domains {clk_core clk_core clk_core clk_core clk_core clk_core clk_pix clk_mm}
+set chains {}
+foreach domain [lsort -unique $chain_domains] {
+  set count [llength [lsearch -all $chain_domains $domain]]
+  set members [lsort -integer -index 1 [lmap flop $flops {
+    if {$domain_of([$flop getName]) ne $domain} continue
+    list $flop [lindex [location $flop] 1]
+  }]]
+  set total [llength $members]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    set band_flops [lmap entry [lrange $members $first $last] {lindex $entry 0}]
+    lappend band_chains($domain) [move_end [order_band $band_flops $column_width]]
+  }
+}
+foreach domain $chain_domains {
+  set band_chains($domain) [lassign $band_chains($domain) chain]
+  lappend chains $chain
+}
+
+# stitching
+# Each flop's SCD leaves its own Q for the Q of the flop before it. The first takes the
+# pix_data pad's output, and the last drives the scan output into the test_mode mux in
+# front of the mm_data pads.
+proc q_net {flop} {
+  set q [$flop findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_q"]
+    $q connect $net
+  }
+  return [$q getNet]
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf* $master]} {
+      return
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Each scan input passes an AND with test_mode before the first flop, so in the functional
+# modes the case analysis of test_mode leaves no path from a pixel pad into another clock's
+# scan flops.
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+
+set record [open $::env(PNR_DIR)/chains.txt w]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  set pad [$block findInst u_pad_pix_data_$index]
+  set gate [odb::dbInst_create $block $and_master u_scan_in_gate_$index]
+  set first_location [[lindex $chain 0] getLocation]
+  $gate setLocation [lindex $first_location 0] [lindex $first_location 1]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [[$pad findITerm p2c] getNet]
+  [$gate findITerm B] connect $test_mode_net
+  set previous [odb::dbNet_create $block scan_in_$index]
+  [$gate findITerm X] connect $previous
+  foreach flop $chain {
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [q_net $flop]
+  }
+  set scan_output [[$block findInst u_scan_mux_$index] findITerm A1]
+  set tie [$scan_output getNet]
+  $scan_output disconnect
+  $scan_output connect $previous
+  if {$tie ne "NULL"} {
+    remove_unloaded $tie
+  }
+
+  set domain [lindex $chain_domains $index]
+  puts "chain $index: $domain, [llength $chain] flops, pix_data\[$index\] to mm_data\[$index\],\
+    ends on [[lindex $chain end] getName]"
+  puts $record "# chain $index $domain [llength $chain] pix_data\[$index\] mm_data\[$index\]"
+  set position 0
+  foreach flop $chain {
+    set edge [expr {$falling([$flop getName]) ? "fall" : "rise"}]
+    puts $record "$index $position $edge [$flop getName]"
+    incr position
+  }
+}
+close $record
+
+global_connect
+
+# repair of the new nets
+# The scan inputs and outputs cross the die from their pads, so their wires get
+# buffered here before the clock tree is built.
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $::env(PNR_DIR)/stitch.odb
+write_def $::env(PNR_DIR)/stitch.def
