@@ -26,14 +26,14 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff-function:
 	$(SIGNOFF) run signoff/idc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# constraints and taps on the placed layout
-signoff-early: $(BUILD)/pnr/place.def
-	$(SIGNOFF) run signoff/idc.toml --early $(BUILD)/pnr/place.def -j $(THREADS) --out $(BUILD)/signoff/early
+# constraints and taps on the placed and stitched layout
+signoff-early: $(BUILD)/pnr/stitch.def
+	$(SIGNOFF) run signoff/idc.toml --early $(BUILD)/pnr/stitch.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# the placed database in each mode: constraints, legal placement, macros and supplies
-check-place: $(BUILD)/pnr/place.odb
+# the placed and stitched database in each mode: constraints, legal placement, macros and supplies
+check-place: $(BUILD)/pnr/stitch.odb
 	@for mode in func shift bist; do \
-	  PNR_DIR=$(BUILD)/pnr CHECK_SDC=constraints/idc_$$mode.sdc $(PNR_RUN) flow/check_place.tcl \
+	  PNR_DIR=$(BUILD)/pnr CHECK_DB=$(BUILD)/pnr/stitch.odb CHECK_SDC=constraints/idc_$$mode.sdc $(PNR_RUN) flow/check_place.tcl \
 	    > $(BUILD)/pnr/check_place_$$mode.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|check_place)|ERROR' $(BUILD)/pnr/check_place_$$mode.log | head -20; \
 	  if grep -iE 'not found|matches no' $(BUILD)/pnr/check_place_$$mode.log; then \

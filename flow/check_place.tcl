@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 read_corners
-read_db $::env(PNR_DIR)/place.odb
+read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
 set failures 0

@@ -8,6 +8,11 @@ synth = "build/synth/idc_chip.v"
 def = "build/pnr/final.def"
 gds = "build/gds/idc_chip.gds"
 
+# A DEF brings no LEF of its own, so the pad ring's view joins the platform's cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+
 # corners, with the pad ring's Liberty beside the cells
 [[corner]]
 name = "slow_1p08V_125C"
@@ -95,3 +100,14 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the chip reset asserts asynchronously and is released by each domain's own synchronizer"
+
+# scan, stitched at layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan chains are stitched after placement and are compared with scan_en and test_mode held at 0"
+
+# The board's 5 pF lies beyond the output pads' own Liberty limits, though inside their tables.
+[[timing.macro_pin]]
+name = ["u_pad_mm_data_*/pad", "u_pad_mm_valid/pad", "u_pad_mm_sync/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the board's 5 pF load on every output is above the pad's 2.1 pF limit; the pad's tables reach 30 pF"
