@@ -29,7 +29,7 @@ $(SYNTH)/idc_chip.v $(SYNTH)/cells.txt &: tools/synth.tcl $(RTL_FILES) $(SDC_FIL
 # folder with its inputs copied one level below. The stages of synthesis guide the search.
 # eqcheck takes the kit's pads for boxes, which would stop the constants on scan_en and test_mode
 # at their pads, so the check reads the pads' functions from eqcheck_pads.lib instead.
-EQ_NETLIST ?= $(BUILD)/pnr/place.v
+EQ_NETLIST ?= $(BUILD)/pnr/stitch.v
 EQ_DIR = $(BUILD)/eqcheck
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
