@@ -67,3 +67,7 @@ tools-check:
 	@for command in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
+
+# gate-level simulation with the kit's cell models
+# The cells run without their specify blocks, and the netlist takes the benches' time unit.
+SIM_GATE_FLAGS = -nospecify --timescale 1ns/1ps
