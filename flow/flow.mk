@@ -105,17 +105,21 @@ doc-picture: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/doc_picture.log 2>&1
 
 # floorplan check
+# The check reads the stitched DEF, so the chains are held to the plan as well. On a DEF
+# that is only placed it leaves the chain items out and says so.
 CHECK_FLOORPLAN = CHECK_SETTINGS="$(PNR)/floorplan.settings $(PNR)/place.settings" \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(PNR)/place.def
-	@CHECK_DEF=$< $(CHECK_FLOORPLAN) > $(PNR)/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|check_floorplan)' $(PNR)/check_floorplan.log; \
+check-floorplan: $(PNR)/stitch.def $(PNR)/chains.txt
+	@CHECK_DEF=$< CHECK_CHAINS=$(PNR)/chains.txt $(CHECK_FLOORPLAN) > $(PNR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(PNR)/check_floorplan.log; \
 	  grep -q '^check_floorplan: PASS' $(PNR)/check_floorplan.log && exit $$status; exit 1
 
-# The self-test turns SB0 upside down in a copy of the placed DEF, so that its pins
-# face the north pads, and passes only if the check fails on exactly that memory.
-check-floorplan-selftest: $(PNR)/place.def
+# The self-test turns SB0 upside down in a copy of the stitched DEF, so that its pins
+# face the north pads, and passes only if the check fails on exactly that memory. A
+# second copy loses the SCD connection of chain 3's 101st flop, which must break chain 3
+# and leave the flops behind it on no chain.
+check-floorplan-selftest: $(PNR)/stitch.def $(PNR)/chains.txt
 	@sed -E '/u_sram_sb0[^ ]* RM_/ s/\) N ;$$/) FS ;/' $< > $(PNR)/selftest_turned.def
 	@grep -q 'u_sram_sb0[^ ]* RM_.*) FS ;' $(PNR)/selftest_turned.def || \
 	  { echo 'check-floorplan-selftest: SB0 does not stand upright in $<'; exit 1; }
@@ -125,3 +129,15 @@ check-floorplan-selftest: $(PNR)/place.def
 	@grep -q '^FAIL  orientation *u_sram_sb0 ' $(PNR)/selftest.log || \
 	  { echo 'check-floorplan-selftest: FAIL, the turned memory went unseen'; exit 1; }
 	@echo 'check-floorplan-selftest: PASS, the turned SB0 was caught'
+	@flop=$$(awk '$$1 == 3 && $$2 == 100 {print $$4}' $(PNR)/chains.txt); \
+	  FLOP="$$flop" perl -pe 's/ \( \Q$$ENV{FLOP}\E SCD \)//' $< > $(PNR)/selftest_broken.def; \
+	  cmp -s $< $(PNR)/selftest_broken.def && \
+	  { echo "check-floorplan-selftest: no SCD of $$flop in $<"; exit 1; }; true
+	@if CHECK_DEF=$(PNR)/selftest_broken.def CHECK_CHAINS=$(PNR)/chains.txt $(CHECK_FLOORPLAN) \
+	  > $(PNR)/selftest_broken.log 2>&1; then \
+	  echo 'check-floorplan-selftest: FAIL, the check passed a broken chain'; exit 1; fi
+	@grep -E '^FAIL' $(PNR)/selftest_broken.log
+	@grep -q '^FAIL  chain 3 ' $(PNR)/selftest_broken.log && grep -q '^FAIL  chains ' $(PNR)/selftest_broken.log \
+	  && ! grep -qE '^FAIL  (chain [0-24-7]|orientation) ' $(PNR)/selftest_broken.log || \
+	  { echo 'check-floorplan-selftest: FAIL, the broken link went unseen'; exit 1; }
+	@echo 'check-floorplan-selftest: PASS, the broken link of chain 3 was caught'

@@ -284,8 +284,8 @@ dict for {side names} $planned_pads {
 
 # scan
 # Every flop must be a scan flop, and every scan enable, of flops and clock gates
-# alike, must trace back through buffers and pairs of inverters to one net that the
-# scan_en pad reaches.
+# alike, must trace back through buffers, hold delay cells and pairs of inverters to one
+# net that the scan_en pad reaches.
 proc root_net {net} {
   set inverted 0
   while {$net ne "NULL"} {
@@ -301,7 +301,7 @@ proc root_net {net} {
     set master [[[$driver getInst] getMaster] getName]
     if {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match sg13g2_buf_* $master]} {
+    } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -359,6 +359,287 @@ if {[dict size $roots] == 1 && ![string match "* inverted" [lindex [dict keys $r
   }
 }
 verdict $reaches scan "the scan enables reach the scan_en pad"
+
+# scan chains
+# Before stitching every SCD sits on its own flop's Q, and the chain checks wait for a
+# stitched DEF. Links are traced forward through buffers, delay cells, inverter pairs and
+# the scan input's AND with test_mode, as repair and hold fixing leave them.
+set scan_flop_list [lmap inst $cells {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set stitched 0
+foreach flop $scan_flop_list {
+  set scan_data [[$flop findITerm SCD] getNet]
+  if {$scan_data ne "NULL" && [lindex [root_net $scan_data] 0] ne [[$flop findITerm Q] getNet]} {
+    set stitched 1
+    break
+  }
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc scan_loads {net} {
+  global test_mode_root
+  set found {}
+  set pending [list [list $net 0]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+        lappend found [list $inst $inverted]
+      } elseif {[string match u_scan_mux_* [$inst getName]] && $pin eq "A1"} {
+        lappend found [list $inst $inverted]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend pending [list [output_net $inst] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend pending [list [output_net $inst] [expr {!$inverted}]]
+      } elseif {[string match sg13g2_and2_* $master]} {
+        set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+        if {[$other getNet] ne "NULL" && [lindex [root_net [$other getNet]] 0] eq $test_mode_root} {
+          lappend pending [list [output_net $inst] $inverted]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A clock pin is traced back through pads, buffers, inverters, clock gates and the BIST
+# clock mux to the clock ports. The output FIFO's read side sees clk_core and clk_mm behind
+# the mux and is planned as clk_mm.
+set clock_ports {clk_core clk_pix clk_mm}
+proc clock_sources {net} {
+  global clock_sources_of clock_ports
+  set name [$net getName]
+  if {[info exists clock_sources_of($name)]} {
+    return $clock_sources_of($name)
+  }
+  set clock_sources_of($name) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[lsearch $clock_ports [$bterm getName]] >= 0} {
+      lappend found [list [$bterm getName] 0]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* $master]} {
+      continue
+    }
+    set flip [string match sg13g2_inv* $master]
+    if {[string match sg13g2_IOPad* $master]} {
+      set inputs [list [$inst findITerm pad]]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set inputs [list [$inst findITerm CLK]]
+    } else {
+      set inputs [lmap input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set input
+      }]
+    }
+    foreach input $inputs {
+      if {[$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [clock_sources [$input getNet]] {
+        lappend found [list [lindex $source 0] [expr {[lindex $source 1] ^ $flip}]]
+      }
+    }
+  }
+  set clock_sources_of($name) [lsort -unique $found]
+  return $clock_sources_of($name)
+}
+
+proc flop_clock {flop} {
+  set sources [clock_sources [[$flop findITerm CLK] getNet]]
+  set ports [lsort -unique [lmap source $sources {lindex $source 0}]]
+  if {$ports eq {clk_core clk_mm}} {
+    set ports clk_mm
+  }
+  if {[llength $ports] != 1} {
+    return [list "?[join $ports +]" rise]
+  }
+  set edges [lsort -unique [lmap source $sources {
+    if {[lindex $source 0] ne $ports} continue
+    lindex $source 1
+  }]]
+  if {[llength $edges] != 1} {
+    return [list $ports both]
+  }
+  return [list $ports [expr {[lindex $edges 0] ? "fall" : "rise"}]]
+}
+
+# A first stage takes its data straight from a pad, a tie cell or a flop of another clock.
+proc first_stage {flop} {
+  set domain [lindex [flop_clock $flop] 0]
+  set data [lindex [root_net [[$flop findITerm D] getNet]] 0]
+  if {$data eq "NULL" || [llength [$data getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$data getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(IOPad|tie)} $master]} {
+      return 1
+    }
+    if {[string match sg13g2_sdf* $master] && [lindex [flop_clock [$iterm getInst]] 0] ne $domain} {
+      return 1
+    }
+  }
+  return [string match *.stage1* [$flop getName]]
+}
+
+set planned_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_pix clk_mm}
+if {!$stitched} {
+  puts "NOTE  chains         not stitched yet, chain checks left to the stitched DEF"
+} else {
+  set test_mode_root [lindex [root_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]] 0]
+  set chain_of {}
+  set chain_members {}
+  set twice 0
+  foreach index {0 1 2 3 4 5 6 7} {
+    set problems {}
+    set members {}
+    set pad [$block findInst u_pad_pix_data_$index]
+    set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
+    set end ""
+    while {$net ne "NULL"} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        lappend problems "[llength $loads] scan loads after position [llength $members]"
+        break
+      }
+      lassign [lindex $loads 0] inst inverted
+      if {$inverted} {
+        lappend problems "inverted link before position [llength $members]"
+      }
+      if {[string match u_scan_mux_* [$inst getName]]} {
+        set end [$inst getName]
+        break
+      }
+      if {[dict exists $chain_of [$inst getName]]} {
+        lappend problems "[$inst getName] already on chain [dict get $chain_of [$inst getName]]"
+        incr twice
+        break
+      }
+      dict set chain_of [$inst getName] $index
+      lappend members $inst
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {$net eq "NULL"} {
+      lappend problems "open after position [llength $members]"
+    }
+    if {$end ne "u_scan_mux_$index"} {
+      lappend problems "ends on '$end', not u_scan_mux_$index"
+    } else {
+      set mux [$block findInst $end]
+      set select [lindex [root_net [[$mux findITerm S] getNet]] 0]
+      set pad_out [[$block findInst u_pad_mm_data_$index] findITerm c2p]
+      if {$select ne $test_mode_root} {
+        lappend problems "$end not selected by test_mode"
+      }
+      if {[lindex [root_net [$pad_out getNet]] 0] ne [output_net $mux]} {
+        lappend problems "$end does not drive mm_data\[$index\]"
+      }
+    }
+
+    set planned [lindex $planned_chain_clocks $index]
+    set edges {}
+    set strays 0
+    foreach flop $members {
+      lassign [flop_clock $flop] domain edge
+      if {$domain ne $planned} {
+        incr strays
+      }
+      lappend edges $edge
+    }
+    if {$strays > 0} {
+      lappend problems "$strays flops off $planned"
+    }
+    set first_rise [lsearch $edges rise]
+    if {[lsearch [lrange $edges $first_rise end] fall] >= 0 || [lsearch $edges both] >= 0} {
+      lappend problems "falling-edge flops behind rising ones"
+    }
+    set last_text ""
+    if {[llength $members] > 0} {
+      set last [lindex $members end]
+      set last_text ", ends on [$last getName]"
+      if {[first_stage $last]} {
+        lappend problems "ends on a synchronizer's first stage"
+      }
+    }
+    dict set chain_members $index $members
+    dict lappend chain_lengths $planned [llength $members]
+    if {[llength $problems] == 0} {
+      set text "[llength $members] flops on $planned, pix_data\[$index\] to mm_data\[$index\]$last_text"
+    } else {
+      set text "[llength $members] flops traced: [join $problems {, }]"
+    }
+    verdict [expr {[llength $problems] == 0}] "chain $index" $text
+  }
+
+  set on_chains [dict size $chain_of]
+  verdict [expr {$on_chains == [llength $scan_flop_list] && $twice == 0}] chains \
+    "$on_chains of [llength $scan_flop_list] scan flops on the eight chains, $twice twice"
+  set spreads {}
+  set balanced 1
+  dict for {domain lengths} $chain_lengths {
+    set sorted [lsort -integer $lengths]
+    set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+    if {$spread > 1} {
+      set balanced 0
+    }
+    lappend spreads "$domain [lindex $sorted 0] to [lindex $sorted end]"
+  }
+  verdict $balanced balance "flops a chain: [join $spreads {, }], at most one apart"
+
+  # The flush bench takes its lengths from the stitch's record, so it must match the DEF.
+  if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+    set recorded {}
+    set channel [open $::env(CHECK_CHAINS)]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(\d+) (\d+) (rise|fall) (.+)$} $line -> index position edge name]} {
+        dict lappend recorded $index $name
+      }
+    }
+    close $channel
+    set differing {}
+    dict for {index members} $chain_members {
+      set names [lmap flop $members {$flop getName}]
+      if {![dict exists $recorded $index] || [dict get $recorded $index] ne $names} {
+        lappend differing $index
+      }
+    }
+    verdict [expr {[llength $differing] == 0}] record \
+      "[file tail $::env(CHECK_CHAINS)] [expr {[llength $differing] ? "differs on chains [join $differing {, }]" : "lists every chain in the traced order"}]"
+  }
+}
 
 # rows, tracks and layers
 set rows [llength [$block getRows]]

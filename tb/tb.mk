@@ -61,3 +61,73 @@ regress-x:
 	$(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top idc_tb $(TB_SOURCES) \
 	  +test=full +period_ns=$(TB_PERIOD) > $(TB_BUILD)/runs/full-x.log 2>&1; \
 	  tail -1 $(TB_BUILD)/runs/full-x.log; grep -q '^BENCH PASS' $(TB_BUILD)/runs/full-x.log
+
+# Scan flush and unknowns after reset on the layout's netlists
+GATE_CELL_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(TB_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(TB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach memory,$(MEMORIES),$(TB_SRAM_MODELS)/$(memory).v)
+GATE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL $(GATE_CELL_MODELS)
+SCAN_BUILD = $(TB_BUILD)/scan
+CHAINS_FILE = $(BUILD)/pnr/chains.txt
+
+# The falling-edge flops that lead chains 1 and 7 take their bit at the falling edge, half a
+# cycle ahead of the first rising flop, so a chain shifts in as many cycles as it has rising flops.
+scan_lengths = $$(awk '$$3 == "rise" {count[$$1]++} END {for (k in count) printf "+chain_length_%s=%d ", k, count[k] + ($(2) == k)}' $(1))
+
+define scan_flush
+	@$(GATE_SIM) --top idc_scan_flush_tb $(1) tb/scan_flush_tb.sv $(call scan_lengths,$(CHAINS_FILE),$(3)) \
+	  > $(SCAN_BUILD)/$(2).log 2>&1; status=$$?; \
+	  grep -oE '^chain [0-7]:.*|FLUSH (PASS|FAIL).*' $(SCAN_BUILD)/$(2).log | sed 's|^|$(2): |'; \
+	  grep -q '^FLUSH PASS' $(SCAN_BUILD)/$(2).log && [ $$status -eq 0 ]
+endef
+
+.PHONY: scan-flush scan-flush-selftest xprop xprop-selftest
+
+scan-flush: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
+	@mkdir -p $(SCAN_BUILD)
+	$(call scan_flush,$(BUILD)/pnr/stitch.v,flush_stitch,-1)
+	@if [ ! -e $(BUILD)/pnr/final.v ]; then echo 'scan-flush: no final.v, only stitch.v checked'; \
+	  elif [ $(BUILD)/pnr/final.v -ot $(BUILD)/pnr/stitch.odb ]; then \
+	  echo 'scan-flush: final.v is older than the stitch and was not checked'; \
+	  else $(MAKE) -s scan-flush-final; fi
+
+.PHONY: scan-flush-final
+scan-flush-final:
+	@mkdir -p $(SCAN_BUILD)
+	$(call scan_flush,$(BUILD)/pnr/final.v,flush_final,-1)
+
+# Chain 3 is expected one cycle longer than it is, and the flush must fail on that chain alone.
+scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
+	@mkdir -p $(SCAN_BUILD)
+	@if $(GATE_SIM) --top idc_scan_flush_tb $(BUILD)/pnr/stitch.v tb/scan_flush_tb.sv \
+	  $(call scan_lengths,$(CHAINS_FILE),3) > $(SCAN_BUILD)/flush_selftest.log 2>&1; then \
+	  echo 'scan-flush-selftest: FAIL, the flush passed a wrong length'; exit 1; fi
+	@grep -E '^chain 3:' $(SCAN_BUILD)/flush_selftest.log
+	@grep -q '^chain 3: .* [1-9][0-9]* mismatches' $(SCAN_BUILD)/flush_selftest.log \
+	  && [ $$(grep -c ' 0 mismatches' $(SCAN_BUILD)/flush_selftest.log) -eq 7 ] \
+	  || { echo 'scan-flush-selftest: FAIL, the wrong length went unseen'; exit 1; }
+	@echo 'scan-flush-selftest: PASS, the wrong length of chain 3 was caught'
+
+# The routed netlist is taken when it is at least as new as the stitch, and it is never
+# rebuilt from here, because that reruns the layout from the clock tree on.
+XPROP_NETLIST ?= $$(if [ -e $(BUILD)/pnr/final.v ] && [ ! $(BUILD)/pnr/final.v -ot $(BUILD)/pnr/stitch.odb ]; \
+  then echo $(BUILD)/pnr/final.v; else echo $(BUILD)/pnr/stitch.v; fi)
+
+xprop: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
+	@mkdir -p $(SCAN_BUILD)
+	@netlist=$(XPROP_NETLIST); echo "xprop: $$netlist"; \
+	  $(GATE_SIM) --top idc_xprop_tb $$netlist tb/xprop_tb.sv > $(SCAN_BUILD)/xprop.log 2>&1; status=$$?; \
+	  grep -oE '^ERROR.*|XPROP (PASS|FAIL).*|.* read as .*|.* unknown in .*' $(SCAN_BUILD)/xprop.log | head -20; \
+	  grep -q '^XPROP PASS' $(SCAN_BUILD)/xprop.log && [ $$status -eq 0 ]
+
+# Without a reset every flop stays unknown, and the check must say so.
+xprop-selftest: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
+	@mkdir -p $(SCAN_BUILD)
+	@if $(GATE_SIM) --top idc_xprop_tb $(XPROP_NETLIST) tb/xprop_tb.sv +reset_ns=0 \
+	  > $(SCAN_BUILD)/xprop_selftest.log 2>&1; then \
+	  echo 'xprop-selftest: FAIL, the check passed a netlist that was never reset'; exit 1; fi
+	@grep -oE 'XPROP FAIL.*' $(SCAN_BUILD)/xprop_selftest.log || \
+	  { echo 'xprop-selftest: FAIL, no verdict'; exit 1; }
+	@echo 'xprop-selftest: PASS, the unknowns without reset were caught'
