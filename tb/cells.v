@@ -7,6 +7,10 @@ module sg13g2_or2_1 (output X, input A, input B);
   assign X = A | B;
 endmodule
 
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
+  assign X = S ? A1 : A0;
+endmodule
+
 module sg13g2_mux2_2 (output X, input A0, input A1, input S);
   assign X = S ? A1 : A0;
 endmodule
