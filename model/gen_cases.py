@@ -319,8 +319,7 @@ def case_files(case):
     summary += ["%d %d %d %d %d %d" % (s.frame, s.strip, s.depth, s.bits, s.count, s.truncated)
                 for s in segments]
     saturated = sum(s.saturated for s in segments)
-    summary.append("// saturated coefficients: %d (STATUS.SAT %s)" % (
-        saturated, "set" if saturated else "stays 0"))
+    summary.append("// coefficients beyond 15 magnitude bits: %d (the transform's gain allows none)" % saturated)
 
     return {
         "pixels.hex": "\n".join(pixels) + "\n",
