@@ -111,3 +111,36 @@ reason = "the scan chains are stitched after placement and are compared with sca
 [[timing.macro_pin]]
 name = ["u_pad_mm_data_*/pad", "u_pad_mm_valid/pad", "u_pad_mm_sync/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the board's 5 pF load on every output is above the pad's 2.1 pF limit; the pad's tables reach 30 pF"
+
+# crossings inside the chip
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_if.wr_gray", "u_core.u_out_fifo.wr_gray", "u_core.u_out_fifo.rd_gray", "u_core.u_clock_reset.u_clock_mux.on_mm"]
+reason = "Gray pointers of the two FIFOs and the clock mux's enable, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.out_hold", "u_core.u_clock_reset.pix_hold", "u_core.u_clock_reset.ram_hold", "u_core.u_clock_reset.u_sync_pix.stage2"]
+reason = "soft resets and the pixel reset's return, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pixel_if.g_record[*].stored", "u_core.u_out_fifo.head", "u_core.u_out_fifo.tail"]
+reason = "FIFO entries, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.mux_sel", "u_core.u_clock_reset.u_clock_mux.on_core"]
+to = ["u_core.u_clock_reset.u_clock_mux.mm_req_1"]
+reason = "the clock mux's request into clk_mm: mux_sel and on_core change in turn during a switch, so the term into the synchronizer changes once and cannot glitch"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_bist.bist_addr", "u_core.u_bist.bist_ren", "u_core.u_bist.bist_men", "u_core.u_bist.bist_en[8]", "u_core.u_bist.bist_check", "u_core.u_bist.bist_data", "u_core.u_out_fifo.u_sram_out.bist_error"]
+reason = "BIST's signals stand still outside a run, and during a run the output macro's read side is on clk_core"
+
+[[crossing]]
+scheme = "static"
+modes = ["bist"]
+from = ["mm_ready", "u_core.u_mm_if.low_pending", "u_core.u_mm_if.mm_valid", "u_core.u_out_fifo.slot"]
+reason = "while BIST runs the output reset holds the mm port and the FIFO's read side, so nothing crosses between them"
