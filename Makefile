@@ -20,11 +20,11 @@ all: place
 test:
 	bash .ci/run
 
-# sign-off of function alone: lock, design, bench and mutants
+# sign-off of function alone: lock, design, bench, coverage and mutants
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff-function:
-	$(SIGNOFF) run signoff/idc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/idc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed and stitched layout
 signoff-early: $(BUILD)/pnr/stitch.def
@@ -40,3 +40,16 @@ check-place: $(BUILD)/pnr/stitch.odb
 	    echo "check_place: FAIL, a constraint of $$mode matches nothing"; exit 1; fi; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# signal wiring of the routed layout on Metal1 to Metal5; the ports sit on the pads' own top metal
+.PHONY: check-signal-layers check-signal-layers-selftest
+check-signal-layers: $(BUILD)/pnr/final.def
+	@$(PYTHON) scripts/check_signal_layers.py $<
+
+# The self-test moves one Metal3 run of the routed DEF onto TopMetal1 and expects a failure.
+check-signal-layers-selftest: $(BUILD)/pnr/final.def
+	@awk '/^NETS /{n=1} n && /ROUTED Metal3/ && !done {sub(/ROUTED Metal3/, "ROUTED TopMetal1"); done=1} {print}' \
+	  $< > $(BUILD)/pnr/selftest_layers.def
+	@if $(PYTHON) scripts/check_signal_layers.py $(BUILD)/pnr/selftest_layers.def; then \
+	  echo 'check-signal-layers-selftest: FAIL, a wire on TopMetal1 passed'; exit 1; fi
+	@echo 'check-signal-layers-selftest: PASS, the wire on TopMetal1 was caught'
