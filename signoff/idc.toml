@@ -125,8 +125,8 @@ reason = "soft resets and the pixel reset's return, asserted at once and release
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_pixel_if.g_record[*].stored", "u_core.u_out_fifo.head", "u_core.u_out_fifo.tail"]
-reason = "FIFO entries, read only after the synchronized write pointer shows them written"
+from = ["u_core.u_pixel_if.g_record[*].stored"]
+reason = "pixel FIFO entries, read only after the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "other"
@@ -142,5 +142,5 @@ reason = "BIST's signals stand still outside a run, and during a run the output 
 [[crossing]]
 scheme = "static"
 modes = ["bist"]
-from = ["mm_ready", "u_core.u_mm_if.low_pending", "u_core.u_mm_if.mm_valid", "u_core.u_out_fifo.slot"]
+from = ["mm_ready", "u_core.u_mm_if.low_pending", "u_core.u_mm_if.mm_valid", "u_core.u_out_fifo.slot", "u_core.u_out_fifo.head", "u_core.u_out_fifo.tail"]
 reason = "while BIST runs the output reset holds the mm port and the FIFO's read side, so nothing crosses between them"
