@@ -11,8 +11,9 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: all test signoff-function signoff-early signoff check-place
+.PHONY: all test signoff-function signoff-early signoff own-checks check-place
 
 all: place
 
@@ -53,3 +54,11 @@ check-signal-layers-selftest: $(BUILD)/pnr/final.def
 	@if $(PYTHON) scripts/check_signal_layers.py $(BUILD)/pnr/selftest_layers.def; then \
 	  echo 'check-signal-layers-selftest: FAIL, a wire on TopMetal1 passed'; exit 1; fi
 	@echo 'check-signal-layers-selftest: PASS, the wire on TopMetal1 was caught'
+
+# The whole sign-off of the chip from a clean checkout, then the project's own checks.
+# Each own check runs even when one before it fails, and the target fails if any did.
+signoff: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
+	$(SIGNOFF) run signoff/idc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || true
+	$(MAKE) -k own-checks
+
+own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop

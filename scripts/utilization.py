@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Core utilization of the routed layout: cells, taps and macros over the core."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_views  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limit", type=float, default=52.0, help="utilization that the outline is sized for, in percent")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the limit")
+    parser.add_argument("--name", default="utilization")
+    args = parser.parse_args()
+
+    masters, sites = layout_views.read_lef(args.lef)
+    layout = layout_views.read_def(args.def_file, sites)
+    failed = False
+
+    cell_area = macro_area = 0.0
+    cells = macros = fill = 0
+    unknown = set()
+    for component in layout.components.values():
+        master = masters.get(component.master)
+        if master is None:
+            unknown.add(component.master)
+            continue
+        kind = master["class"]
+        area = master["width"] * master["height"]
+        if kind.startswith("BLOCK"):
+            macro_area += area
+            macros += 1
+        elif kind == "CORE SPACER" or "decap" in component.master or "fill" in component.master:
+            fill += 1
+        elif kind.startswith("CORE"):
+            cell_area += area
+            cells += 1
+    if unknown:
+        print(f"FAIL no LEF for {', '.join(sorted(unknown))}")
+        failed = True
+
+    left, bottom, right, top = layout.core_box()
+    core_area = (right - left) * (top - bottom)
+    percent = 100.0 * (cell_area + macro_area) / core_area
+    print(f"     core ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}) um, {core_area / 1e6:.4f} mm2")
+    print(f"     {cells} cells and taps {cell_area / 1e6:.4f} mm2, {macros} macros {macro_area / 1e6:.4f} mm2, "
+          f"{fill} fill and decap cells left out")
+    # The outline is sized for the limit, so a core that is too large fails as well as one too small.
+    verdict = "PASS" if abs(percent - args.limit) <= args.tolerance and not failed else "FAIL"
+    failed |= verdict == "FAIL"
+    print(f"{verdict} utilization {percent:.2f}%, target {args.limit:g}% within {args.tolerance:g} points")
+    print(f"{args.name}: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
