@@ -9,7 +9,9 @@ eight rows and are coded bit plane by bit plane. The coded segments leave on the
 east and south sides to the payload's mass memory at 40 MHz. The chip is built in
 IHP SG13G2 with 64 pads, about 31,000 standard cells and nine SRAM macros. It is
 signed off flat as one level, ``idc``. The top module ``idc_chip`` holds the pad
-ring and the core ``idc_core``.
+ring and the core ``idc_core``. A hierarchy would buy nothing at this size and
+would split the IR budget between the levels, since their drops add, so the
+sign-off timing is already flat timing.
 
 This document is the specification. The ports and registers, with what is seen
 at them, are in the *Didsburo-IDC interface* document. The reference model in
@@ -450,14 +452,17 @@ Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``, which into
 the board's 5 pF is the faster drive. The layout scripts give the exact
 sequence.
 
-The macros take 1.09 mm2. With about 0.65 mm2 of cells after scan and the clock
-tree, 52% utilization gives a core of about 1.83 mm square and a die of about
-2.4 mm square. The outline is fixed at RTL freeze. Every macro has all its
+The macros take 1.094 mm2 and the routed design has 0.463 mm2 of cells (run
+r03), 1.557 mm2 in all. At 52% utilization that needs a core of 2.994 mm2, so the
+outline fixed at RTL freeze is a core of 1,730.88 x 1,731.24 um in a die of
+2,301 um square. Each side keeps 285 um for the pads (180 um), the ring gap to
+the seal ring (60 um) and the core ring (45 um). The plan's first estimate of
+0.65 mm2 of cells had given a 1.83 mm core and a 2.4 mm die. Every macro has all its
 signal pins on one long edge, and that edge faces the logic that uses it:
 
 * SB0 and SB1 stand side by side along the north edge and SB2 and SB3 along the
   south edge, so the encoder and packer sit in the band between them (about
-  1,390 um tall), with the 128-bit reads entering from both sides.
+  1,347 um tall), with the 128-bit reads entering from both sides.
 * SIG stands unrotated in that band with its pins toward the encoder.
 * On the west, L1 and L3 stand rotated in one column at the edge with their pins
   east, and L2 in a second column with its pins west, so the transform logic sits

@@ -4,14 +4,22 @@ read_db $::env(PNR_DIR)/setup.odb
 set block [ord::get_db_block]
 
 # die and core
+# The core is sized for 52% utilization by the routed cells and memories. The die adds
+# the pad ring on every side: 60 um left for the seal ring, the 180 um pads and 45 um
+# between the pads and the core for the core ring.
+set core_size 1731
+set pad_offset 60
+set pad_depth 180
+set ring_clearance 45
+set margin [expr {$pad_offset + $pad_depth + $ring_clearance}]
+set die_size [expr {$core_size + 2 * $margin}]
+
 # The core's corner sits on the site width in x and the row height in y, counted
 # from the die's origin, so tracks laid from the origin stay on the cells' pins.
-set die_size 2400
-set core_size 1830
-set core_x [expr {0.48 * round(($die_size - $core_size) / 2 / 0.48)}]
-set core_y [expr {3.78 * round(($die_size - $core_size) / 2 / 3.78)}]
-set core_width [expr {0.48 * floor($core_size / 0.48)}]
-set core_height [expr {3.78 * floor($core_size / 3.78)}]
+set core_x [expr {0.48 * round($margin / 0.48)}]
+set core_y [expr {3.78 * round($margin / 3.78)}]
+set core_width [expr {0.48 * round($core_size / 0.48)}]
+set core_height [expr {3.78 * round($core_size / 3.78)}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_size $die_size] \
   -core_area [list $core_x $core_y \
@@ -25,8 +33,6 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # pad ring
-# The ring stands 60 um inside the die edge to leave room for the seal ring.
-set pad_offset 60
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_ioSite -offset $pad_offset
 
@@ -63,9 +69,9 @@ set pads(south) [pad_names south {
   mm_data_4 vss mm_data_5 vdd mm_data_6 iovss mm_data_7 mm_data_8
 }]
 
-# Sixteen pads share each side evenly, each centered in its slot.
+# Sixteen pads share each side evenly, each centered in its slot on the 1 um I/O site.
 set pad_width 80
-set row_start [expr {$pad_offset + 180}]
+set row_start [expr {$pad_offset + $pad_depth}]
 set pad_slot [expr {($die_size - 2 * $row_start) / 16.0}]
 foreach {side row} {west IO_WEST north IO_NORTH east IO_EAST south IO_SOUTH} {
   set slot 0
@@ -73,7 +79,7 @@ foreach {side row} {west IO_WEST north IO_NORTH east IO_EAST south IO_SOUTH} {
     if {[$block findInst $name] eq "NULL"} {
       error "pad $name of the $side side is not in the netlist"
     }
-    set location [expr {$row_start + ($slot + 0.5) * $pad_slot - $pad_width / 2}]
+    set location [expr {round($row_start + ($slot + 0.5) * $pad_slot - $pad_width / 2)}]
     place_pad -row $row -location $location $name
     incr slot
   }
@@ -175,11 +181,14 @@ set band_bottom [height $sb2]
 set band_top $north_y
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 
-# The transform sits between the two west columns, beside the pixel pads.
+# The transform sits between the two west columns, beside the pixel pads. L1 and L3
+# share what the column leaves of the band equally among their three channels, because
+# at this core height the column has under 30 um to spare over three 40 um channels.
 set transform_width 210
-set l1_y [expr {$band_bottom + 70}]
+set west_channel [expr {($band_top - $band_bottom - [height $l1] - [height $l3]) / 3}]
+set l1_y [expr {$band_bottom + $west_channel}]
 place_memory $l1 0 $l1_y
-place_memory $l3 0 [expr {$l1_y + [height $l1] + 60}]
+place_memory $l3 0 [expr {$l1_y + [height $l1] + $west_channel}]
 set l2_x [expr {[width $l1] + $transform_width}]
 place_memory $l2 $l2_x [expr {$band_middle - [height $l2] / 2}]
 
@@ -188,9 +197,8 @@ place_memory $l2 $l2_x [expr {$band_middle - [height $l2] / 2}]
 set out_x [expr {$core_width - [width $out]}]
 place_memory $out $out_x [expr {$band_bottom + 160}]
 
-# SIG sits above the encoder, 150 um clear of L2 and OUT.
-set sig_left [expr {$l2_x + [width $l2] + 150}]
-set sig_x [expr {($sig_left + $out_x - 150 - [width $sig]) / 2}]
+# SIG sits above the encoder, centered between L2 and OUT.
+set sig_x [expr {($l2_x + [width $l2] + $out_x - [width $sig]) / 2}]
 place_memory $sig $sig_x [expr {$band_middle + 185}]
 
 # halos and channels

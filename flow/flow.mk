@@ -77,7 +77,8 @@ KLAYOUT ?= klayout
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   $(KLAYOUT) -n sg13g2 -zz
-DIE_SIZE = 2400
+# The seal ring takes the die's size from the routed DEF, so the floorplan alone sets it.
+DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit}' $(PNR)/final.def)
 # The kit's Activ and poly fill had not ended after six minutes and 16 GB on this die.
 FILL_OPTIONS ?= -rd no_activ
 
@@ -99,7 +100,7 @@ $(PNR)/place.png: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1
 
-# The README's picture, 640 pixels across the 2.4 mm die
+# The README's picture, at 3.75 um a pixel
 doc-picture: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
 	PICTURE_DEF=$< PICTURE=doc/images/layout.png PICTURE_RESOLUTION=3.75 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/doc_picture.log 2>&1

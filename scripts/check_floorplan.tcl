@@ -104,9 +104,10 @@ set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-verdict [expr {abs($die_width - 2400) <= 100 && abs($die_height - 2400) <= 100
-  && abs($core_width - 1830) <= 100 && abs($core_height - 1830) <= 100}] outline \
-  [format "die %.2f x %.2f um, core %.2f x %.2f um, planned about 2400 and 1830" \
+# The outline is the one fixed from 52% utilization of the routed design.
+verdict [expr {abs($die_width - 2301) <= 2 && abs($die_height - 2301) <= 2
+  && abs($core_width - 1731) <= 2 && abs($core_height - 1731) <= 2}] outline \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um, fixed at 2301 and 1731" \
     $die_width $die_height $core_width $core_height]
 
 # memories
