@@ -29,7 +29,7 @@ at the commit named in the README.
        stays fixed.
      - model unit test (closed form against emitted bits); bench compares every
        header with the model on natural, noise, sparse and all-zero strips
-     - open
+     - passed in the model tests and every bench run
    * - R2
      - major
      - Counted from the ``clk_core`` pad, the SPI output leaves 0.3 ns for the
@@ -37,7 +37,7 @@ at the commit named in the README.
      - SPI is asynchronous and oversampled, so its 45% counts from the mean
        clock arrival at the registers. The MISO flop sits at its pad.
      - sign-off timing in ``func`` and ``bist``, slow and fast
-     - open
+     - passed in sign-off slack
    * - R3
      - minor
      - Without a frame height the framer learns that a strip is the last only
@@ -45,7 +45,7 @@ at the commit named in the README.
      - LINES register (8 to 512 in steps of eight). An early or late
        ``pix_fval`` is a framing error.
      - bench runs with 8-, 16- and 512-line frames and with framing errors
-     - open
+     - passed in the runs ``frames``, ``natural`` and ``framing`` and the 512-line regression
    * - R4
      - major
      - A soft reset in mid-segment leaves a cut segment in the FIFO, so counting
@@ -54,7 +54,7 @@ at the commit named in the README.
        flushes both FIFO sides, and the framer drops words until its next
        header.
      - bench: each reset in mid-segment, ``mm_sync`` checked on the next header
-     - open
+     - passed in the runs ``reset_out`` and ``reset_pipe``
    * - R5
      - major
      - A pixel reset alone moves the write pointer to 0 while the read pointer
@@ -62,28 +62,28 @@ at the commit named in the README.
      - The pixel reset clears the FIFO's read side through a synchronized copy.
        Nothing is forwarded until the next rising ``pix_fval``.
      - bench: pixel reset in mid-line
-     - open
+     - passed in the run ``reset_pix``
    * - R6
      - major
      - The two-port macro's Liberty times ``B_DOUT`` from ``B_CLK`` only, so
        BIST reads at 116 MHz would cross clocks untimed.
      - ``idc_clock_mux`` puts clk_core on the read side while BIST runs.
      - sign-off timing in ``bist``; BIST on the final netlist; crossings
-     - open
+     - timing and BIST on the final netlist passed, crossings open
    * - R7
      - minor
      - BIST started while frames flow overwrites the strip being coded.
      - A start needs both reset bits, else an error bit is set. Memory enables
        are low for a cycle around each BIST enable change.
      - bench: BIST pass, refused start, detected stuck bit
-     - open
+     - passed in the run ``bist``
    * - R8
      - minor
      - With ``scan_en`` held in every mode the scan enable tree and the capture
        cycle are never timed.
      - ``shift`` holds only ``test_mode``. ``scan_en`` and ``rst_n`` are timed.
      - sign-off timing in ``shift``; scan flush simulation
-     - open
+     - passed in sign-off slack in ``shift`` and the scan flush
    * - R9
      - major
      - The macro columns of the first plan did not fit between the strip-store
@@ -91,7 +91,7 @@ at the commit named in the README.
      - SIG unrotated in the encoder band, OUT alone on the east edge, L1 over L3
        at the west edge and L2 in a second column.
      - floorplan script and the CI floorplan check
-     - open
+     - passed in the floorplan check
    * - R10
      - major
      - The 16-line virus run keeps every unit busy for only about 18% of its
@@ -99,7 +99,7 @@ at the commit named in the README.
      - The workload prints the window of the first segment's coding, and power
        and IR are taken over it.
      - sign-off power and IR; the project's 1.25x and clock-buffer IR script
-     - open
+     - sign-off power and IR passed, the 1.25x script open
    * - R11
      - major
      - The mm hold from the pad reaches zero at a 2.0 ns tree, and at 3.5 ns the
@@ -107,7 +107,7 @@ at the commit named in the README.
      - The pixel and mm budgets count from the clock pad. The tree aims at
        2.0 ns.
      - sign-off slack on ``mm_*``; the project's clock insertion script
-     - open
+     - sign-off slack passed, the insertion script open
    * - S1
      - major
      - A pipeline reset alone left pixel capture running, so its FIFO overflowed
@@ -118,7 +118,7 @@ at the commit named in the README.
        resumes at the next rising ``pix_fval``.
      - bench: each reset alone during a frame, the stream checked against the
        model
-     - open
+     - passed in the runs ``reset_pipe`` and ``reset_pix``
    * - S2
      - major
      - The reset bits that guard BIST were checked only at the start, so
@@ -127,4 +127,4 @@ at the commit named in the README.
      - The hardware holds the pipeline and output resets while BIST runs and
        until the clock mux is back on clk_mm.
      - bench: reset bits cleared during a BIST run
-     - open
+     - passed in the run ``bist``

@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, with the commit it ran on. Slack
+is at the slow corner in ``func`` with 5% OCV and 3% uncertainty; before the
+clock tree the clocks are ideal, so hold is not yet meaningful. Area is the
+standard-cell area without the macros and pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 687adda
+     - synthesis
+     - -0.33 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,234
+     - 0.342
+   * - `r02 <r02_first_placement.rst>`_
+     - 4601ed8
+     - detailed placement
+     - +0.24
+     - 0.00
+     - -0.60 (ideal clocks)
+     - 0 edges over 100%
+     - not run
+     - 19,149
+     - 0.436
+   * - `r03 <r03_first_signoff.rst>`_
+     - 4f030cd
+     - whole sign-off
+     - +0.275
+     - 0.00
+     - +0.028
+     - none
+     - 39 density, 1 TM2.bR
+     - 25,138
+     - 0.463
+   * - `r04 <r04_outline.rst>`_
+     - 07d7343
+     - filled GDS
+     - +0.33 (flow)
+     - 0.00
+     - +0.18 (flow)
+     - none
+     - not run
+     - 25,138
+     - 0.462
