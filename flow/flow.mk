@@ -72,17 +72,16 @@ $(PNR)/final.def $(PNR)/final.v: $(PNR)/final.odb ;
 
 # GDS
 # The routed DEF is streamed with the cells', pads' and memories' layouts, then the
-# kit's seal ring and fill go into the top cell.
+# kit's seal ring and our own fill go into the top cell.
 KLAYOUT ?= klayout
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   $(KLAYOUT) -n sg13g2 -zz
 # The seal ring takes the die's size from the routed DEF, so the floorplan alone sets it.
 DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit}' $(PNR)/final.def)
-# The kit's Activ and poly fill had not ended after six minutes and 16 GB on this die.
-FILL_OPTIONS ?= -rd no_activ
+FILL_THREADS ?= 4
 
-$(GDS)/idc_chip.gds: $(PNR)/final.def flow/gds.py
+$(GDS)/idc_chip.gds: $(PNR)/final.def flow/gds.py flow/fill.py
 	@mkdir -p $(GDS)
 	@echo 'gds: idc_chip'
 	@$(PYTHON_EXE) flow/gds.py --def $< --out $(GDS)/merged.gds > $(GDS)/gds.log 2>&1 \
@@ -90,8 +89,8 @@ $(GDS)/idc_chip.gds: $(PNR)/final.def flow/gds.py
 	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	  -rd input=$(GDS)/merged.gds -rd output=$(GDS)/sealed.gds >> $(GDS)/gds.log 2>&1 \
 	  || { tail -20 $(GDS)/gds.log; exit 1; }
-	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py $(FILL_OPTIONS) -rd output_file=$(GDS)/filled.gds \
-	  $(GDS)/sealed.gds >> $(GDS)/gds.log 2>&1 || { tail -20 $(GDS)/gds.log; exit 1; }
+	@$(PYTHON_EXE) flow/fill.py --input $(GDS)/sealed.gds --output $(GDS)/filled.gds \
+	  --threads $(FILL_THREADS) >> $(GDS)/gds.log 2>&1 || { tail -20 $(GDS)/gds.log; exit 1; }
 	@mv $(GDS)/filled.gds $@
 
 # picture
@@ -101,8 +100,8 @@ $(PNR)/place.png: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1
 
 # The README's picture, at 3.75 um a pixel
-doc-picture: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
-	PICTURE_DEF=$< PICTURE=doc/images/layout.png PICTURE_RESOLUTION=3.75 QT_QPA_PLATFORM=offscreen \
+doc-picture: $(PNR)/final.def flow/picture.tcl flow/kit.tcl
+	PICTURE_DEF=$< PICTURE=doc/images/layout.png PICTURE_RESOLUTION=3.6 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/doc_picture.log 2>&1
 
 # floorplan check
