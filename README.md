@@ -19,8 +19,9 @@ and `make activity-map` from the sign-off run below.
 
 **The chip is not signed off.** The last whole sign-off run ([r05](runs/r05_signoff_at_freeze.rst))
 leaves `routing` and `drc` open and passes every other check. Every function, logic, timing, power and IR check passes.
-The misses are the metal and Activ density of the fill, one TopMetal2 spacing
-and a check that counts the pads' own top metal as routing; each stands in
+The misses are the fill shapes' own width and spacing rules, after the fill
+that cleared every density rule, and a check that counts the pads' own top
+metal as routing; each stands in
 `signoff/pending` with its figure.
 
 | Target | Specification | Measured | From |
@@ -36,7 +37,7 @@ and a check that counts the pads' own top metal as routing; each stands in
 | cells | planned 31,000, ceiling 62,000 | 19,120 synthesized | sign-off size |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 (3 survivors) | sign-off mutants |
 | coverage | 90% of lines and branches | 99.85% and 99.68% | sign-off coverage |
-| DRC | no violation | density rules open (Activ, GatPoly, Metal1 to Metal5) and one TM2.bR | sign-off drc |
+| DRC | no violation | density clean; fill width and space open (1,445 markers, Metal2 to Metal5) | sign-off drc on commit 2ea23e4 |
 | LVS | clean | 26 of 26 items passed | sign-off lvs |
 | power in the virus window | reported | 37.44 mW (27.09 mW in the core) | sign-off power |
 
@@ -70,12 +71,12 @@ figures are from the same run's bench check.
 
 ### Open
 
-* **DRC density.** The kit's fill ran without its Activ and poly step, which
-  did not end on this die, so the global Activ, GatPoly and Metal2 densities and
-  2 to 8 windows of 800 um on each of Metal1 to Metal5 are under their minimum.
-  An own tiled fill is the next step.
-* **DRC TM2.bR.** One TopMetal2 pad connection of the core ring runs 4.84 um
-  from a grid strap, against 5.0 um.
+* **DRC fill rules.** The project's own tiled fill brought every density rule
+  and the TopMetal2 spacing clean (sign-off `--only drc,lvs` on the GDS of
+  commit 2ea23e4, LVS 26 of 26), but squares cut back at the wires leave 710
+  Metal2 pieces under the 1.0 um fill width and 621 gaps under the 0.42 um fill
+  space, and a few on Metal3 to Metal5. Keeping only whole squares removes them;
+  that version took 23 minutes to fill and its DRC was not run, so it is not in.
 * **routing top_layer**, a fault of the check for a padded die: it counts the
   44 signal ports, which sit on the pad cells' own TopMetal2 bond pads, as nets
   above Metal5. `make check-signal-layers` finds no signal wire or via above
