@@ -69,7 +69,7 @@ at the commit named in the README.
        BIST reads at 116 MHz would cross clocks untimed.
      - ``idc_clock_mux`` puts clk_core on the read side while BIST runs.
      - sign-off timing in ``bist``; BIST on the final netlist; crossings
-     - timing and BIST on the final netlist passed, crossings open
+     - passed in sign-off timing in ``bist``, BIST on the final netlist and crossings (r05)
    * - R7
      - minor
      - BIST started while frames flow overwrites the strip being coded.
@@ -99,7 +99,7 @@ at the commit named in the README.
      - The workload prints the window of the first segment's coding, and power
        and IR are taken over it.
      - sign-off power and IR; the project's 1.25x and clock-buffer IR script
-     - sign-off power and IR passed, the 1.25x script open
+     - passed in sign-off power and IR and the clock-buffer IR script (r05)
    * - R11
      - major
      - The mm hold from the pad reaches zero at a 2.0 ns tree, and at 3.5 ns the
@@ -107,7 +107,7 @@ at the commit named in the README.
      - The pixel and mm budgets count from the clock pad. The tree aims at
        2.0 ns.
      - sign-off slack on ``mm_*``; the project's clock insertion script
-     - sign-off slack passed, the insertion script open
+     - passed in sign-off slack and the clk_mm insertion script (r05)
    * - S1
      - major
      - A pipeline reset alone left pixel capture running, so its FIFO overflowed

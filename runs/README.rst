@@ -60,3 +60,23 @@ standard-cell area without the macros and pads.
      - not run
      - 25,138
      - 0.462
+   * - `r05 <r05_signoff_at_freeze.rst>`_
+     - 07d7343
+     - whole sign-off
+     - +0.372
+     - 0.00
+     - +0.047
+     - none
+     - 39 density, 1 TM2.bR
+     - 25,138
+     - 0.462
+   * - `r06 <r06_own_fill.rst>`_
+     - 2ea23e4
+     - drc and lvs on the filled GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,445 fill width and space
+     - 25,138
+     - 0.462
