@@ -67,7 +67,7 @@ standard-cell area without the macros and pads.
      - 0.00
      - +0.047
      - none
-     - 39 density, 1 TM2.bR
+     - 29 density, 1 TM2.bR
      - 25,138
      - 0.462
    * - `r06 <r06_own_fill.rst>`_
