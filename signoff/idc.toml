@@ -3,10 +3,14 @@ include = "signoff/idc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder can be moved with -D build=PATH.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/idc_chip.v"
-def = "build/pnr/final.def"
-gds = "build/gds/idc_chip.gds"
+synth = "$build/synth/idc_chip.v"
+def = "$build/pnr/final.def"
+gds = "$build/gds/idc_chip.gds"
 
 # A DEF brings no LEF of its own, so the pad ring's view joins the platform's cells.
 [platform]
