@@ -6,6 +6,7 @@
 module idc_bist (
   input            clk,
   input            rst_n,
+  input            scan_en,
   input            bist_start,
   input            bist_clk_ack,
   input      [8:0] bist_error,
@@ -62,8 +63,21 @@ module idc_bist (
   wire end_addr = going_down ? (addr == 9'd0) : (addr == last_addr);
   wire next_down = (element == 3'd2) | (element == 3'd3);
 
+  // Between runs every register holds, so the clock stops from the cycle after bist_done
+  // until the next start. The macros' error bits are all 0 by then, because the drain
+  // outlasts their compare pipeline. The clock also runs in reset, as in idc_regs.
+  wire run_enable = (state != S_IDLE) | bist_start | bist_done | ~rst_n;
+  wire run_clock;
+
+  idc_clock_gate u_run_gate (
+    .clk(clk),
+    .enable(run_enable),
+    .scan_en(scan_en),
+    .gclk(run_clock)
+  );
+
   // sequence
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge run_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
       macro <= 4'd0;
@@ -144,7 +158,7 @@ module idc_bist (
   wire [8:0] macro_bit = 9'd1 << macro;
   wire running = state == S_RUN;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge run_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 9'd0;
       bist_men <= 1'b0;
@@ -177,7 +191,7 @@ module idc_bist (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge run_clock or negedge rst_n) begin
     if (!rst_n) begin
       failed <= 9'd0;
       bist_done <= 1'b0;

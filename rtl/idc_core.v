@@ -190,6 +190,7 @@ module idc_core (
   idc_regs u_regs (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .reg_addr(reg_addr),
     .reg_wr(reg_wr),
     .reg_wdata(reg_wdata),
@@ -215,6 +216,7 @@ module idc_core (
   idc_bist u_bist (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .bist_start(bist_start),
     .bist_clk_ack(bist_clk_ack),
     .bist_error(bist_error),

@@ -4,6 +4,7 @@
 module idc_regs (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input      [6:0]  reg_addr,
   input             reg_wr,
   input      [15:0] reg_wdata,
@@ -57,13 +58,25 @@ module idc_regs (
   wire bist_accept = ctrl[1] & ctrl[2] & ~bist_busy;
   wire bist_refused = wr_bist & ~bist_accept;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The settings change only on a write, so their clock runs only then. It also runs in
+  // reset, because a two-state simulation that starts in reset sees no edge of rst_n and
+  // applies the reset values only on a clock edge.
+  wire config_enable = reg_wr | ~rst_n;
+  wire config_clock;
+
+  idc_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_enable),
+    .scan_en(scan_en),
+    .gclk(config_clock)
+  );
+
+  always @(posedge config_clock or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 4'd0;
       strips <= 7'd64;
       limit <= 16'h2000;
       irq_en <= 5'd0;
-      bist_start <= 1'b0;
     end else begin
       if (wr_ctrl)
         ctrl <= reg_wdata[3:0];
@@ -73,8 +86,14 @@ module idc_regs (
         limit <= reg_wdata;
       if (wr_irq_en)
         irq_en <= {reg_wdata[5:3], reg_wdata[1:0]};
-      bist_start <= wr_bist & bist_accept;
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_start <= 1'b0;
+    else
+      bist_start <= wr_bist & bist_accept;
   end
 
   // A pipeline reset holds the pixel interface in reset, so it cannot flag the frame it
