@@ -91,8 +91,11 @@ foreach inst [$block getInsts] {
 # chain ends
 # A chain must end on a flop whose data comes through logic from flops of its own
 # domain alone. A synchronizer's first stage there fails the crossing checks, so flops
-# fed by a port, a tie cell or straight from another flop never end a chain.
-proc ends_cleanly {flop} {
+# fed by a port, a tie cell or straight from another flop never end a chain. The
+# falling-edge flops of the clock mux take their data straight from the second stage
+# of their request synchronizer, so they are let through with straight set and must
+# still see flops of their own domain alone.
+proc ends_cleanly {flop {straight 0}} {
   global domain_of
   set domain $domain_of([$flop getName])
   set data [[$flop findITerm D] getNet]
@@ -100,7 +103,8 @@ proc ends_cleanly {flop} {
     return 0
   }
   foreach iterm [$data getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+    if {!$straight && [$iterm isOutputSignal]
+        && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
       return 0
     }
   }
@@ -144,8 +148,11 @@ proc ends_cleanly {flop} {
 # chain order
 # Each domain's flops are cut into bands by height, one band a chain, and each band is
 # walked in columns from west to east, up one column and down the next. Flops on the
-# falling edge go first, so that their captured value is shifted out before the chain
-# overwrites it.
+# falling edge go last, right before the scan output. They capture half a cycle before
+# the rising flops, and the strobe of the capture cycle sees their value on the pad
+# before the next falling edge shifts the chain into them. At the head their value
+# would be lost, because the flop after them captures instead of shifting. A falling
+# flop behind rising ones needs no lockup latch.
 proc location {flop} {
   lassign [$flop getLocation] x y
   return [list $x $y]
@@ -153,29 +160,44 @@ proc location {flop} {
 
 proc order_band {members column_width} {
   global falling
-  set leading {}
   set walk {}
   set x_min [lindex [lsort -integer [lmap flop $members {lindex [location $flop] 0}]] 0]
   foreach flop $members {
     lassign [location $flop] x y
-    if {$falling([$flop getName])} {
-      lappend leading [list $flop 0 $y]
-      continue
-    }
     set column [expr {($x - $x_min) / $column_width}]
     set key [expr {$column % 2 ? -$y : $y}]
     lappend walk [list $flop $column $key]
   }
   set walk [lsort -integer -index 2 $walk]
   set walk [lsort -integer -index 1 $walk]
-  return [lmap entry [concat $leading $walk] {lindex $entry 0}]
+  set rising {}
+  set trailing {}
+  foreach entry $walk {
+    if {$falling([[lindex $entry 0] getName])} {
+      lappend trailing [lindex $entry 0]
+    } else {
+      lappend rising [lindex $entry 0]
+    }
+  }
+  return [list $rising $trailing]
 }
 
-proc move_end {chain} {
-  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    set flop [lindex $chain $i]
+# A second falling flop at the tail would take a shift cycle of its own, which the flush
+# does not count.
+proc move_end {rising trailing} {
+  if {[llength $trailing] > 1} {
+    error "[llength $trailing] falling-edge flops in one band"
+  }
+  if {[llength $trailing] == 1} {
+    if {![ends_cleanly [lindex $trailing 0] 1]} {
+      error "[[lindex $trailing 0] getName] cannot end its chain"
+    }
+    return [concat $rising $trailing]
+  }
+  for {set i [expr {[llength $rising] - 1}]} {$i >= 0} {incr i -1} {
+    set flop [lindex $rising $i]
     if {[ends_cleanly $flop]} {
-      return [concat [lreplace $chain $i $i] [list $flop]]
+      return [concat [lreplace $rising $i $i] [list $flop]]
     }
   }
   error "no flop of the chain can end it"
@@ -196,7 +218,7 @@ foreach domain [lsort -unique $chain_domains] {
     set first [expr {$band * $total / $count}]
     set last [expr {($band + 1) * $total / $count - 1}]
     set band_flops [lmap entry [lrange $members $first $last] {lindex $entry 0}]
-    lappend band_chains($domain) [move_end [order_band $band_flops $column_width]]
+    lappend band_chains($domain) [move_end {*}[order_band $band_flops $column_width]]
   }
 }
 foreach domain $chain_domains {

@@ -583,9 +583,12 @@ if {!$stitched} {
     if {$strays > 0} {
       lappend problems "$strays flops off $planned"
     }
-    set first_rise [lsearch $edges rise]
-    if {[lsearch [lrange $edges $first_rise end] fall] >= 0 || [lsearch $edges both] >= 0} {
-      lappend problems "falling-edge flops behind rising ones"
+    # Falling-edge flops stand at the tail, so their captured value reaches the scan
+    # output in the capture cycle.
+    set first_fall [lsearch $edges fall]
+    if {($first_fall >= 0 && [lsearch [lrange $edges $first_fall end] rise] >= 0)
+        || [lsearch $edges both] >= 0} {
+      lappend problems "falling-edge flops ahead of rising ones"
     }
     set last_text ""
     if {[llength $members] > 0} {

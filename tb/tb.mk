@@ -72,14 +72,19 @@ GATE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL $(GATE_CELL_MODELS)
 SCAN_BUILD = $(TB_BUILD)/scan
 CHAINS_FILE = $(BUILD)/pnr/chains.txt
 
-# The falling-edge flops that lead chains 1 and 7 take their bit at the falling edge, half a
-# cycle ahead of the first rising flop, so a chain shifts in as many cycles as it has rising flops.
-scan_lengths = $$(awk '$$3 == "rise" {count[$$1]++} END {for (k in count) printf "+chain_length_%s=%d ", k, count[k] + ($(2) == k)}' $(1))
+# The falling-edge flop at the tail of a chain takes its bit half a cycle after the last rising
+# flop and before the strobe, so a chain shifts in as many cycles as it has rising flops. The
+# bench reads a tail flop by name, and fails on a falling-edge flop anywhere else.
+scan_lengths = $$(awk '$$1 ~ /^[0-7]$$/ {count[$$1] += 0; last[$$1] = $$3; name[$$1] = $$4} \
+  $$3 == "rise" {count[$$1]++} $$3 == "fall" {falling[$$1]++} \
+  END {for (k in count) { printf "+chain_length_%s=%d ", k, count[k] + ($(2) == k); \
+    if (falling[k] == 1 && last[k] == "fall") printf "+falling_tail_%s=%s ", k, name[k]; \
+    else if (falling[k] > 0) printf "+falling_misplaced_%s=%d ", k, falling[k] } }' $(1))
 
 define scan_flush
 	@$(GATE_SIM) --top idc_scan_flush_tb $(1) tb/scan_flush_tb.sv $(call scan_lengths,$(CHAINS_FILE),$(3)) \
 	  > $(SCAN_BUILD)/$(2).log 2>&1; status=$$?; \
-	  grep -oE '^chain [0-7]:.*|FLUSH (PASS|FAIL).*' $(SCAN_BUILD)/$(2).log | sed 's|^|$(2): |'; \
+	  grep -oE '^chain [0-7]( tail)?:.*|FLUSH (PASS|FAIL).*' $(SCAN_BUILD)/$(2).log | sed 's|^|$(2): |'; \
 	  grep -q '^FLUSH PASS' $(SCAN_BUILD)/$(2).log && [ $$status -eq 0 ]
 endef
 
@@ -99,6 +104,8 @@ scan-flush-final:
 	$(call scan_flush,$(BUILD)/pnr/final.v,flush_final,-1)
 
 # Chain 3 is expected one cycle longer than it is, and the flush must fail on that chain alone.
+# Then the inverse of each tail flop's captured value is expected, and the flush must fail on
+# the capture check of every chain with a falling tail and on nothing else.
 scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	@mkdir -p $(SCAN_BUILD)
 	@if $(GATE_SIM) --top idc_scan_flush_tb $(BUILD)/pnr/stitch.v tb/scan_flush_tb.sv \
@@ -109,6 +116,15 @@ scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	  && [ $$(grep -c ' 0 mismatches' $(SCAN_BUILD)/flush_selftest.log) -eq 7 ] \
 	  || { echo 'scan-flush-selftest: FAIL, the wrong length went unseen'; exit 1; }
 	@echo 'scan-flush-selftest: PASS, the wrong length of chain 3 was caught'
+	@if $(GATE_SIM) --top idc_scan_flush_tb $(BUILD)/pnr/stitch.v tb/scan_flush_tb.sv \
+	  $(call scan_lengths,$(CHAINS_FILE),-1) +captured_inverted > $(SCAN_BUILD)/flush_selftest_inverted.log 2>&1; then \
+	  echo 'scan-flush-selftest: FAIL, the flush passed the inverse of a captured value'; exit 1; fi
+	@grep -E '^ERROR chain [0-7] capture:' $(SCAN_BUILD)/flush_selftest_inverted.log
+	@tails=$$(grep -c '^chain [0-7] tail:' $(SCAN_BUILD)/flush_selftest_inverted.log); \
+	  [ $$tails -gt 0 ] && [ $$(grep -c '^ERROR chain [0-7] capture:' $(SCAN_BUILD)/flush_selftest_inverted.log) -eq $$tails ] \
+	  && ! grep '^ERROR' $(SCAN_BUILD)/flush_selftest_inverted.log | grep -qv ' capture:' \
+	  || { echo 'scan-flush-selftest: FAIL, the inverse went unseen'; exit 1; }
+	@echo 'scan-flush-selftest: PASS, the inverse of each captured value was caught'
 
 # The routed netlist is taken when it is at least as new as the stitch, and it is never
 # rebuilt from here, because that reruns the layout from the clock tree on.
