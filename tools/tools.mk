@@ -1,7 +1,10 @@
 # Tool commands, synthesis and equivalence
 
 SYNTH_RUN = gatesyn
-PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# The layout repeats exactly only at one thread count, so it is pinned here rather than
+# taken from THREADS, and a check run with other threads leaves the stages alone.
+PNR_THREADS = 4
+PNR_RUN = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM_RUN = poppy sim --threads 2 --build-threads 2
 EQ_RUN = eqcheck
 EQ_REFERENCE = gatesyn ref
@@ -71,3 +74,12 @@ tools-check:
 # gate-level simulation with the kit's cell models
 # The cells run without their specify blocks, and the netlist takes the benches' time unit.
 SIM_GATE_FLAGS = -nospecify --timescale 1ns/1ps
+
+# activity of instance $(2) as SAIF into $(1), from $(3) ns on, with the run stopped at $(4) ns
+# Both times count in ticks of the finest precision, which is 1 ps in the benches.
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $$(($(3) * 1000)) -timeout $$(($(4) * 1000))
+
+# timed gate-level simulation: SDF delays (min or max) on a scope, and a report of every
+# timing-check violation in place of messages
+SIM_TIMED_FLAGS = --timescale 1ns/1ps
+sim_sdf = -sdf $(1):$(2)=$(3) -tchk_report $(4)
