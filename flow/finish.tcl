@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 read_corners
-read_db $::env(PNR_DIR)/route.odb
+read_db $::env(PNR_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -101,6 +101,27 @@ connect_by_abutment
 place_io_terminals u_pad_*/pad
 remove_io_rows
 
+# The terminals land on the bond pad's TopMetal2, above the signal layers. The pad's
+# pin has the same rectangle on Metal5, so each signal terminal moves there.
+set metal5 [[[$block getDb] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1 || [[[lindex $boxes 0] getTechLayer] getName] ne "TopMetal2"} {
+      error "terminal [$bterm getName] is not one TopMetal2 rectangle on its pad"
+    }
+    set box [lindex $boxes 0]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    odb::dbBox_create $moved $metal5 {*}$rect
+    $moved setPlacementStatus FIRM
+  }
+}
+
 # memories
 # Each memory is found by its path and turned so that its signal pins, all on one
 # edge of the master, face the logic that uses them.

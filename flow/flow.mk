@@ -20,9 +20,10 @@ place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
 stitch_inputs = flow/stitch.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 cts_inputs = flow/cts.tcl flow/kit.tcl $(PNR)/stitch.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 route_inputs = flow/route.tcl flow/kit.tcl $(PNR)/cts.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
-finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+eco_inputs = flow/eco.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/eco.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 
-.PHONY: setup floorplan scan pdn place stitch cts route finish gds picture doc-picture \
+.PHONY: setup floorplan scan pdn place stitch cts route eco finish gds picture doc-picture \
   check-floorplan check-floorplan-selftest FORCE
 setup: $(PNR)/setup.odb
 floorplan: $(PNR)/floorplan.odb
@@ -32,6 +33,7 @@ place: $(PNR)/place.odb
 stitch: $(PNR)/stitch.odb
 cts: $(PNR)/cts.odb
 route: $(PNR)/route.odb
+eco: $(PNR)/eco.odb
 finish: $(PNR)/final.odb
 gds: $(GDS)/idc_chip.gds
 
@@ -52,7 +54,8 @@ $(PNR)/place.inputs: $(PNR)/pdn.odb
 $(PNR)/stitch.inputs: $(PNR)/place.odb
 $(PNR)/cts.inputs: $(PNR)/stitch.odb
 $(PNR)/route.inputs: $(PNR)/cts.odb
-$(PNR)/finish.inputs: $(PNR)/route.odb
+$(PNR)/eco.inputs: $(PNR)/route.odb
+$(PNR)/finish.inputs: $(PNR)/eco.odb
 
 $(PNR)/%.odb: $(PNR)/%.inputs
 	@test -n '$(PNR_RUN)' || { echo 'PNR_RUN is not set: tools/tools.mk defines it'; exit 1; }

@@ -49,3 +49,16 @@ proc read_corners {} {
     }
   }
 }
+
+# Extraction of the routed wires with the kit's rules. The database keeps the via
+# resistances that the platform's setRC.tcl gives the wire estimates, a tenth of the
+# technology LEF's, so the LEF's values are put back first. The ports' nets end on the
+# pads' own pins with no wire of their own, which the extractor calls opens, so those
+# faults are let through.
+proc extract_wires {args} {
+  set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -allow_connection_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args
+}

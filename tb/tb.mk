@@ -81,6 +81,10 @@ scan_lengths = $$(awk '$$1 ~ /^[0-7]$$/ {count[$$1] += 0; last[$$1] = $$3; name[
     if (falling[k] == 1 && last[k] == "fall") printf "+falling_tail_%s=%s ", k, name[k]; \
     else if (falling[k] > 0) printf "+falling_misplaced_%s=%d ", k, falling[k] } }' $(1))
 
+# The routed netlist comes from the current stitch when the clock tree stage's stamp holds
+# the stitched database's checksum.
+ROUTED_FROM_STITCH = grep -q "^$$(md5sum < $(BUILD)/pnr/stitch.odb | cut -d ' ' -f 1) " $(BUILD)/pnr/cts.inputs
+
 define scan_flush
 	@$(GATE_SIM) --top idc_scan_flush_tb $(1) tb/scan_flush_tb.sv $(call scan_lengths,$(CHAINS_FILE),$(3)) \
 	  > $(SCAN_BUILD)/$(2).log 2>&1; status=$$?; \
@@ -94,8 +98,8 @@ scan-flush: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	@mkdir -p $(SCAN_BUILD)
 	$(call scan_flush,$(BUILD)/pnr/stitch.v,flush_stitch,-1)
 	@if [ ! -e $(BUILD)/pnr/final.v ]; then echo 'scan-flush: no final.v, only stitch.v checked'; \
-	  elif [ $(BUILD)/pnr/final.v -ot $(BUILD)/pnr/stitch.odb ]; then \
-	  echo 'scan-flush: final.v is older than the stitch and was not checked'; \
+	  elif ! $(ROUTED_FROM_STITCH); then \
+	  echo 'scan-flush: final.v was not routed from this stitch and was not checked'; \
 	  else $(MAKE) -s scan-flush-final; fi
 
 .PHONY: scan-flush-final
@@ -126,9 +130,9 @@ scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	  || { echo 'scan-flush-selftest: FAIL, the inverse went unseen'; exit 1; }
 	@echo 'scan-flush-selftest: PASS, the inverse of each captured value was caught'
 
-# The routed netlist is taken when it is at least as new as the stitch, and it is never
+# The routed netlist is taken when it was routed from the current stitch, and it is never
 # rebuilt from here, because that reruns the layout from the clock tree on.
-XPROP_NETLIST ?= $$(if [ -e $(BUILD)/pnr/final.v ] && [ ! $(BUILD)/pnr/final.v -ot $(BUILD)/pnr/stitch.odb ]; \
+XPROP_NETLIST ?= $$(if [ -e $(BUILD)/pnr/final.v ] && $(ROUTED_FROM_STITCH); \
   then echo $(BUILD)/pnr/final.v; else echo $(BUILD)/pnr/stitch.v; fi)
 
 xprop: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
@@ -147,3 +151,13 @@ xprop-selftest: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
 	@grep -oE 'XPROP FAIL.*' $(SCAN_BUILD)/xprop_selftest.log || \
 	  { echo 'xprop-selftest: FAIL, no verdict'; exit 1; }
 	@echo 'xprop-selftest: PASS, the unknowns without reset were caught'
+
+# Proofs that the mutant survivors of sign-off change no output where they sit, and the
+# same proofs weakened, which must fail
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+mutant-proofs:
+	@$(PYTHON) tb/formal/prove.py --out $(TB_BUILD)/formal
+
+mutant-proofs-selftest:
+	@$(PYTHON) tb/formal/prove.py --out $(TB_BUILD)/formal --selftest

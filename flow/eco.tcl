@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+read_corners
+read_db $::env(PNR_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
+set sdc_dir [file dirname $::env(SDC_FILE)]
+foreach mode {shift bist} {
+  read_sdc -mode $mode $sdc_dir/idc_$mode.sdc
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
+  }
+}
+
+# extracted wires
+# The routes' estimate reads hold up to 0.1 ns better than the extracted wires at the
+# memories' pins, where the clock arrives through long leaf wires. Hold is repaired
+# once more on the extraction, with the kit's rules that sign-off uses too.
+extract_wires -for_timing
+puts "extracted before the repair: setup [sta::format_time [sta::worst_slack_cmd max] 3],\
+  hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+report_checks -path_delay min -group_path_count 5 > $::env(PNR_DIR)/eco_hold_before.rpt
+
+# hold repair
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [$inst getLocation]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+check_placement -verbose
+
+# Nets of new cells and of cells that the legalizer moved lose their wires and are
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && $placed($name) eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/eco_congestion.rpt
+
+# detailed route
+detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -bottom_routing_layer Metal2 \
+  -top_routing_layer Metal5 -verbose 1
+set antenna_count [check_antennas -report_file $::env(PNR_DIR)/eco_antenna.rpt]
+set drc_count 0
+if {[file exists $::env(PNR_DIR)/eco_drc.rpt]} {
+  set report [open $::env(PNR_DIR)/eco_drc.rpt]
+  set drc_count [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+  close $report
+}
+puts "antenna violations: $antenna_count"
+puts "router violations: $drc_count"
+if {$drc_count > 0 || $antenna_count > 0} {
+  error "the ECO route left $drc_count router and $antenna_count antenna violations"
+}
+
+# timing
+extract_wires -for_timing
+puts "extracted after the repair: setup [sta::format_time [sta::worst_slack_cmd max] 3],\
+  hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+report_checks -path_delay min -group_path_count 5 > $::env(PNR_DIR)/eco_hold.rpt
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  puts "scene $scene"
+  report_checks -scenes $scene -path_delay min_max -format slack_only
+}
+report_design_area
+
+write_db $::env(PNR_DIR)/eco.odb
+write_def $::env(PNR_DIR)/eco.def
