@@ -11,6 +11,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .PHONY: all test signoff-function signoff-early signoff own-checks check-place
