@@ -2,59 +2,244 @@
 Integration notes
 ==================
 
-Didsburo-IDC is delivered as a complete padded die, so integration is at the
-board and package level. These notes give what the board, the package and the
-test floor need beyond the port table of the *Didsburo-IDC interface* document.
+Didsburo-IDC is delivered as a padded die, 2,301 um square, with 16 pads on each
+side. Integration is therefore at the package, the board and the test floor.
+These notes give what they need beyond the ports and registers of the
+*Didsburo-IDC interface*. Unless a figure names another run, it comes from the
+routed layout of commit 07d7343 and its whole sign-off, run r05 in ``runs/``.
+
+Pad ring
+========
+
+The kit's pad cells are 80 um wide and 180 um deep, and its corner cells are
+180 um square. The table gives the centre of each pad cell, measured from the
+die's lower-left corner. West and east run from south to north, north and south
+from west to east, as in the specification (*Pads and floorplan*). The table
+is generated from the routed DEF by ``make pad-table``, so it has to be rebuilt
+whenever the ring changes.
+
+.. include:: pad_table.rst
+
+Each side has at least one core VDD and one core VSS pad, and the core ring joins
+all twelve, so the core grid is fed from every side. The west side has no
+pad-ring supply pad. Its 14 input pads take IOVDD and IOVSS through the abutted
+ring from the other sides.
 
 Supplies
 ========
 
-============  =======  ===========================================================
-Net           Pads     Notes
-============  =======  ===========================================================
-VDD           6        core supply, 1.2 V nominal, 1.08 V at the slow corner
-VSS           6        core ground
-IOVDD         4        pad ring supply, 3.3 V
-IOVSS         4        pad ring ground
-============  =======  ===========================================================
+The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V. The chip is
+timed at three corners (r05).
 
-Each side has at least one core VDD and one core VSS pad. The core ring joins
-all twelve, so the core grid is fed from every side. Static drop is signed off
-at 1.25 times the power-virus power, so the package may not add more than the
-margin left by the figures in the README.
+=======  ======  ======  ===========
+Corner   VDD     IOVDD   Temperature
+=======  ======  ======  ===========
+slow     1.08 V  3.0 V   125 C
+typical  1.20 V  3.3 V   25 C
+fast     1.32 V  3.6 V   -40 C
+=======  ======  ======  ===========
 
-Clocks
-======
+A corner's voltage is the one at the cells. The static drop on the chip at 1.25
+times the power-virus power is 0.21% on VDD and 0.15% on VSS, 4.3 mV together
+(r05, ``make ir-check``), so the package and board must keep at least 1.085 V
+between the VDD and VSS pads for the slow corner to hold. The chip takes
+37.44 mW in the power-virus window, 27.09 mW of it in the core and the rest in
+the pads (r05, typical corner).
 
-The three clocks are asynchronous and may start in any order. ``clk_pix`` is
-forwarded by the detector with its data and is timed with 15 ns of input delay.
-``clk_mm`` is system-synchronous with the mass memory. The board and the mass
-memory controller must give 16.25 ns of output and input delay against
-``clk_mm`` at the chip's pad, with a minimum input delay of 2.0 ns and at most
-5 pF on each ``mm_*`` output. The chip's own clk_mm insertion is kept within
-3.5 ns of its pad.
+Power-up and reset
+==================
 
-Reset
-=====
+The specification sets no order between the core and pad-ring supplies. The
+board holds ``rst_n`` low while both come up, then starts the three clocks in
+any order, since they are asynchronous. The sequence is then:
 
-Hold ``rst_n`` low for at least 200 ns with all three clocks running. The chip
-comes out of reset with capture disarmed until the next rising ``pix_fval``, so
-the detector may be mid-frame at release.
+1. Keep ``rst_n`` low for at least 200 ns with all three clocks running. It
+   asserts at once everywhere.
+2. Release ``rst_n``. Each clock domain leaves reset through a two-flop
+   synchronizer, two edges of its clock after the release.
+3. Keep ``spi_cs_n`` high across the release. The SPI slave starts its first
+   transaction only after it has seen ``spi_cs_n`` high.
+4. Write ``LINES``, ``LIMIT``, ``CTRL.TRUNC`` and ``IRQ_EN`` as needed. Capture
+   starts at the next rising ``pix_fval``, so the detector may be in mid-frame
+   when the chip leaves reset.
 
-Test access
+The three soft resets are bits of ``CTRL`` and are held while the bit is 1. What
+each clears is in the specification (*Resets*).
+
+==================  ===========================  ===================================
+Reset               Minimum length               Notes
+==================  ===========================  ===================================
+``rst_n`` pad       200 ns, all clocks running   also resets the registers and SPI
+``CTRL.PIX_RST``    4 clk_pix cycles (138 ns)    capture and the pixel FIFO
+``CTRL.PIPE_RST``   4 clk_pix cycles (138 ns)    implies the pixel and output resets
+``CTRL.OUT_RST``    4 clk_pix cycles (138 ns)    output FIFO and the mm port
+==================  ===========================  ===================================
+
+A soft reset set by one SPI write and cleared by the next is always longer than
+its minimum, because the two writes take effect at least 2 us apart. With
+``test_mode`` at 1 the synchronizers are bypassed and all resets follow ``rst_n``
+directly.
+
+Board timing
+============
+
+The budgets below are those of the constraints (``constraints/idc_ports.sdc``)
+and the specification (*Budgets*). The slack is the worst of the ``func`` and
+``bist`` modes over the three corners in r05, and the last column turns it into
+what the board may use at the chip's pads. The pixel and mm figures are taken
+against the rising edge of the port's clock at its pad.
+
+===================  ================================  ==============  ===============================================
+Path                 Budget                            Slack (r05)     Left to the board
+===================  ================================  ==============  ===============================================
+pixel inputs, setup  *Pixel port* of the interface     +17.36 ns slow  data may arrive until 32.36 ns after the edge,
+                                                                       2.12 ns before the next one
+pixel inputs, hold   the same delay as its minimum     +14.68 ns slow  data may change from 0.32 ns after the edge
+mm outputs, setup    *Mass-memory port*, less 0.75 ns  +1.64 ns slow   outputs are valid 6.36 ns after the edge, so
+                     of uncertainty                                    board and memory may take 17.89 ns
+mm outputs, hold     no minimum output delay           +1.87 ns fast   the memory's hold and board skew may reach 1.87 ns
+``mm_ready``, setup  *Mass-memory port*                +4.07 ns slow   ``mm_ready`` may arrive until 20.32 ns after the
+                                                                       edge
+``mm_ready``, hold   *Mass-memory port*                see below       none beyond the budget
+SPI inputs           45% of 8.62 ns from the mean      +0.71 ns slow   the master keeps to *SPI port* of the interface
+                     clock arrival at the registers
+``spi_miso``         the same 45%, into 5 pF           +0.37 ns slow   about 11 ns of the low ``spi_sck`` phase (below)
+===================  ================================  ==============  ===============================================
+
+The pixel figures come from ``pix_data[2]`` and ``pix_data[10]``, the mm output
+figures from ``mm_data[0]`` and ``mm_data[11]``. The sign-off reports keep the
+worst path at each endpoint, and the ``mm_ready`` hold paths are not among
+them, so they are met by at least the mode's worst hold slack (+0.047 ns) but
+have no separate figure.
+
+The SPI inputs are oversampled by clk_core, so their budget is one on the core
+clock and not on the master. ``spi_miso`` changes on the third clk_core edge
+after the edge that first samples a falling ``spi_sck``. With the input and
+output pad paths of the slow corner, that is about 34 ns after the falling
+``spi_sck`` at the pad. A master at 10 MHz samples ``spi_miso`` at least 45 ns
+after that edge, so about 11 ns are left for the board and the master's setup.
+The ``spi_miso`` path is also the chip's worst setup path in r05.
+
+The clk_mm insertion delay from its pad, on which the mm budgets rest, is
+checked by ``make clk-mm-insertion`` against 3.5 ns.
+
+======  =======================  =======
+Corner  clk_mm insertion (r05)   Limit
+======  =======================  =======
+slow    1.464 to 2.332 ns        3.5 ns
+fast    0.636 to 1.002 ns        3.5 ns
+======  =======================  =======
+
+``irq`` is a level that the processor samples on its own clock, and ``rst_n``
+is asynchronous. Both are only bounded inside the chip, to 8.6 ns, with slacks
+of +3.68 ns and +4.72 ns at the slow corner (r05). On the flight board,
+``test_mode`` and ``scan_en`` are tied to 0.
+
+Scan test
+=========
+
+Scan is full, in eight chains, each within one clock domain. The tester drives
+``test_mode`` at 1 throughout, which bypasses the reset synchronizers, forces the
+output macro's read side onto clk_mm and routes the scan outputs to
+``mm_data[7:0]``. ``scan_en`` at 1 shifts and at 0 captures. All three clock pads
+take one 20 MHz tester clock, in phase.
+
+=====  ========  =================  =================  =====  ============
+Chain  Clock     Scan in            Scan out           Flops  Shift cycles
+=====  ========  =================  =================  =====  ============
+0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626    626
+1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627    626
+2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626    626
+3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627    627
+4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626    626
+5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627    627
+6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155    155
+7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280    279
+=====  ========  =================  =================  =====  ============
+
+The chains hold all 4,194 flops, listed in their order in
+``build/pnr/chains.txt``. A load or unload takes 627 shift cycles. The two
+falling-edge flops of the BIST clock mux (``on_core`` and ``on_mm``) end chains
+1 and 7, right before the scan output. They add no shift cycle. Each captures at
+the falling edge of the capture cycle, and its value is on the scan output at
+that cycle's strobe, before the next falling edge shifts the chain into it. The
+stitching decides which chains hold them, so the table has to be read again
+from ``chains.txt`` after each layout.
+
+The tester changes its inputs 1 to 4 ns after the clock edge and strobes the
+outputs 10 ns before the next one (``constraints/idc_scan_ports.sdc``). The
+``shift`` mode times shift and capture together, with ``scan_en`` and ``rst_n``
+live.
+
+================================  ==============  ==============
+Path in ``shift`` (r05)           Setup slack     Hold slack
+================================  ==============  ==============
+pixel inputs, the scan inputs     +19.62 ns fast  +0.58 ns slow
+SPI inputs and ``mm_ready``       +40.57 ns slow  +0.50 ns slow
+``scan_en``                       +11.52 ns slow  +0.54 ns slow
+``rst_n`` (recovery, removal)     +17.57 ns slow  +0.92 ns fast
+outputs to the strobe             +29.75 ns slow  +1.87 ns fast
+whole mode                        +11.52 ns slow  +0.047 ns fast
+================================  ==============  ==============
+
+So an input may change as early as about 0.5 ns after the clock edge, and the
+scan outputs settle about 10 ns after it. The ``scan_en`` and scan input setup
+paths end at the falling-edge flops, which leave them half a cycle. The scan
+flush bench (``tb/scan.rst``) has shifted all eight chains of the routed netlist,
+827 cycles a pass (r05). No ATPG patterns exist yet.
+
+Memory BIST
 ===========
 
-=================  =============================================================
-Pin                Use in test
-=================  =============================================================
-``test_mode``      1 for scan. Bypasses the reset synchronizers and the BIST
-                   clock mux. Tie to 0 on the flight board.
-``scan_en``        1 shifts the chains. Tie to 0 on the flight board.
-``pix_data[7:0]``  scan inputs of chains 0 to 7
-``mm_data[7:0]``   scan outputs of chains 0 to 7 while ``test_mode`` is 1
-=================  =============================================================
+BIST tests the nine memories over SPI at the core clock, with ``test_mode`` at
+0, so it can also run on the flight board. clk_core and clk_mm must both run,
+because the output macro's read clock is handed from clk_mm to clk_core and back.
+The register fields are in the interface (*Registers*), and each write below is
+also given as its 24-bit SPI word.
 
-Chains 0 to 5 are clocked by clk_core, chain 6 by clk_pix and chain 7 by clk_mm.
-Shift runs all three clocks at 20 MHz. Memory BIST needs only SPI and the core
-clock: set ``CTRL.PIPE_RST`` and ``CTRL.OUT_RST``, write 1 to ``BIST``, and poll
-``STATUS`` for ``BIST_DONE``.
+1. Write 0x0006 to ``CTRL`` (``0x810006``). This sets ``PIPE_RST`` and
+   ``OUT_RST``, without which a start is refused.
+2. Clear bits 5:3 of ``STATUS`` by writing 0x0038 (``0x840038``). To be told
+   of the end by ``irq``, write 0x0010 to ``IRQ_EN`` (``0x850010``).
+3. Write 0x0001 to ``BIST`` (``0x860001``).
+4. Wait for ``irq``, or read ``STATUS`` (``0x040000``) until ``BIST_DONE`` is
+   set. A run takes the time given in the interface (*BIST*).
+5. Read the result from ``STATUS`` as below.
+6. Write 0x0000 to ``CTRL`` (``0x810000``). The hardware holds the pipeline
+   and output resets until the clock mux is back on clk_mm, so the bits may be
+   cleared as soon as ``BIST_DONE`` is seen.
+
+=================================  =============================  =============
+``STATUS`` bits 15:12 and 5:3      Meaning                        Example value
+=================================  =============================  =============
+``BIST_DONE`` alone                every macro passed             0x0010
+``BIST_DONE``, ``BIST_FAIL``       macro ``BIST_MACRO`` failed    0x4030 (SB1)
+                                   first
+``BIST_REFUSED`` alone             the start was refused          0x0008
+=================================  =============================  =============
+
+The macro index follows the test order of the specification (*Modes and test*),
+from 0 for L1 to 8 for OUT, so 3 to 6 are SB0 to SB3 and 7 is SIG.
+
+Sign-off state
+==============
+
+The chip is not signed off. The whole sign-off r05 passed 27 checks, among them
+timing in every mode and corner (setup +0.372 ns, hold +0.047 ns), IR drop,
+crossings and LVS. It left ``routing`` and ``drc`` open. Run r06 replaced the
+kit's fill with the project's, after which every density rule and the
+TopMetal2 spacing are clean, and LVS still passes 26 of 26.
+
+====================  ===========================================================  =====
+Open item             State                                                        Run
+====================  ===========================================================  =====
+DRC fill rules        1,445 markers under the fill width and space on Metal2 to    r06
+                      Metal5, from fill squares cut back at the wires
+routing top_layer     the check counts the 44 signal ports on the pads'            r05
+                      TopMetal2 as nets above Metal5, and no signal wire is there
+``mm_ready`` hold     no separate figure (see *Board timing*)                      r05
+scan patterns         only the flush runs, with no ATPG and no fault coverage      r05
+====================  ===========================================================  =====
+
+Each sign-off miss has its row in ``signoff/pending``. The README gives the
+whole table of targets and results.

@@ -77,3 +77,10 @@ utilization-selftest:
 	@if $(PYTHON) scripts/utilization.py $(SELFTEST)/half_core.def --lef $(CHECK_LEFS) --name utilization-bad; then \
 	  echo 'utilization-selftest: FAIL, a core of half the height passed'; exit 1; fi
 	@echo 'utilization-selftest: PASS, the core of half the height was caught'
+
+# pad ring table of the integration notes
+.PHONY: pad-table
+
+pad-table:
+	@$(PYTHON) scripts/pad_table.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) \
+	  --supplies VDD=6,VSS=6,IOVDD=4,IOVSS=4 --output doc/pad_table.rst
