@@ -13,6 +13,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 .PHONY: all test signoff-function signoff-early signoff own-checks check-place
 
