@@ -59,9 +59,13 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # The ring sits in the 45 um between core and pads and takes the core supply pads
 # on both top metals. The top straps run over the memories too, which block only
 # Metal1 to Metal4.
+# The ring keeps 6 um from the core, clear of the 4 um halos of L1, L3 and OUT, which
+# touch the core's edge, by more than the TopMetal1 spacing. Any nearer, pdngen cuts
+# the inner ring beside them, and the pad straps there run on across the core to the
+# far ring, displacing top straps and breaking TM2.bR.
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10 -spacings 5 \
-  -core_offsets 4 -connect_to_pads
+  -core_offsets 6 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6 -pitch 60 -offset 20 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6 -pitch 60 -offset 20 -extend_to_core_ring
