@@ -73,7 +73,11 @@ tools-check:
 
 # gate-level simulation with the kit's cell models
 # The cells run without their specify blocks, and the netlist takes the benches' time unit.
-SIM_GATE_FLAGS = -nospecify --timescale 1ns/1ps
+SIM_TIMESCALE = --timescale 1ns/1ps
+SIM_GATE_FLAGS = -nospecify $(SIM_TIMESCALE)
+
+# top module of a simulation
+sim_top = --top $(1)
 
 # activity of instance $(2) as SAIF into $(1), from $(3) ns on, with the run stopped at $(4) ns
 # Both times count in ticks of the finest precision, which is 1 ps in the benches.
@@ -81,5 +85,5 @@ SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $$(($(3) * 
 
 # timed gate-level simulation: SDF delays (min or max) on a scope, and a report of every
 # timing-check violation in place of messages
-SIM_TIMED_FLAGS = --timescale 1ns/1ps
+SIM_TIMED_FLAGS = $(SIM_TIMESCALE)
 sim_sdf = -sdf $(1):$(2)=$(3) -tchk_report $(4)
