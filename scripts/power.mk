@@ -11,7 +11,7 @@ VIRUS_SOURCES = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   tb/idc_tb_pkg.sv $(TB_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(TB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(sort $(wildcard tb/models/*.v)) \
   $(VIRUS_NETLIST) tb/idc_tb.sv
-VIRUS_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL --top idc_tb $(VIRUS_SOURCES) \
+VIRUS_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL $(call sim_top,idc_tb) $(VIRUS_SOURCES) \
   +test=workload +period_ns=$(TB_PERIOD)
 
 .PHONY: virus-activity virus-power virus-power-selftest

@@ -58,7 +58,7 @@ regress: $(TB_BUILD)/obj/bench
 # The full scene in the four-state simulator, which also shows X on the ports
 regress-x:
 	@mkdir -p $(TB_BUILD)/runs
-	$(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top idc_tb $(TB_SOURCES) \
+	$(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(SIM_TIMESCALE) $(call sim_top,idc_tb) $(TB_SOURCES) \
 	  +test=full +period_ns=$(TB_PERIOD) > $(TB_BUILD)/runs/full-x.log 2>&1; \
 	  tail -1 $(TB_BUILD)/runs/full-x.log; grep -q '^BENCH PASS' $(TB_BUILD)/runs/full-x.log
 
@@ -86,7 +86,7 @@ scan_lengths = $$(awk '$$1 ~ /^[0-7]$$/ {count[$$1] += 0; last[$$1] = $$3; name[
 ROUTED_FROM_STITCH = grep -q "^$$(md5sum < $(BUILD)/pnr/stitch.odb | cut -d ' ' -f 1) " $(BUILD)/pnr/cts.inputs
 
 define scan_flush
-	@$(GATE_SIM) --top idc_scan_flush_tb $(1) tb/scan_flush_tb.sv $(call scan_lengths,$(CHAINS_FILE),$(3)) \
+	@$(GATE_SIM) $(call sim_top,idc_scan_flush_tb) $(1) tb/scan_flush_tb.sv $(call scan_lengths,$(CHAINS_FILE),$(3)) \
 	  > $(SCAN_BUILD)/$(2).log 2>&1; status=$$?; \
 	  grep -oE '^chain [0-7]( tail)?:.*|FLUSH (PASS|FAIL).*' $(SCAN_BUILD)/$(2).log | sed 's|^|$(2): |'; \
 	  grep -q '^FLUSH PASS' $(SCAN_BUILD)/$(2).log && [ $$status -eq 0 ]
@@ -112,7 +112,7 @@ scan-flush-final:
 # the capture check of every chain with a falling tail and on nothing else.
 scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	@mkdir -p $(SCAN_BUILD)
-	@if $(GATE_SIM) --top idc_scan_flush_tb $(BUILD)/pnr/stitch.v tb/scan_flush_tb.sv \
+	@if $(GATE_SIM) $(call sim_top,idc_scan_flush_tb) $(BUILD)/pnr/stitch.v tb/scan_flush_tb.sv \
 	  $(call scan_lengths,$(CHAINS_FILE),3) > $(SCAN_BUILD)/flush_selftest.log 2>&1; then \
 	  echo 'scan-flush-selftest: FAIL, the flush passed a wrong length'; exit 1; fi
 	@grep -E '^chain 3:' $(SCAN_BUILD)/flush_selftest.log
@@ -120,7 +120,7 @@ scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	  && [ $$(grep -c ' 0 mismatches' $(SCAN_BUILD)/flush_selftest.log) -eq 7 ] \
 	  || { echo 'scan-flush-selftest: FAIL, the wrong length went unseen'; exit 1; }
 	@echo 'scan-flush-selftest: PASS, the wrong length of chain 3 was caught'
-	@if $(GATE_SIM) --top idc_scan_flush_tb $(BUILD)/pnr/stitch.v tb/scan_flush_tb.sv \
+	@if $(GATE_SIM) $(call sim_top,idc_scan_flush_tb) $(BUILD)/pnr/stitch.v tb/scan_flush_tb.sv \
 	  $(call scan_lengths,$(CHAINS_FILE),-1) +captured_inverted > $(SCAN_BUILD)/flush_selftest_inverted.log 2>&1; then \
 	  echo 'scan-flush-selftest: FAIL, the flush passed the inverse of a captured value'; exit 1; fi
 	@grep -E '^ERROR chain [0-7] capture:' $(SCAN_BUILD)/flush_selftest_inverted.log
@@ -138,14 +138,14 @@ XPROP_NETLIST ?= $$(if [ -e $(BUILD)/pnr/final.v ] && $(ROUTED_FROM_STITCH); \
 xprop: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
 	@mkdir -p $(SCAN_BUILD)
 	@netlist=$(XPROP_NETLIST); echo "xprop: $$netlist"; \
-	  $(GATE_SIM) --top idc_xprop_tb $$netlist tb/xprop_tb.sv > $(SCAN_BUILD)/xprop.log 2>&1; status=$$?; \
+	  $(GATE_SIM) $(call sim_top,idc_xprop_tb) $$netlist tb/xprop_tb.sv > $(SCAN_BUILD)/xprop.log 2>&1; status=$$?; \
 	  grep -oE '^ERROR.*|XPROP (PASS|FAIL).*|.* read as .*|.* unknown in .*' $(SCAN_BUILD)/xprop.log | head -20; \
 	  grep -q '^XPROP PASS' $(SCAN_BUILD)/xprop.log && [ $$status -eq 0 ]
 
 # Without a reset every flop stays unknown, and the check must say so.
 xprop-selftest: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
 	@mkdir -p $(SCAN_BUILD)
-	@if $(GATE_SIM) --top idc_xprop_tb $(XPROP_NETLIST) tb/xprop_tb.sv +reset_ns=0 \
+	@if $(GATE_SIM) $(call sim_top,idc_xprop_tb) $(XPROP_NETLIST) tb/xprop_tb.sv +reset_ns=0 \
 	  > $(SCAN_BUILD)/xprop_selftest.log 2>&1; then \
 	  echo 'xprop-selftest: FAIL, the check passed a netlist that was never reset'; exit 1; fi
 	@grep -oE 'XPROP FAIL.*' $(SCAN_BUILD)/xprop_selftest.log || \
