@@ -10,6 +10,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
+include tb/netlist.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk

@@ -1,0 +1,81 @@
+# Memory BIST on the routed netlist with delays from its own parasitics
+
+BIST_NETLIST = $(BUILD)/bist_netlist
+BIST_NETLIST_FINAL = $(BUILD)/pnr/final
+
+sdf_delays_slow = max
+sdf_delays_fast = min
+
+# The faulty macro models stand in for the kit's, so that each macro can be given a stuck bit.
+BIST_NETLIST_FILES = tb/idc_tb_pkg.sv $(sort $(wildcard tb/models/*.v)) \
+  $(TB_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(TB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v tb/bist_netlist_tb.sv
+BIST_NETLIST_MACROS = L1 L2 L3 SB0 SB1 SB2 SB3 SIG OUT
+BIST_NETLIST_RUNS = pass $(addprefix fault_,$(BIST_NETLIST_MACROS)) selftest
+
+# Stuck bits alternate between 1 and 0 over the macros, and stay below 32 for the narrow ones.
+index_of = $(strip $(foreach n,1 2 3 4 5 6 7 8 9,$(if $(filter $(1),$(word $(n),$(BIST_NETLIST_MACROS))),$(n))))
+stuck_args = +fault=$(1) +stuck_bit=$(word $(2),5 17 30 44 9 63 0 51 22) +stuck_value=$(word $(2),1 0 1 0 1 0 1 0 1)
+run_args = $(if $(filter fault_%,$(1)),$(call stuck_args,$(1:fault_%=%),$(call index_of,$(1:fault_%=%))), \
+  $(if $(filter selftest,$(1)),$(call stuck_args,SB2,6) +expect=none))
+
+.PHONY: bist-netlist bist-netlist-slow bist-netlist-fast
+
+bist-netlist: bist-netlist-slow bist-netlist-fast
+
+# The routed netlist and database are taken as they stand and never rebuilt from here,
+# because that would rerun the layout. The kit has one calibrated extraction model, so both
+# corners get the same wires and differ in their Liberty. Its max and min rules for Magic
+# gave 2.8 times that capacitance.
+$(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(PNR_SDC)
+	@for file in $(BIST_NETLIST_FINAL).odb $(BIST_NETLIST_FINAL).v; do \
+	  [ -e $$file ] || { echo "bist-netlist: $$file is missing"; exit 1; }; done
+	@mkdir -p $(@D)
+	@echo 'bist-netlist: parasitics and SDF at the $* corner'
+	@CORNER=$* PNR_DIR=$(BUILD)/pnr SDC_FILE=$(PNR_SDC) OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) tb/netlist_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
+	@mv $(@D)/$*.sdf $@
+	@grep -E 'Extract [0-9]+ nets|^worst slack' $(@D)/sdf.log | sed 's|^|$*: |'
+	@echo "$*: $$(grep -c 'RCX-0570' $(@D)/sdf.log) nets open in extraction, all of them ports: \
+	  $$(grep 'RCX-0570' $(@D)/sdf.log | grep -vcE 'Net (clk_core|clk_pix|clk_mm|rst_n|test_mode|scan_en|pix_|spi_|irq|mm_)') others"
+	@! grep 'RCX-0570' $(@D)/sdf.log | grep -qvE 'Net (clk_core|clk_pix|clk_mm|rst_n|test_mode|scan_en|pix_|spi_|irq|mm_)'
+
+# One run: its log, the bench's verdict and the violations of the cells' timing checks
+define bist_netlist_run
+$(BIST_NETLIST)/$(1)/$(2).log: $(BIST_NETLIST)/$(1)/corner.sdf $(BIST_NETLIST_FILES)
+	@start=$$$$(date +%s); \
+	  $(SIM_RUN) $(SIM_TIMED_FLAGS) $(call sim_sdf,$(sdf_delays_$(1)),idc_bist_netlist_tb.dut,$(BIST_NETLIST)/$(1)/corner.sdf,$(BIST_NETLIST)/$(1)/$(2).tchk) \
+	  $(call sim_top,idc_bist_netlist_tb) $(BIST_NETLIST_FILES) $(BIST_NETLIST_FINAL).v $(call run_args,$(2)) > $$@.out 2>&1; \
+	  echo "exit $$$$? wall $$$$(( $$$$(date +%s) - start )) s" >> $$@.out
+	@mv $$@.out $$@
+endef
+
+$(foreach corner,slow fast,$(foreach run,$(BIST_NETLIST_RUNS),$(eval $(call bist_netlist_run,$(corner),$(run)))))
+
+# Violations before the release of rst_n (200 ns) and on the first flop of a synchronizer of an
+# asynchronous input are expected and listed apart. Any other one fails the run.
+tchk_summary = awk -F'\t' 'NR > 1 { if ($$1 < 200000) reset++; else if ($$2 ~ /u_sync[a-z_]*\.stage1/) sync++; \
+  else { other++; if (other <= 3) first = first sprintf("\n    %s %s %s at %.3f ns", $$4, $$2, $$3, $$1 / 1000) } } \
+  END { printf "%d in reset, %d on synchronizers, %d others%s\n", reset, sync, other, first; exit other > 0 }' $(1)
+
+bist-netlist-slow bist-netlist-fast: bist-netlist-%: $(foreach run,$(BIST_NETLIST_RUNS),$(BIST_NETLIST)/%/$(run).log)
+	@rm -f $(BIST_NETLIST)/$*/failed
+	@for run in $(filter-out selftest,$(BIST_NETLIST_RUNS)); do \
+	  log=$(BIST_NETLIST)/$*/$$run.log; \
+	  verdict=$$(grep -E '^BIST_NETLIST (PASS|FAIL)' $$log | tail -1); \
+	  printf '%s %-10s %s (%s)\n' $* $$run "$${verdict:-BIST_NETLIST FAIL: no verdict}" "$$(tail -1 $$log)"; \
+	  grep -E '^(MACRO|ERROR)' $$log | grep -v 'not reported' | sed 's|^|    |'; \
+	  printf '    timing checks: '; \
+	  if [ -e $(BIST_NETLIST)/$*/$$run.tchk ]; then $(call tchk_summary,$(BIST_NETLIST)/$*/$$run.tchk) || touch $(BIST_NETLIST)/$*/failed; \
+	  else echo 'no report'; touch $(BIST_NETLIST)/$*/failed; fi; \
+	  echo "$$verdict" | grep -q 'PASS' && tail -1 $$log | grep -q '^exit 0 ' || touch $(BIST_NETLIST)/$*/failed; \
+	done
+	@log=$(BIST_NETLIST)/$*/selftest.log; \
+	  if grep -q '^BIST_NETLIST FAIL' $$log && ! tail -1 $$log | grep -q '^exit 0 ' \
+	    && grep -q 'expected BIST_FAIL 0 and BIST_MACRO 0' $$log; then \
+	    echo '$* selftest   PASS, a stuck bit in SB2 under an expected pass was caught'; \
+	  else echo '$* selftest   FAIL, a stuck bit in SB2 under an expected pass went unseen'; \
+	    touch $(BIST_NETLIST)/$*/failed; fi
+	@[ ! -e $(BIST_NETLIST)/$*/failed ]
