@@ -55,10 +55,19 @@ endef
 $(foreach corner,slow fast,$(foreach run,$(BIST_NETLIST_RUNS),$(eval $(call bist_netlist_run,$(corner),$(run)))))
 
 # Violations before the release of rst_n (200 ns) and on the first flop of a synchronizer of an
-# asynchronous input are expected and listed apart. Any other one fails the run.
-tchk_summary = awk -F'\t' 'NR > 1 { if ($$1 < 200000) reset++; else if ($$2 ~ /u_sync[a-z_]*\.stage1/) sync++; \
+# asynchronous input are expected and listed apart. So are those on a clk_mm chain's flop whose
+# scan input comes from the output memory's read side: that side runs on clk_core during BIST,
+# and the cell model checks the scan input even while scan_en is 0 and the input is not taken.
+# Any other one fails the run.
+BIST_SCAN_BOUNDARY = $(BUILD)/pnr/chains.txt
+tchk_summary = awk -F'\t' 'FNR == NR { split($$0, field, " "); if ($$0 ~ /^\# chain/) clock = field[4]; \
+    else { name = field[4]; gsub(/\\/, "", name); if (clock == "clk_mm" && last ~ /u_out_fifo\./ && name !~ /u_out_fifo\./) \
+    boundary["idc_bist_netlist_tb.dut." name] = 1; last = name }; next } \
+  FNR > 1 { if ($$1 < 200000) reset++; else if ($$2 ~ /u_sync[a-z_]*\.stage1/) sync++; \
+  else if ($$2 in boundary) scan++; \
   else { other++; if (other <= 3) first = first sprintf("\n    %s %s %s at %.3f ns", $$4, $$2, $$3, $$1 / 1000) } } \
-  END { printf "%d in reset, %d on synchronizers, %d others%s\n", reset, sync, other, first; exit other > 0 }' $(1)
+  END { printf "%d in reset, %d on synchronizers, %d on scan inputs from the BIST read clock, %d others%s\n", \
+    reset, sync, scan, other, first; exit other > 0 }' $(BIST_SCAN_BOUNDARY) $(1)
 
 bist-netlist-slow bist-netlist-fast: bist-netlist-%: $(foreach run,$(BIST_NETLIST_RUNS),$(BIST_NETLIST)/%/$(run).log)
 	@rm -f $(BIST_NETLIST)/$*/failed
