@@ -75,6 +75,7 @@
       "+test=reset_pix",
       "+test=reset_pipe",
       "+test=reset_out",
+      "+test=reset_stall",
       "+test=framing",
       "+test=frames",
       "+test=bist",

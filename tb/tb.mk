@@ -9,7 +9,7 @@ TB_SOURCES = tb/idc_tb_pkg.sv $(sort $(wildcard tb/models/*.v)) \
 TB_PERIOD = 8.62
 
 # the sign-off runs, and the long ones that stay outside it
-TB_RUNS = workload natural stalls spi reset_pix reset_pipe reset_out framing frames bist
+TB_RUNS = workload natural stalls spi reset_pix reset_pipe reset_out reset_stall framing frames bist
 TB_CASES = $(filter-out natural_full,$(sort $(notdir $(wildcard tests/cases/*))))
 
 .PHONY: bench bench-runs regress regress-x

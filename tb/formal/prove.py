@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Proves that the three mutant survivors of sign-off change no output where they sit."""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+HERE = os.path.join(ROOT, "tb", "formal")
+
+
+def rtl(name):
+    return os.path.join(ROOT, "rtl", name)
+
+
+def mutate(source, target, module, old, new):
+    text = open(source).read()
+    if text.count(old) != 1:
+        sys.exit(f"prove: the text to mutate is not found exactly once in {source}")
+    text = text.replace(old, new).replace(f"module {module} (", f"module {module}_mutant (", 1)
+    with open(target, "w") as out:
+        out.write(text)
+
+
+def append_property(source, target, property_file):
+    text = open(source).read()
+    end = text.rstrip().rfind("endmodule")
+    if end < 0:
+        sys.exit(f"prove: no endmodule in {source}")
+    with open(target, "w") as out:
+        out.write(text[:end] + open(property_file).read() + "\nendmodule\n")
+
+
+# Each proof: its top, the files it reads, the blackboxed modules and the options
+def proofs(work):
+    col3_mutant = os.path.join(work, "idc_dwt_col3_mutant.v")
+    mutate(rtl("idc_dwt_col3.v"), col3_mutant, "idc_dwt_col3",
+           "    end else if (take1) begin\n      x_one <= in_value;\n      out_column <= in_column;\n    end",
+           "    end else begin\n      x_one <= (take1 ? in_value : x_one) ^ 17'sd1;\n"
+           "      if (take1)\n        out_column <= in_column;\n    end")
+
+    sync_mutant = os.path.join(work, "idc_reset_sync_mutant.v")
+    mutate(rtl("idc_reset_sync.v"), sync_mutant, "idc_reset_sync", ".S(test_mode)", ".S(1'b1)")
+
+    bpe_copy = os.path.join(work, "idc_bpe_sig_read.v")
+    append_property(rtl("idc_bpe.v"), bpe_copy, os.path.join(HERE, "bpe_sig_read.vh"))
+
+    cells = os.path.join(ROOT, "tb", "cells.v")
+    return {
+        "col3": dict(top="col3_miter", multiclock=False, lib=[],
+                     files=[rtl("idc_dwt_col3.v"), col3_mutant, os.path.join(HERE, "col3_miter.sv")],
+                     wrong="ANY_SLOTS"),
+        "row2": dict(top="row2_slots", multiclock=True, lib=[],
+                     files=[cells, rtl("idc_clock_gate.v"), rtl("idc_dwt_lift.v"),
+                            os.path.join(HERE, "row2_slots.sv")],
+                     wrong="WRONG_CONTEXT"),
+        "mm_reset": dict(top="mm_reset_miter", multiclock=False, lib=[],
+                         files=[cells, rtl("idc_reset_sync.v"), sync_mutant, rtl("idc_mm_if.v"),
+                                os.path.join(HERE, "mm_reset_miter.sv")],
+                         wrong="ANY_WORD"),
+        "bpe": dict(top="idc_bpe", multiclock=False,
+                    lib=[rtl(name) for name in ("idc_bpe_size.v", "idc_bpe_block.v", "idc_bpe_code.v",
+                                                "idc_bpe_fifo.v", "idc_sram_1p.v")],
+                    files=[bpe_copy], wrong="WRONG_SHADOW"),
+    }
+
+
+def write_sby(path, proof, define):
+    defines = f" -D{define}" if define else ""
+    lines = ["[options]", "mode prove"]
+    if proof["multiclock"]:
+        lines.append("multiclock on")
+    lines += ["", "[engines]", "abc pdr", "", "[script]"]
+    for name in proof["lib"]:
+        lines.append(f"read_verilog -sv -lib {os.path.basename(name)}")
+    for name in proof["files"]:
+        lines.append(f"read_verilog -sv -formal{defines} {os.path.basename(name)}")
+    lines.append(f"prep -top {proof['top']}")
+    if proof["lib"]:
+        lines.append("cutpoint -blackbox")
+    lines += ["", "[files]"] + proof["lib"] + proof["files"]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def run(work, name, proof, define, timeout):
+    job = f"{name}_wrong" if define else name
+    sby = os.path.join(work, f"{job}.sby")
+    write_sby(sby, proof, define)
+    shutil.rmtree(os.path.join(work, job), ignore_errors=True)
+    try:
+        done = subprocess.run(["sby", "-f", sby], cwd=work, capture_output=True, text=True, timeout=timeout)
+        log = done.stdout + done.stderr
+    except subprocess.TimeoutExpired:
+        log = "timeout"
+    with open(os.path.join(work, f"{job}.log"), "w") as out:
+        out.write(log)
+    if "DONE (PASS" in log:
+        return "PASS"
+    if "DONE (FAIL" in log:
+        return "FAIL"
+    return "ERROR"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--selftest", action="store_true",
+                        help="drop each proof's key assumption or property, which must then fail")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    work = os.path.abspath(args.out)
+    failed = False
+    for name, proof in proofs(work).items():
+        define = proof["wrong"] if args.selftest else None
+        verdict = run(work, name, proof, define, args.timeout)
+        expected = "FAIL" if args.selftest else "PASS"
+        print(f"{name + (' weakened by ' + define if define else ''):32s} {verdict}")
+        failed |= verdict != expected
+    if args.selftest:
+        print("mutant-proofs-selftest:", "FAIL" if failed else "PASS, every weakened proof failed")
+    else:
+        print("mutant-proofs:", "FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
