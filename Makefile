@@ -59,9 +59,15 @@ check-signal-layers-selftest: $(BUILD)/pnr/final.def
 	@echo 'check-signal-layers-selftest: PASS, the wire on TopMetal1 was caught'
 
 # The whole sign-off of the chip from a clean checkout, then the project's own checks.
-# Each own check runs even when one before it fails, and the target fails if any did.
-signoff: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
-	$(SIGNOFF) run signoff/idc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || true
-	$(MAKE) -k own-checks
+# Each own check runs even when one before it fails, and the target fails if sign-off or
+# any own check did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop
+signoff: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/idc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) -k own-checks || status=1; \
+	  exit $$status
+
+own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop \
+  bist-netlist virus-activity mutant-proofs

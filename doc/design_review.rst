@@ -68,8 +68,11 @@ at the commit named in the README.
      - The two-port macro's Liberty times ``B_DOUT`` from ``B_CLK`` only, so
        BIST reads at 116 MHz would cross clocks untimed.
      - ``idc_clock_mux`` puts clk_core on the read side while BIST runs.
-     - sign-off timing in ``bist``; BIST on the final netlist; crossings
-     - passed in sign-off timing in ``bist``, BIST on the final netlist and crossings (r05)
+     - sign-off timing in ``bist``; BIST on the final netlist, at zero delay
+       in sign-off and with SDF at the slow and fast corners
+       (``make bist-netlist``); crossings
+     - passed in sign-off timing in ``bist``, crossings, and BIST on the final
+       netlist at zero delay and with SDF (r09)
    * - R7
      - minor
      - BIST started while frames flow overwrites the strip being coded.
@@ -99,7 +102,7 @@ at the commit named in the README.
      - The workload prints the window of the first segment's coding, and power
        and IR are taken over it.
      - sign-off power and IR; the project's 1.25x and clock-buffer IR script
-     - passed in sign-off power and IR and the clock-buffer IR script (r05)
+     - passed in sign-off power and IR and the clock-buffer IR script (r09)
    * - R11
      - major
      - The mm hold from the pad reaches zero at a 2.0 ns tree, and at 3.5 ns the
@@ -107,7 +110,7 @@ at the commit named in the README.
      - The pixel and mm budgets count from the clock pad. The tree aims at
        2.0 ns.
      - sign-off slack on ``mm_*``; the project's clock insertion script
-     - passed in sign-off slack and the clk_mm insertion script (r05)
+     - passed in sign-off slack and the clk_mm insertion script (r09)
    * - S1
      - major
      - A pipeline reset alone left pixel capture running, so its FIFO overflowed
