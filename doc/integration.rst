@@ -6,7 +6,8 @@ Didsburo-IDC is delivered as a padded die, 2,301 um square, with 16 pads on each
 side. Integration is therefore at the package, the board and the test floor.
 These notes give what they need beyond the ports and registers of the
 *Didsburo-IDC interface*. Unless a figure names another run, it comes from the
-routed layout of commit 07d7343 and its whole sign-off, run r05 in ``runs/``.
+release layout of commit 87b5d1c and its whole sign-off from a clean checkout,
+run r09 in ``runs/``.
 
 Pad ring
 ========
@@ -20,8 +21,10 @@ whenever the ring changes.
 
 .. include:: pad_table.rst
 
-Each side has at least one core VDD and one core VSS pad, and the core ring joins
-all twelve, so the core grid is fed from every side. The west side has no
+Each side has at least one core VDD and one core VSS pad. The pad ring's own VDD
+and VSS rails run through every pad cell and join all twelve. The core ring takes
+straps from those rails on the east and west sides only, so the north and south
+pads feed the core through the pad ring's rails. The west side has no
 pad-ring supply pad. Its 14 input pads take IOVDD and IOVSS through the abutted
 ring from the other sides.
 
@@ -29,7 +32,7 @@ Supplies
 ========
 
 The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V. The chip is
-timed at three corners (r05).
+timed at three corners (r09).
 
 =======  ======  ======  ===========
 Corner   VDD     IOVDD   Temperature
@@ -40,11 +43,11 @@ fast     1.32 V  3.6 V   -40 C
 =======  ======  ======  ===========
 
 A corner's voltage is the one at the cells. The static drop on the chip at 1.25
-times the power-virus power is 0.21% on VDD and 0.15% on VSS, 4.3 mV together
-(r05, ``make ir-check``), so the package and board must keep at least 1.085 V
-between the VDD and VSS pads for the slow corner to hold. The chip takes
-37.44 mW in the power-virus window, 27.09 mW of it in the core and the rest in
-the pads (r05, typical corner).
+times the power-virus power is 0.192% on VDD and 0.123% on VSS, 3.8 mV
+together (r09, ``make ir-check``), so the package and board must keep at least
+1.084 V between the VDD and VSS pads for the slow corner to hold. The chip takes
+36.78 mW in the power-virus window, 26.42 mW of it in the core and the rest in
+the pads (r09, typical corner).
 
 Power-up and reset
 ==================
@@ -85,31 +88,31 @@ Board timing
 
 The budgets below are those of the constraints (``constraints/idc_ports.sdc``)
 and the specification (*Budgets*). The slack is the worst of the ``func`` and
-``bist`` modes over the three corners in r05, and the last column turns it into
+``bist`` modes over the three corners in r09, and the last column turns it into
 what the board may use at the chip's pads. The pixel and mm figures are taken
 against the rising edge of the port's clock at its pad.
 
 ===================  ================================  ==============  ===============================================
-Path                 Budget                            Slack (r05)     Left to the board
+Path                 Budget                            Slack (r09)     Left to the board
 ===================  ================================  ==============  ===============================================
-pixel inputs, setup  *Pixel port* of the interface     +17.36 ns slow  data may arrive until 32.36 ns after the edge,
-                                                                       2.12 ns before the next one
-pixel inputs, hold   the same delay as its minimum     +14.68 ns slow  data may change from 0.32 ns after the edge
-mm outputs, setup    *Mass-memory port*, less 0.75 ns  +1.64 ns slow   outputs are valid 6.36 ns after the edge, so
-                     of uncertainty                                    board and memory may take 17.89 ns
-mm outputs, hold     no minimum output delay           +1.87 ns fast   the memory's hold and board skew may reach 1.87 ns
-``mm_ready``, setup  *Mass-memory port*                +4.07 ns slow   ``mm_ready`` may arrive until 20.32 ns after the
+pixel inputs, setup  *Pixel port* of the interface     +17.73 ns slow  data may arrive until 32.73 ns after the edge,
+                                                                       1.75 ns before the next one
+pixel inputs, hold   the same delay as its minimum     +14.50 ns slow  data may change from 0.50 ns after the edge
+mm outputs, setup    *Mass-memory port*, less 0.75 ns  +1.85 ns slow   outputs are valid 6.15 ns after the edge, so
+                     of uncertainty                                    board and memory may take 18.10 ns
+mm outputs, hold     no minimum output delay           +1.78 ns fast   the memory's hold and board skew may reach 1.78 ns
+``mm_ready``, setup  *Mass-memory port*                +4.97 ns slow   ``mm_ready`` may arrive until 21.22 ns after the
                                                                        edge
 ``mm_ready``, hold   *Mass-memory port*                see below       none beyond the budget
-SPI inputs           45% of 8.62 ns from the mean      +0.71 ns slow   the master keeps to *SPI port* of the interface
+SPI inputs           45% of 8.62 ns from the mean      +1.42 ns slow   the master keeps to *SPI port* of the interface
                      clock arrival at the registers
-``spi_miso``         the same 45%, into 5 pF           +0.37 ns slow   about 11 ns of the low ``spi_sck`` phase (below)
+``spi_miso``         the same 45%, into 5 pF           +0.36 ns slow   about 11 ns of the low ``spi_sck`` phase (below)
 ===================  ================================  ==============  ===============================================
 
-The pixel figures come from ``pix_data[2]`` and ``pix_data[10]``, the mm output
-figures from ``mm_data[0]`` and ``mm_data[11]``. The sign-off reports keep the
+The pixel figures come from ``pix_data[9]`` and ``pix_data[5]``, the mm output
+figures from ``mm_data[0]`` and ``mm_data[10]``. The sign-off reports keep the
 worst path at each endpoint, and the ``mm_ready`` hold paths are not among
-them, so they are met by at least the mode's worst hold slack (+0.047 ns) but
+them, so they are met by at least the mode's worst hold slack (+0.109 ns) but
 have no separate figure.
 
 The SPI inputs are oversampled by clk_core, so their budget is one on the core
@@ -118,21 +121,21 @@ after the edge that first samples a falling ``spi_sck``. With the input and
 output pad paths of the slow corner, that is about 34 ns after the falling
 ``spi_sck`` at the pad. A master at 10 MHz samples ``spi_miso`` at least 45 ns
 after that edge, so about 11 ns are left for the board and the master's setup.
-The ``spi_miso`` path is also the chip's worst setup path in r05.
+The ``spi_miso`` path is also the chip's worst setup path in r09.
 
 The clk_mm insertion delay from its pad, on which the mm budgets rest, is
 checked by ``make clk-mm-insertion`` against 3.5 ns.
 
 ======  =======================  =======
-Corner  clk_mm insertion (r05)   Limit
+Corner  clk_mm insertion (r09)   Limit
 ======  =======================  =======
-slow    1.464 to 2.332 ns        3.5 ns
-fast    0.636 to 1.002 ns        3.5 ns
+slow    1.213 to 2.002 ns        3.5 ns
+fast    0.543 to 0.862 ns        3.5 ns
 ======  =======================  =======
 
 ``irq`` is a level that the processor samples on its own clock, and ``rst_n``
 is asynchronous. Both are only bounded inside the chip, to 8.6 ns, with slacks
-of +3.68 ns and +4.72 ns at the slow corner (r05). On the flight board,
+of +3.63 ns and +5.44 ns at the slow corner (r09). On the flight board,
 ``test_mode`` and ``scan_en`` are tied to 0.
 
 Scan test
@@ -158,7 +161,7 @@ Chain  Clock     Scan in            Scan out           Flops  Shift cycles
 =====  ========  =================  =================  =====  ============
 
 The chains hold all 4,194 flops, listed in their order in
-``build/pnr/chains.txt``. A load or unload takes 627 shift cycles. The two
+``build/pnr/chains.txt`` (r09). A load or unload takes 627 shift cycles. The two
 falling-edge flops of the BIST clock mux (``on_core`` and ``on_mm``) end chains
 1 and 7, right before the scan output. They add no shift cycle. Each captures at
 the falling edge of the capture cycle, and its value is on the scan output at
@@ -172,21 +175,24 @@ outputs 10 ns before the next one (``constraints/idc_scan_ports.sdc``). The
 live.
 
 ================================  ==============  ==============
-Path in ``shift`` (r05)           Setup slack     Hold slack
+Path in ``shift`` (r09)           Setup slack     Hold slack
 ================================  ==============  ==============
-pixel inputs, the scan inputs     +19.62 ns fast  +0.58 ns slow
-SPI inputs and ``mm_ready``       +40.57 ns slow  +0.50 ns slow
-``scan_en``                       +11.52 ns slow  +0.54 ns slow
-``rst_n`` (recovery, removal)     +17.57 ns slow  +0.92 ns fast
-outputs to the strobe             +29.75 ns slow  +1.87 ns fast
-whole mode                        +11.52 ns slow  +0.047 ns fast
+pixel inputs, the scan inputs     +43.21 ns slow  +0.48 ns slow
+SPI inputs and ``mm_ready``       +41.47 ns slow  +0.62 ns slow
+``scan_en``                       +16.46 ns slow  +0.55 ns slow
+``rst_n`` (recovery, removal)     +17.58 ns slow  +0.91 ns fast
+outputs to the strobe             +5.58 ns slow   +1.78 ns fast
+whole mode                        +5.58 ns slow   +0.109 ns fast
 ================================  ==============  ==============
 
 So an input may change as early as about 0.5 ns after the clock edge, and the
-scan outputs settle about 10 ns after it. The ``scan_en`` and scan input setup
-paths end at the falling-edge flops, which leave them half a cycle. The scan
-flush bench (``tb/scan.rst``) has shifted all eight chains of the routed netlist,
-827 cycles a pass (r05). No ATPG patterns exist yet.
+scan outputs of the rising-edge flops settle about 10 ns after it. The two
+falling-edge tail flops drive ``mm_data[1]`` and ``mm_data[7]`` from the
+falling edge, so those outputs settle about 9.4 ns after it and leave the worst
+setup slack of the mode. The ``scan_en`` setup path ends at ``on_mm``, which
+leaves it half a cycle. The scan flush bench (``tb/scan.rst``) has shifted all
+eight chains of the routed netlist, 827 cycles a pass, and seen the captured
+values of both tail flops at the capture cycle's strobe (r09). No ATPG patterns exist yet.
 
 Memory BIST
 ===========
@@ -224,22 +230,24 @@ from 0 for L1 to 8 for OUT, so 3 to 6 are SB0 to SB3 and 7 is SIG.
 Sign-off state
 ==============
 
-The chip is not signed off. The whole sign-off r05 passed 27 checks, among them
-timing in every mode and corner (setup +0.372 ns, hold +0.047 ns), IR drop,
-crossings and LVS. It left ``routing`` and ``drc`` open. Run r06 replaced the
-kit's fill with the project's, after which every density rule and the
-TopMetal2 spacing are clean, and LVS still passes 26 of 26.
+The chip is signed off. The whole sign-off r09 of a clean checkout of commit
+87b5d1c ends with ``SIGNOFF PASS``. Its 28 checks passed, among them timing in
+every mode and corner (setup +0.358 ns, hold +0.109 ns), IR drop, crossings,
+routing, DRC (no violation) and LVS (26 of 26). Lock, frozen, rebuilt, levels
+and faults did not apply, and record wrote the run's figures to
+``runs/signoff.csv`` instead of comparing them. The own checks ran after it on
+the same build and all passed: utilization, clk_mm insertion, clock-buffer IR,
+the activity map, signal layers, the scan flush, the reset check, the timed BIST
+run, the virus activity and the mutant proofs.
+
+Nothing is open, and ``signoff/pending`` is empty. Two points are not covered
+by any check:
 
 ====================  ===========================================================  =====
-Open item             State                                                        Run
+Point                 State                                                        Run
 ====================  ===========================================================  =====
-DRC fill rules        1,445 markers under the fill width and space on Metal2 to    r06
-                      Metal5, from fill squares cut back at the wires
-routing top_layer     the check counts the 44 signal ports on the pads'            r05
-                      TopMetal2 as nets above Metal5, and no signal wire is there
-``mm_ready`` hold     no separate figure (see *Board timing*)                      r05
-scan patterns         only the flush runs, with no ATPG and no fault coverage      r05
+``mm_ready`` hold     no separate figure (see *Board timing*)                      r09
+scan patterns         only the flush runs, with no ATPG and no fault coverage      r09
 ====================  ===========================================================  =====
 
-Each sign-off miss has its row in ``signoff/pending``. The README gives the
-whole table of targets and results.
+The README gives the whole table of targets and results.

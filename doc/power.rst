@@ -7,9 +7,8 @@ supply (IOVDD, IOVSS). The core draws most in the power virus, the stretch of
 the workload in which the transform, the encoder, the packer and the memories
 all run at once. This note gives the virus's power, the static IR drop it
 causes and the grid that carries it. Every figure names the run it comes from.
-Run r05 (``runs/r05_signoff_at_freeze.rst``) is the whole sign-off of the
-routed layout of commit 07d7343, and the own checks named below ran on the same
-layout.
+Run r09 is the whole sign-off of a clean checkout of commit 87b5d1c, the
+release layout, and the own checks named below ran on the same build.
 
 The power virus
 ===============
@@ -26,13 +25,13 @@ figures, so its power and IR checks use exactly this window.
 ==========================  ======================  =====
 Figure                      Value                   Run
 ==========================  ======================  =====
-window start                144,352 ns              r05
-window end                  235,893 ns              r05
-window length               91,541 ns, 10,620       r05
+window start                144,352 ns              r09
+window end                  235,893 ns              r09
+window length               91,541 ns, 10,620       r09
                             core cycles
-segment time                10,622 core cycles      r05
-workload run                43,761 core cycles      r05
-energy in the window        3,427 nJ                r05
+segment time                10,622 core cycles      r09
+workload run                43,761 core cycles      r09
+energy in the window        3,367 nJ                r09
 ==========================  ======================  =====
 
 Power in the window
@@ -46,57 +45,85 @@ for clk_mm.
 ==========================  =========  ==========================================
 Group                       mW         Contents
 ==========================  =========  ==========================================
-clock                       4.37       clock-tree buffers, clock gates and muxes
-logic, sequential           9.28       flops, including their clock pins
-logic, combinational        1.65       gates, repair and hold buffers
+clock                       4.46       clock-tree buffers, clock gates and muxes
+logic, sequential           8.87       flops, including their clock pins
+logic, combinational        1.32       gates, repair and hold buffers
 memories (estimate)         11.78      the nine SRAM macros
-pads                        10.35      20 output pads into 5 pF, 24 input pads
-total                       37.44      core 27.09, pads 10.35
+pads                        10.36      20 output pads into 5 pF, 24 input pads
+total                       36.78      core 26.42, pads 10.36
 ==========================  =========  ==========================================
 
-All figures are from run r05 (``power_mw`` and the group figures of its
-report). Leakage is 0.008 mW of the total. The memories' figure is an estimate,
+All figures are from run r09 (``power_mw`` and the group figures of its
+report). Leakage is 0.009 mW of the total. The memories' figure is an estimate,
 because the kit's memory Liberty gives each pin's energy as one value for every
 slew and load, and only at the typical corner that the check uses. The output
-pads take 10.31 mW of the pads' 10.35 mW, most of it on the 16 data lines
+pads take 10.31 mW of the pads' 10.36 mW, most of it on the 16 data lines
 into the board's 5 pF.
 
 By block, with each memory and each clock-tree cell counted in the block it
-sits in (``make activity-map`` on the r05 power table):
+sits in (``make activity-map`` on the r09 power table):
 
 ==============  =====  ==============  ==================================
 Block           mW     mW/mm2          Memories in it, mW (estimate)
 ==============  =====  ==============  ==================================
-u_strip_store   11.04  17.2            SB0 4.06, SB2 4.05, SB1 and SB3
+u_strip_store   11.10  17.3            SB0 4.06, SB2 4.05, SB1 and SB3
                                        0.05 each
-u_dwt           7.38   14.3            L1 2.82, L2 0.19, L3 0.04
-u_bpe           2.94   24.6            SIG 0.06
-u_out_fifo      1.43   8.0             OUT 0.45
-u_strip_asm     0.89   26.8
-u_pixel_if      0.80   35.5
-u_bist          0.56   75.3
-u_spi           0.55   70.3
-u_packer        0.47   49.2
-u_regs          0.41   68.5
-u_clock_reset   0.20   63.1
-u_framer        0.19   35.8
-u_mm_if         0.18   36.2
-other           0.06
-core            27.09
+u_dwt           7.52   14.6            L1 2.82, L2 0.19, L3 0.04
+u_bpe           3.05   25.5            SIG 0.06
+u_out_fifo      1.33   7.4             OUT 0.45
+u_strip_asm     0.85   25.2
+u_pixel_if      0.75   32.5
+u_spi           0.54   73.0
+u_packer        0.43   44.6
+u_clock_reset   0.23   65.4
+u_regs          0.23   39.1
+u_framer        0.20   38.3
+u_mm_if         0.17   30.2
+u_bist          0.01   1.6
+other           0.01
+core            26.42
 ==============  =====  ==============  ==================================
 
 In the window the first strip is coded out of SB0 and SB2, and SB1 and SB3,
 which take the second strip, draw only 0.05 mW each. SB0, SB2 and L1 alone take
-10.9 mW, 40% of the core.
+10.9 mW, 41% of the core.
+
+Clock gating
+------------
+
+Run r05 had the settings registers and the BIST controller clocked every cycle
+while their logic was idle, so their flops drew about 5 uW each against 1.2 uW
+in the gated transform. The registers now clock only on a write and the BIST
+controller only from its start to the cycle after ``bist_done``. Both gates
+also open in reset, so that the reset values are applied. The SPI
+oversampling flops keep their free clock. Summed over the instances of
+sign-off's power table (``power/instances.tsv``), which counts the clock-tree
+cells apart from the blocks:
+
+==========================  =========  =========
+Block                       r05, mW    r09, mW
+==========================  =========  =========
+``u_regs``                  0.274      0.116
+``u_bist``                  0.309      0.002
+``u_spi`` (not gated)       0.354      0.358
+chip                        37.44      36.78
+==========================  =========  =========
+
+The two gates save about 0.47 mW, 1.3% of the chip, and the BIST block, which
+r05's activity map showed as the densest, now draws almost nothing in the
+window. The chip's total also carries the hold ECO buffers and the new clock
+tree, and fell by 0.66 mW in all. The change and its bench runs are in the run
+record ``runs/r07_ports_eco_gating.rst``.
 
 The power can be repeated outside sign-off. ``make virus-activity`` runs the
 workload on ``$(BUILD)/pnr/final.v`` in the simulator, takes the window from
 that run's own figures and writes its activity as SAIF into ``$(BUILD)/power``.
 ``make virus-power`` reads it in the timer with the typical Liberty and the
-SPEF of sign-off's parasitics (``SIGNOFF_OUT=``). On the r05 layout this gives
-37.36 mW, 0.08 mW (0.22%) under r05. Clock, sequential and pad power agree
-to 0.01%. The difference lies on the memories' read data. The kit's memory
-Liberty times the read data from the clock edge, so the timer takes those
+SPEF of sign-off's parasitics (``SIGNOFF_OUT=``). On the r09 netlist, SPEF and
+virus activity this gives 36.70 mW, 0.08 mW (0.21%) under r09. Clock,
+sequential and pad power agree to 0.01%. The difference lies on the memories'
+read data. The kit's memory Liberty times the read data from the clock edge,
+so the timer takes those
 outputs for register outputs, sets their activity itself and drops the
 simulated one. It finds no activity there, which loses 0.02 mW in the memories
 and 0.06 mW in the buffers behind them. The simulator is four-state, and a net
@@ -105,7 +132,7 @@ at X counts as low and not toggling.
 Static IR drop
 ==============
 
-Sign-off solves each core rail for the virus power of the core, 27.1 mW, with
+Sign-off solves each core rail for the virus power of the core, 26.4 mW, with
 the current fed in at the core supply pads. The pads' own current is left out.
 The drop is linear in current, so the specification's 2% at 1.25 times the
 virus power is a limit of 1.6% at the virus power, and 1.5% at every clock
@@ -115,42 +142,44 @@ traces the clock trees.
 ============================  ================  ==========================  ======  =====
 Point                         At virus power    At 1.25 times               Limit   Run
 ============================  ================  ==========================  ======  =====
-VDD, worst                    2.02 mV, 0.17%    0.210%                      2%      r05
-VSS, worst                    1.44 mV, 0.12%    0.150%                      2%      r05
-clock buffer, worst           3.33 mV, 0.28%    0.347%                      1.5%    r05
+VDD, worst                    1.84 mV, 0.15%    0.192%                      2%      r09
+VSS, worst                    1.18 mV, 0.10%    0.123%                      2%      r09
+clock buffer, worst           2.89 mV, 0.24%    0.301%                      1.5%    r09
 ============================  ================  ==========================  ======  =====
 
-The worst clock buffer is ``clkbuf_leaf_214__00564_`` (``sg13g2_buf_4``), a
-leaf of clk_core at (515.5, 514.1) um, with 1.89 mV on VDD and 1.44 mV on VSS
-at the virus power. The worst of clk_pix is ``clkbuf_leaf_6__00633_`` at 0.305%,
-and the worst of clk_mm is the BIST clock mux's output gate
-``u_core.u_clock_reset.u_clock_mux.u_join`` at 0.309% (all r05, 963 tree cells
-checked). The solver sees each memory through its abstract, as supply pins
-with the memory's current drawn at them, so the drop at and inside the memories
-is an estimate.
+The worst clock buffer is ``clkbuf_leaf_1__00564_`` (``sg13g2_buf_16``), a
+leaf of clk_core at (1012.8, 956.3) um, with 1.84 mV on VDD and 1.05 mV on VSS
+at the virus power. It stands on the worst VDD point of the core. The worst of
+clk_pix is ``clkbuf_leaf_12__00634_`` at 0.272%, and the worst of clk_mm is
+``clkbuf_leaf_12__00658_`` at 0.281% (all r09, 1,157 tree cells checked). The
+solver sees each memory through its abstract, as supply pins with the memory's
+current drawn at them, so the drop at and inside the memories is an estimate.
 
 Where the drop is
 -----------------
 
 The maps are ``ir_VDD.png`` and ``ir_VSS.png`` (copied into ``doc/images`` as
 ``ir_vdd.png`` and ``ir_vss.png``), and the power density is ``activity.png``,
-all drawn from r05.
+all drawn from r09.
 
 The drop follows the way to the supply pads more than the power density. VDD
 is fed at two pads on the east side, two on the south, one on the north and one
 at the north end of the west side. The west half of the core lies farthest
-from them and holds the transform with L1 and the west ends of the busy strip
-buffers, so the worst VDD point is there, at (827.5, 1428.8) um between L2 and
-SIG. VSS has its west pad mid-side and one south pad near the west end, and its
-worst point lies in the south-west corner at (499.4, 517.9) um, beside SB2.
-The clock tree's worst leaf and one of the hottest spots of the map sit there
-too. The east side, with OUT and the mm port, is the best fed.
+from them and holds the transform with L1 and L2 and the west ends of the busy
+strip buffers, so the drop is highest there. The worst VDD point is at
+(1018.8, 959.6) um, east of L2 and south of SIG, on the clock tree's worst
+leaf. VSS has its west pad mid-side, one south pad near the west end and its
+north pad east of the middle, so its worst point lies in the north-west, at
+(560.6, 1787.9) um just south of SB0. The east side, with OUT and the mm port,
+is the best fed.
 
-The densest power is not where the drop is. The small blocks under the north
-pads (BIST, SPI, registers and the clock and reset block) draw 60 to 75 mW/mm2,
-and the hottest 60 um spots reach about 60 mW/mm2, beside SB2 at (530, 530) um
-and in the middle of the band at (1210, 1150) um (r05, ``make activity-map``). These spots are small and sit under
-the 60 um top grid, so they add little to the drop.
+The densest power is not where the drop is. The small SPI and clock and reset
+blocks, near the middle of the core, draw 65 to 73 mW/mm2, and the hottest
+60 um spots reach 50 to 56 mW/mm2, beside SB2 at (530, 530) um and in the
+encoder band around (1310, 1210) um (r09, ``make activity-map``). With its
+clock gated, the BIST block falls from the densest in r05 to 1.6 mW/mm2. These
+spots are small and sit under the 60 um top grid, so they add little to the
+drop.
 
 The grid and its sizing
 =======================
@@ -160,8 +189,10 @@ The grid is laid out by ``flow/pdn.tcl``:
 =========================  ===========================================================
 Part                       Layout
 =========================  ===========================================================
-core ring                  TopMetal2 and TopMetal1, 10 um wide, 5 um apart, joined to
-                           the six VDD and six VSS core pads
+core ring                  TopMetal2 and TopMetal1, 10 um wide, 5 um apart, 6 um from
+                           the core, strapped to the pad ring's supply rails on
+                           the east and west sides, which join the six VDD and
+                           six VSS core pads
 core straps                TopMetal1 and TopMetal2, 6 um wide, one pair every 60 um,
                            over the whole core and the memories
 cell rails                 Metal1, 0.44 um, on every row, with a via stack to
@@ -173,18 +204,22 @@ memories                   Metal5 straps (3 um every 20 um) across the Metal4 su
 =========================  ===========================================================
 
 The straps were sized on the top metals, which carry the current across the
-core. At 1.25 times the virus power the core draws 33.9 mW, 28 mA. About 29
+core. At 1.25 times the virus power the core draws 33.0 mW, 28 mA. About 29
 TopMetal2 straps of each net cross the core, so each carries about 1 mA. A
 strap is 1,731 um long and 6 um wide, 288 squares, or 4.2 ohm at 0.0145
 ohm/square. Fed from the ring at both ends with its load spread evenly, it
 drops ``I R / 8``, about 0.5 mV (0.04%), before the TopMetal1 straps across it
 share the load. The Metal1 rails carry only the current of a 60 um piece of
 row. Even at 200 mW/mm2 that is a few tens of microamps through 18 ohm, well
-under a millivolt. Most of the 2.5 mV that r05 shows at 1.25 times must
+under a millivolt. Most of the 2.3 mV that r09 shows on VDD at 1.25 times must
 therefore lie in the ring, the pads' joints to it and the via stacks.
+
+The ring keeps 6 um from the core. L1, L3 and OUT touch the core's edge with
+4 um halos, and with the ring at 4 um the inner ring was cut beside them, so
+the pad straps there ran on across the core and displaced top straps.
 
 A grid this strong was kept because its cost is small. The 6 um top straps
 take 20% of the two top layers, which carry no signals. The Metal5 straps over
-the encoder band were planned where the plan expected the hot spot. The r05 map
-puts the density elsewhere, but the drop is an order under the limit
-everywhere, so no strap was added after r05.
+the encoder band were planned where the plan expected the hot spot. The r09 map
+puts some of the density elsewhere, but the drop is an order under the limit
+everywhere, so no strap was added.
