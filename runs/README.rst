@@ -77,6 +77,36 @@ standard-cell area without the macros and pads.
      - n/a
      - n/a
      - n/a
-     - 1,445 fill width and space
+     - 1,445 fill width and space, 1 TM2.bR
      - 25,138
+     - 0.462
+   * - `r07 <r07_ports_eco_gating.rst>`_
+     - ada72fb
+     - partial sign-off after the ports and ECO changes
+     - +0.346
+     - 0.00
+     - +0.116
+     - 4 Metal2 edges at global route, 0 after detailed route
+     - not run
+     - 25,629
+     - 0.463
+   * - `r08 <r08_closure_signoff.rst>`_
+     - 87b5d1c
+     - whole sign-off of the working build
+     - +0.358
+     - 0.00
+     - +0.109
+     - 4 Metal2 edges at global route, 0 after detailed route
+     - 0
+     - 25,503
+     - 0.462
+   * - `r09 <r09_release.rst>`_
+     - 87b5d1c
+     - release: whole sign-off from a clean checkout
+     - +0.358
+     - 0.00
+     - +0.109
+     - 4 Metal2 edges at global route, 0 after detailed route
+     - 0
+     - 25,503
      - 0.462

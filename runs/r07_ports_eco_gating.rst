@@ -1,6 +1,6 @@
-===================================================================
+====================================================================
 r07: ports on Metal5, hold ECO, idle clock gates, falling scan tails
-===================================================================
+====================================================================
 
 Four changes after r05 and r06 were judged with partial sign-off runs on the
 routed layout, each in a folder of its own, before the pad ring fix of r08.
