@@ -70,13 +70,7 @@ repair_timing -hold -hold_margin 0.1
 # In shift the tester's input delays count from the clock pads, so the scan inputs,
 # SPI and scan_en reach their flops before the clock does. Hold is repaired in shift
 # and bist as well, while setup stays with func.
-set sdc_dir [file dirname $::env(SDC_FILE)]
-foreach mode {shift bist} {
-  read_sdc -mode $mode $sdc_dir/idc_$mode.sdc
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
-  }
-}
+read_test_modes
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 detailed_placement

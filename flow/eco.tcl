@@ -6,13 +6,7 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
-set sdc_dir [file dirname $::env(SDC_FILE)]
-foreach mode {shift bist} {
-  read_sdc -mode $mode $sdc_dir/idc_$mode.sdc
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
-  }
-}
+read_test_modes
 
 # extracted wires
 # The routes' estimate reads hold up to 0.1 ns better than the extracted wires at the
@@ -61,12 +55,7 @@ global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/eco_conges
 detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -bottom_routing_layer Metal2 \
   -top_routing_layer Metal5 -verbose 1
 set antenna_count [check_antennas -report_file $::env(PNR_DIR)/eco_antenna.rpt]
-set drc_count 0
-if {[file exists $::env(PNR_DIR)/eco_drc.rpt]} {
-  set report [open $::env(PNR_DIR)/eco_drc.rpt]
-  set drc_count [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
-  close $report
-}
+set drc_count [router_violations $::env(PNR_DIR)/eco_drc.rpt]
 puts "antenna violations: $antenna_count"
 puts "router violations: $drc_count"
 if {$drc_count > 0 || $antenna_count > 0} {

@@ -62,3 +62,26 @@ proc extract_wires {args} {
   }
   extract_parasitics -allow_connection_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args
 }
+
+# The shift and bist modes beside func, each at both corners, for hold repair
+proc read_test_modes {} {
+  global liberty
+  set sdc_dir [file dirname $::env(SDC_FILE)]
+  foreach mode {shift bist} {
+    read_sdc -mode $mode $sdc_dir/idc_$mode.sdc
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
+    }
+  }
+}
+
+# markers in the detailed router's report
+proc router_violations {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set report [open $report_file]
+  set count [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+  close $report
+  return $count
+}

@@ -35,13 +35,7 @@ if {$setup_slack < $setup_limit} {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.1
-set sdc_dir [file dirname $::env(SDC_FILE)]
-foreach mode {shift bist} {
-  read_sdc -mode $mode $sdc_dir/idc_$mode.sdc
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
-  }
-}
+read_test_modes
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -56,12 +50,7 @@ check_antennas -report_file $::env(PNR_DIR)/route_antenna_global.rpt
 detailed_route -output_drc $::env(PNR_DIR)/route_drc.rpt -bottom_routing_layer Metal2 \
   -top_routing_layer Metal5 -verbose 1
 set antenna_count [check_antennas -report_file $::env(PNR_DIR)/route_antenna.rpt]
-set drc_count 0
-if {[file exists $::env(PNR_DIR)/route_drc.rpt]} {
-  set report [open $::env(PNR_DIR)/route_drc.rpt]
-  set drc_count [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
-  close $report
-}
+set drc_count [router_violations $::env(PNR_DIR)/route_drc.rpt]
 puts "antenna violations: $antenna_count"
 puts "router violations: $drc_count"
 
