@@ -4,7 +4,9 @@ Didsburo-IDC release 1.0
 
 Release 1.0 is the chip of commit 87b5d1c, rebuilt from a clean checkout and
 signed off whole in run r09 (``runs/r09_release.rst``). Later commits change
-only documents and run records.
+documents and run records, and move two repeated pieces of the layout scripts
+into procedures. The layout then rebuilds the same ``final.def`` and
+``final.v``, byte for byte.
 
 Contents
 ========

@@ -42,8 +42,10 @@ with nothing on the open list, and every own check passes on the same build
 | memory BIST on the routed netlist | reported | all nine pass; each stuck bit found, slow and fast SDF | `make bist-netlist` |
 
 The figures come from the release run r09 on commit 87b5d1c, rebuilt from a
-clean checkout with `make signoff`. Later commits change only documents and run
-records. Power, IR and the memories' timing rest on the SRAMs' abstract views,
+clean checkout with `make signoff`. Later commits change documents and run
+records, and move two repeated pieces of the layout scripts into procedures of
+`flow/kit.tcl`; the layout then rebuilds the same `final.def` and `final.v`,
+byte for byte. Power, IR and the memories' timing rest on the SRAMs' abstract views,
 and their power on typical-only data, so those figures are estimates.
 
 ### Closed
