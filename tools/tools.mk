@@ -12,7 +12,7 @@ EQ_REFERENCE = gatesyn ref
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 SDC_FILES = $(wildcard constraints/*.sdc)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # synthesis
 SYNTH = $(BUILD)/synth
@@ -32,7 +32,7 @@ $(SYNTH)/idc_chip.v $(SYNTH)/cells.txt &: tools/synth.tcl $(RTL_FILES) $(SDC_FIL
 # folder with its inputs copied one level below. The stages of synthesis guide the search.
 # eqcheck takes the kit's pads for boxes, which would stop the constants on scan_en and test_mode
 # at their pads, so the check reads the pads' functions from eqcheck_pads.lib instead.
-EQ_NETLIST ?= $(BUILD)/pnr/stitch.v
+EQ_NETLIST ?= $(BUILD)/pnr/spares.v
 EQ_DIR = $(BUILD)/eqcheck
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -49,7 +49,7 @@ $(BUILD)/pnr/%.v: $(BUILD)/pnr/%.odb
 	@$(PNR_RUN) $(BUILD)/pnr/$*_netlist.tcl > $(BUILD)/pnr/$*_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/pnr/$*_netlist.log; exit 1; }
 
-eqcheck: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.lib
+equivalence: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.lib
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@$(EQ_REFERENCE) --top idc_chip $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(EQ_DIR)/in/ref.v \
@@ -60,7 +60,7 @@ eqcheck: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads
 	@golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings && golden_x=dont_care; \
 	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
 	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	@echo 'eqcheck: $(EQ_NETLIST) against rtl/'
+	@echo 'equivalence: $(EQ_NETLIST) against rtl/'
 	@cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
 
