@@ -49,19 +49,19 @@ sdc = ["constraints/idc_bist.sdc"]
 # The SRAM models wrap the kit's behaviour and let the bench stick one read bit
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "tb/models/sram_1p_fault_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "tb/models/sram_1p_fault_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v", "tb/models/sram_1p_fault_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "tb/models/sram_1p_fault_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -10,12 +10,6 @@ module idc_bist_netlist_tb;
   localparam real TIMEOUT_NS = 800_000.0;
   localparam real POLL_NS = 10_000.0;
 
-  localparam logic [6:0] REG_ID = 7'h00;
-  localparam logic [6:0] REG_CTRL = 7'h01;
-  localparam logic [6:0] REG_STATUS = 7'h04;
-  localparam logic [6:0] REG_IRQ_EN = 7'h05;
-  localparam logic [6:0] REG_BIST = 7'h06;
-
   localparam logic [15:0] PIPE_RST = 16'h0002;
   localparam logic [15:0] OUT_RST = 16'h0004;
   localparam logic [15:0] BIST_REFUSED = 16'h0008;
@@ -96,46 +90,10 @@ module idc_bist_netlist_tb;
     core_edges++;
 
   // SPI mode 0 master at 10 MHz
-  real spi_effect_ns;
+  `include "spi_tasks.svh"
 
-  task automatic spi_transfer(input bit write, input logic [6:0] addr, input logic [15:0] wdata,
-                              output logic [15:0] rdata);
-    logic [23:0] frame;
-    frame = {write, addr, wdata};
-    rdata = 'x;
-    spi_cs_n = 1'b0;
-    #(SPI_HALF_NS);
-    for (int i = 0; i < 24; i++) begin
-      spi_mosi = frame[23 - i];
-      #(SPI_HALF_NS);
-      spi_sck = 1'b1;
-      if (i >= 8)
-        rdata[23 - i] = spi_miso;
-      else if (spi_miso !== 1'b0)
-        fail($sformatf("spi_miso is %b during the command bits", spi_miso));
-      if (i == 23) begin
-        spi_effect_ns = $realtime;
-        spi_effect_edges = core_edges;
-      end
-      #(SPI_HALF_NS);
-      spi_sck = 1'b0;
-    end
-    #(SPI_HALF_NS);
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #(2 * SPI_HALF_NS);
-  endtask
-
-  task automatic reg_write(input logic [6:0] addr, input logic [15:0] value);
-    logic [15:0] unused;
-    spi_transfer(1'b1, addr, value, unused);
-  endtask
-
-  task automatic reg_read(input logic [6:0] addr, output logic [15:0] value);
-    spi_transfer(1'b0, addr, 16'h0000, value);
-    if ($isunknown(value))
-      fail($sformatf("register 0x%02h reads %b", addr, value));
-  endtask
+  always @(spi_effect)
+    spi_effect_edges = core_edges;
 
   always @(irq)
     if (rst_n === 1'b1 && $isunknown(irq))
@@ -252,10 +210,10 @@ module idc_bist_netlist_tb;
     if (value !== 16'h0000)
       fail($sformatf("BIST reads 0x%04h after the run, expected 0x0000", value));
 
-    if (errors == 0)
+    if (errors + spi_errors == 0)
       $display("BIST_NETLIST PASS cycles=%0d status=0x%04h", cycles, status);
     else
-      $display("BIST_NETLIST FAIL %0d errors", errors);
+      $display("BIST_NETLIST FAIL %0d errors", errors + spi_errors);
     $finish;
   end
 

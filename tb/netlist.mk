@@ -44,7 +44,7 @@ $(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(PNR_SDC)
 
 # One run: its log, the bench's verdict and the violations of the cells' timing checks
 define bist_netlist_run
-$(BIST_NETLIST)/$(1)/$(2).log: $(BIST_NETLIST)/$(1)/corner.sdf $(BIST_NETLIST_FILES)
+$(BIST_NETLIST)/$(1)/$(2).log: $(BIST_NETLIST)/$(1)/corner.sdf $(BIST_NETLIST_FILES) tb/spi_tasks.svh
 	@start=$$$$(date +%s); \
 	  $(SIM_RUN) $(SIM_TIMED_FLAGS) $(call sim_sdf,$(sdf_delays_$(1)),idc_bist_netlist_tb.dut,$(BIST_NETLIST)/$(1)/corner.sdf,$(BIST_NETLIST)/$(1)/$(2).tchk) \
 	  $(call sim_top,idc_bist_netlist_tb) $(BIST_NETLIST_FILES) $(BIST_NETLIST_FINAL).v $(call run_args,$(2)) > $$@.out 2>&1; \

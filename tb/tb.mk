@@ -135,7 +135,7 @@ scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 XPROP_NETLIST ?= $$(if [ -e $(BUILD)/pnr/final.v ] && $(ROUTED_FROM_STITCH); \
   then echo $(BUILD)/pnr/final.v; else echo $(BUILD)/pnr/stitch.v; fi)
 
-xprop: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
+xprop: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv tb/spi_tasks.svh
 	@mkdir -p $(SCAN_BUILD)
 	@netlist=$(XPROP_NETLIST); echo "xprop: $$netlist"; \
 	  $(GATE_SIM) $(call sim_top,idc_xprop_tb) $$netlist tb/xprop_tb.sv > $(SCAN_BUILD)/xprop.log 2>&1; status=$$?; \
@@ -143,7 +143,7 @@ xprop: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
 	  grep -q '^XPROP PASS' $(SCAN_BUILD)/xprop.log && [ $$status -eq 0 ]
 
 # Without a reset every flop stays unknown, and the check must say so.
-xprop-selftest: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv
+xprop-selftest: $(BUILD)/pnr/stitch.v tb/xprop_tb.sv tb/spi_tasks.svh
 	@mkdir -p $(SCAN_BUILD)
 	@if $(GATE_SIM) $(call sim_top,idc_xprop_tb) $(XPROP_NETLIST) tb/xprop_tb.sv +reset_ns=0 \
 	  > $(SCAN_BUILD)/xprop_selftest.log 2>&1; then \

@@ -70,20 +70,9 @@ module idc_xprop_tb;
     end
   end
 
-  // SPI, mode 0 at 5 MHz
-  task automatic spi(input logic [23:0] command, output logic [15:0] data);
-    spi_cs_n = 1'b0;
-    #100;
-    for (int bit_index = 23; bit_index >= 0; bit_index--) begin
-      spi_mosi = command[bit_index];
-      #100 spi_sck = 1'b1;
-      if (bit_index < 16)
-        data[bit_index] = spi_miso;
-      #100 spi_sck = 1'b0;
-    end
-    #100 spi_cs_n = 1'b1;
-    #200;
-  endtask
+  // SPI mode 0 master at 5 MHz
+  localparam real SPI_HALF_NS = 100.0;
+  `include "spi_tasks.svh"
 
   int reset_ns = 200;
   int wrong_reads = 0;
@@ -99,14 +88,14 @@ module idc_xprop_tb;
 
     // a few register accesses
     repeat (200) @(negedge clk_core);
-    spi({1'b0, 7'h00, 16'h0000}, value);
+    reg_read(REG_ID, value);
     $display("ID read as %h", value);
     if (value !== 16'h1DC1)
       wrong_reads++;
-    spi({1'b1, 7'h05, 16'hFFFF}, value);
-    spi({1'b0, 7'h04, 16'h0000}, value);
+    reg_write(REG_IRQ_EN, 16'hFFFF);
+    reg_read(REG_STATUS, value);
     $display("STATUS read as %h", value);
-    spi({1'b0, 7'h02, 16'h0000}, value);
+    reg_read(REG_LINES, value);
     $display("LINES read as %h", value);
     if (value !== 16'd512)
       wrong_reads++;
@@ -116,9 +105,9 @@ module idc_xprop_tb;
 
     foreach (unknown[name])
       $display("%s unknown in %0d of %0d samples", name, unknown[name], samples);
-    if (unknown.size() != 0 || wrong_reads != 0)
-      $fatal(1, "XPROP FAIL: %0d outputs unknown after reset, %0d register reads wrong",
-             unknown.size(), wrong_reads);
+    if (unknown.size() != 0 || wrong_reads != 0 || spi_errors != 0)
+      $fatal(1, "XPROP FAIL: %0d outputs unknown after reset, %0d register reads wrong, %0d SPI errors",
+             unknown.size(), wrong_reads, spi_errors);
     $display("XPROP PASS: spi_miso, irq, mm_valid, mm_sync and mm_data while valid known in %0d cycles", samples);
     $finish;
   end
