@@ -26,16 +26,23 @@ run_args = $(if $(filter fault_%,$(1)),$(call stuck_args,$(1:fault_%=%),$(call i
 bist-netlist: bist-netlist-slow bist-netlist-fast
 
 # The routed netlist and database are taken as they stand and never rebuilt from here,
-# because that would rerun the layout. The kit has one calibrated extraction model, so both
-# corners get the same wires and differ in their Liberty. Its max and min rules for Magic
-# gave 2.8 times that capacitance.
-$(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(PNR_SDC)
+# because that would rerun the layout. The kit has one calibrated set of extraction rules,
+# so, as in sign-off, the slow corner takes 12% more wire capacitance and the fast one 12%
+# less. The bench runs the memory test, so the SDF is written under the bist constraints.
+# The slack printed here reads about 0.1 ns below sign-off's at the slow corner. The router's
+# extraction has 3% more wire capacitance than sign-off's, and its timer takes the SPI output
+# budget from the reference register's early clock arrival, where sign-off takes the late one.
+sdf_capacitance_slow = 1.12
+sdf_capacitance_fast = 0.88
+BIST_NETLIST_SDC = constraints/idc_bist.sdc
+
+$(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
 	@for file in $(BIST_NETLIST_FINAL).odb $(BIST_NETLIST_FINAL).v; do \
 	  [ -e $$file ] || { echo "bist-netlist: $$file is missing"; exit 1; }; done
 	@mkdir -p $(@D)
 	@echo 'bist-netlist: parasitics and SDF at the $* corner'
-	@CORNER=$* PNR_DIR=$(BUILD)/pnr SDC_FILE=$(PNR_SDC) OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) tb/netlist_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
+	@CORNER=$* CAP_SCALE=$(sdf_capacitance_$*) PNR_DIR=$(BUILD)/pnr SDC_FILE=$(BIST_NETLIST_SDC) OUT_DIR=$(@D) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) tb/netlist_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
 	@mv $(@D)/$*.sdf $@
 	@grep -E 'Extract [0-9]+ nets|^worst slack' $(@D)/sdf.log | sed 's|^|$*: |'
 	@echo "$*: $$(grep -c 'RCX-0570' $(@D)/sdf.log) nets open in extraction, all of them ports: \

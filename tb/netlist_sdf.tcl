@@ -6,17 +6,39 @@ foreach file $liberty($corner) {
   read_liberty $file
 }
 read_db $::env(PNR_DIR)/final.odb
-read_sdc $::env(SDC_FILE)
 
 # extraction
 extract_wires
-write_spef $::env(OUT_DIR)/$corner.spef
+write_spef $::env(OUT_DIR)/nominal.spef
+
+# corner capacitance
+# The rules are calibrated at nominal, so the corner's capacitance is set by the SPEF's unit,
+# the same scale that sign-off gives its slow and fast extraction.
+set spef_file [open $::env(OUT_DIR)/nominal.spef]
+set spef [read $spef_file]
+close $spef_file
+if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $::env(CAP_SCALE) PF" spef]} {
+  error "$::env(OUT_DIR)/nominal.spef is not in units of 1 PF"
+}
+set spef_file [open $::env(OUT_DIR)/$corner.spef w]
+puts -nonewline $spef_file $spef
+close $spef_file
+unset spef
+file delete $::env(OUT_DIR)/nominal.spef
 read_spef $::env(OUT_DIR)/$corner.spef
+
+# constraints on the built tree
+# With clock_tree_built set, the clocks are propagated, so the tree's cells and the registers'
+# clock pins get their real slews in the SDF instead of an ideal clock's. The SPI budget then
+# counts from the registers' mean clock arrival, which needs the wires read first.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # Arcs of set, reset and constants get values too, because the simulator uses them.
 write_sdf -divider . -digits 4 -compute_unused_arcs $::env(OUT_DIR)/$corner.sdf
 
 # slack of the same wires, for the record
-set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -digits 4 > $::env(OUT_DIR)/setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 4 > $::env(OUT_DIR)/hold.rpt
