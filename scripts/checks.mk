@@ -78,9 +78,69 @@ utilization-selftest:
 	  echo 'utilization-selftest: FAIL, a core of half the height passed'; exit 1; fi
 	@echo 'utilization-selftest: PASS, the core of half the height was caught'
 
+# current of each core supply pad at the power virus
+.PHONY: pad-currents pad-currents-selftest
+PAD_CURRENTS = $(PYTHON) scripts/pad_currents.py $(FINAL_DEF) --lef $(CHECK_LEFS)
+
+pad-currents:
+	@$(PAD_CURRENTS) --ir-dir $(SIGNOFF_OUT)/ir
+
+# The self-test keeps the first half of each rail's wire currents, so the pads miss part of the load.
+pad-currents-selftest:
+	@mkdir -p $(SELFTEST)/pads
+	@for net in VDD VSS; do cp $(SIGNOFF_OUT)/ir/$$net.log $(SELFTEST)/pads/; \
+	  lines=$$(wc -l < $(SIGNOFF_OUT)/ir/$$net.current.csv); \
+	  head -n $$((lines / 2)) $(SIGNOFF_OUT)/ir/$$net.current.csv > $(SELFTEST)/pads/$$net.current.csv; done
+	@if $(PAD_CURRENTS) --ir-dir $(SELFTEST)/pads > $(SELFTEST)/pads/pad_currents.log; then \
+	  echo 'pad-currents-selftest: FAIL, half the wire currents passed'; exit 1; fi
+	@grep -q 'the pads carry' $(SELFTEST)/pads/pad_currents.log \
+	  || { echo 'pad-currents-selftest: FAIL, the check stopped for another reason'; exit 1; }
+	@echo 'pad-currents-selftest: PASS, the missing half of the wire currents was caught'
+
 # pad ring table of the integration notes
 .PHONY: pad-table
 
 pad-table:
 	@$(PYTHON) scripts/pad_table.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) \
 	  --supplies VDD=6,VSS=6,IOVDD=4,IOVSS=4 --output doc/pad_table.rst
+
+# Named timing paths on sign-off's parasitics
+
+# The paths are timed in the open timer that sign-off runs, on its own extraction, so that
+# the figures are sign-off's. The slow corner gives setup and the fast one hold, in func.
+TIMING_PATHS := $(BUILD)/timing
+TIMING_PATHS_SDC = constraints/idc_func.sdc
+TIMING_PATHS_HEADER = path\tcorner\tcheck\tfrom\tto\tslack\tlaunch clock\tclock to output\tlargest cell\tlargest wire\tcapture clock\tsetup/hold
+
+# one session a corner: $(1) corner, $(2) DEF, $(3) output folder
+# The layout is taken as it stands and never rebuilt from here.
+timing_paths_run = [ -e $(2) ] || { echo "timing-paths: $(2) is missing"; exit 1; }; \
+  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$(1)_*.spef 2> /dev/null | head -1); \
+  [ -n "$$spef" ] || { echo "timing-paths: no $(1) SPEF in $(SIGNOFF_OUT)/parasitics"; exit 1; }; \
+  PATHS_CORNER=$(1) PATHS_DEF=$(2) PATHS_SPEF=$$spef PATHS_SDC=$(TIMING_PATHS_SDC) \
+  PATHS_ROWS=$(3)/paths_$(1).tsv PATHS_DETAIL=$(3)/paths_$(1).txt \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/timing_paths.tcl > $(3)/paths_$(1).log 2>&1 \
+  || { grep -E '^Error' $(3)/paths_$(1).log || tail -5 $(3)/paths_$(1).log; exit 1; }; \
+  ! grep -m 3 'STA-1650' $(3)/paths_$(1).log || { echo "timing-paths: $$spef is of another layout"; exit 1; }
+
+.PHONY: timing-paths timing-paths-selftest
+
+timing-paths: scripts/timing_paths.tcl
+	@mkdir -p $(TIMING_PATHS)
+	@$(call timing_paths_run,slow,$(FINAL_DEF),$(TIMING_PATHS))
+	@$(call timing_paths_run,fast,$(FINAL_DEF),$(TIMING_PATHS))
+	@{ echo "Timing paths of $(FINAL_DEF) on the parasitics of $(SIGNOFF_OUT), func mode, times in ns"; echo; \
+	  { printf '$(TIMING_PATHS_HEADER)\n'; cat $(TIMING_PATHS)/paths_slow.tsv $(TIMING_PATHS)/paths_fast.tsv; } \
+	  | column -t -s "$$(printf '\t')"; } > $(TIMING_PATHS)/paths.rpt
+	@cat $(TIMING_PATHS)/paths.rpt
+
+# The self-test renames the packer's instances in the layout, so the packer's path matches nothing.
+timing-paths-selftest: scripts/timing_paths.tcl
+	@[ -e $(FINAL_DEF) ] || { echo 'timing-paths-selftest: $(FINAL_DEF) is missing'; exit 1; }
+	@mkdir -p $(SELFTEST)/timing
+	@sed 's/ u_core\.u_packer\./ u_core.u_stale_packer./g' $(FINAL_DEF) > $(SELFTEST)/timing/renamed_packer.def
+	@if ( $(call timing_paths_run,slow,$(SELFTEST)/timing/renamed_packer.def,$(SELFTEST)/timing) ); then \
+	  echo 'timing-paths-selftest: FAIL, a layout without the packer passed'; exit 1; fi
+	@grep -q '^Error: .*packer shifter: .* matches no pins' $(SELFTEST)/timing/paths_slow.log \
+	  || { echo 'timing-paths-selftest: FAIL, the run stopped for another reason'; exit 1; }
+	@echo 'timing-paths-selftest: PASS, the missing packer was caught'
