@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/decap.mk
 
 .PHONY: all test signoff-function signoff-early signoff own-checks check-place
 
@@ -30,14 +31,15 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff-function:
 	$(SIGNOFF) run signoff/idc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# constraints and taps on the placed and stitched layout
-signoff-early: $(BUILD)/pnr/stitch.def
-	$(SIGNOFF) run signoff/idc.toml --early $(BUILD)/pnr/stitch.def -j $(THREADS) --out $(BUILD)/signoff/early
+# constraints and taps on the placed and stitched layout with its spares
+signoff-early: $(BUILD)/pnr/spares.def
+	$(SIGNOFF) run signoff/idc.toml --early $(BUILD)/pnr/spares.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# the placed and stitched database in each mode: constraints, legal placement, macros and supplies
-check-place: $(BUILD)/pnr/stitch.odb
+# the placed and stitched database with its spares in each mode: constraints, legal placement,
+# macros and supplies
+check-place: $(BUILD)/pnr/spares.odb
 	@for mode in func shift bist; do \
-	  PNR_DIR=$(BUILD)/pnr CHECK_DB=$(BUILD)/pnr/stitch.odb CHECK_SDC=constraints/idc_$$mode.sdc $(PNR_RUN) flow/check_place.tcl \
+	  PNR_DIR=$(BUILD)/pnr CHECK_DB=$(BUILD)/pnr/spares.odb CHECK_SDC=constraints/idc_$$mode.sdc $(PNR_RUN) flow/check_place.tcl \
 	    > $(BUILD)/pnr/check_place_$$mode.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|check_place)|ERROR' $(BUILD)/pnr/check_place_$$mode.log | head -20; \
 	  if grep -iE 'not found|matches no' $(BUILD)/pnr/check_place_$$mode.log; then \
@@ -70,4 +72,4 @@ signoff: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.
 	  exit $$status
 
 own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop \
-  bist-netlist virus-activity mutant-proofs
+  bist-netlist virus-activity mutant-proofs pad-currents decap-report

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 read_corners
-read_db $::env(PNR_DIR)/stitch.odb
+read_db $::env(PNR_DIR)/spares.odb
 read_sdc -mode func $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
@@ -36,7 +36,7 @@ foreach net [$block getNets] {
     continue
   }
   set master [[$driver getMaster] getName]
-  if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+  if {[regexp {^sg13g2_(buf|inv|tie)} $master]} {
     continue
   }
   if {$clock_loads > 10} {
@@ -49,6 +49,48 @@ foreach net [$block getNets] {
   incr leaf_buffers
 }
 puts "clock leaf buffers: $leaf_buffers"
+
+# SPI output launch
+# The SPI output's budget counts from the registers' mean clock arrival, and the flop that
+# launches spi_miso sits at its pad, at the far end of a leaf. It takes its clock from the
+# input of its leaf buffer, one level up the tree, which makes its clock about a buffer
+# earlier than the mean. Paths into the flop lose as much setup, which the SPI block has to
+# spare, and gain as much hold.
+set miso_net [[[$block findInst u_pad_spi_miso] findITerm c2p] getNet]
+set miso_driver NULL
+while {$miso_driver eq "NULL" && $miso_net ne "NULL"} {
+  set driver NULL
+  foreach iterm [$miso_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    break
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    set miso_driver $driver
+  } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    set miso_net [[$driver findITerm A] getNet]
+  } else {
+    break
+  }
+}
+if {$miso_driver eq "NULL"} {
+  error "no flop drives the spi_miso pad through buffers"
+}
+set leaf_net [[$miso_driver findITerm CLK] getNet]
+set leaf_buffer NULL
+foreach iterm [$leaf_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_buffer [$iterm getInst]
+  }
+}
+set trunk_net [[$leaf_buffer findITerm A] getNet]
+[$miso_driver findITerm CLK] disconnect
+[$miso_driver findITerm CLK] connect $trunk_net
+puts "spi_miso launch flop [$miso_driver getName] moved from [$leaf_net getName] to [$trunk_net getName]"
 
 # propagated clocks
 # The port budgets follow the registers' clock arrival, so the constraints are read

@@ -11,8 +11,9 @@ read_test_modes
 # extracted wires
 # The routes' estimate reads hold up to 0.1 ns better than the extracted wires at the
 # memories' pins, where the clock arrives through long leaf wires. Hold is repaired
-# once more on the extraction, with the kit's rules that sign-off uses too.
-extract_wires -for_timing
+# once more on the extraction, with the kit's rules and the corners' capacitance that
+# sign-off uses too.
+extract_corner_wires $::env(PNR_DIR)
 puts "extracted before the repair: setup [sta::format_time [sta::worst_slack_cmd max] 3],\
   hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 report_checks -path_delay min -group_path_count 5 > $::env(PNR_DIR)/eco_hold_before.rpt
@@ -22,8 +23,10 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [$inst getLocation]
 }
+# With a margin of 0.08 ns here sign-off read 0.097 ns at the fast corner, on a memory's
+# data input, so the margin is 0.1 ns.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
@@ -63,7 +66,7 @@ if {$drc_count > 0 || $antenna_count > 0} {
 }
 
 # timing
-extract_wires -for_timing
+extract_corner_wires $::env(PNR_DIR)
 puts "extracted after the repair: setup [sta::format_time [sta::worst_slack_cmd max] 3],\
   hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 report_checks -path_delay min -group_path_count 5 > $::env(PNR_DIR)/eco_hold.rpt

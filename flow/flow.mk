@@ -18,12 +18,13 @@ pdn_inputs = flow/pdn.tcl flow/memories.tcl $(PNR)/scan.odb
 place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 stitch_inputs = flow/stitch.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
-cts_inputs = flow/cts.tcl flow/kit.tcl $(PNR)/stitch.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+spares_inputs = flow/spares.tcl flow/kit.tcl flow/memories.tcl $(PNR)/stitch.odb
+cts_inputs = flow/cts.tcl flow/kit.tcl $(PNR)/spares.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 route_inputs = flow/route.tcl flow/kit.tcl $(PNR)/cts.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 eco_inputs = flow/eco.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/eco.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 
-.PHONY: setup floorplan scan pdn place stitch cts route eco finish gds picture doc-picture \
+.PHONY: setup floorplan scan pdn place stitch spares cts route eco finish gds picture doc-picture \
   check-floorplan check-floorplan-selftest FORCE
 setup: $(PNR)/setup.odb
 floorplan: $(PNR)/floorplan.odb
@@ -31,6 +32,7 @@ scan: $(PNR)/scan.odb
 pdn: $(PNR)/pdn.odb
 place: $(PNR)/place.odb
 stitch: $(PNR)/stitch.odb
+spares: $(PNR)/spares.odb
 cts: $(PNR)/cts.odb
 route: $(PNR)/route.odb
 eco: $(PNR)/eco.odb
@@ -52,7 +54,8 @@ $(PNR)/scan.inputs: $(PNR)/floorplan.odb
 $(PNR)/pdn.inputs: $(PNR)/scan.odb
 $(PNR)/place.inputs: $(PNR)/pdn.odb
 $(PNR)/stitch.inputs: $(PNR)/place.odb
-$(PNR)/cts.inputs: $(PNR)/stitch.odb
+$(PNR)/spares.inputs: $(PNR)/stitch.odb
+$(PNR)/cts.inputs: $(PNR)/spares.odb
 $(PNR)/route.inputs: $(PNR)/cts.odb
 $(PNR)/eco.inputs: $(PNR)/route.odb
 $(PNR)/finish.inputs: $(PNR)/eco.odb
@@ -108,21 +111,22 @@ doc-picture: $(PNR)/final.def flow/picture.tcl flow/kit.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/doc_picture.log 2>&1
 
 # floorplan check
-# The check reads the stitched DEF, so the chains are held to the plan as well. On a DEF
-# that is only placed it leaves the chain items out and says so.
+# The check reads the stitched DEF with its spares, so the chains are held to the plan as
+# well. On a DEF that is only placed it leaves the chain items out and says so.
 CHECK_FLOORPLAN = CHECK_SETTINGS="$(PNR)/floorplan.settings $(PNR)/place.settings" \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(PNR)/stitch.def $(PNR)/chains.txt
+check-floorplan: $(PNR)/spares.def $(PNR)/chains.txt
 	@CHECK_DEF=$< CHECK_CHAINS=$(PNR)/chains.txt $(CHECK_FLOORPLAN) > $(PNR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(PNR)/check_floorplan.log; \
 	  grep -q '^check_floorplan: PASS' $(PNR)/check_floorplan.log && exit $$status; exit 1
 
-# The self-test turns SB0 upside down in a copy of the stitched DEF, so that its pins
+# The self-test turns SB0 upside down in a copy of the stitched DEF with its spares, so that its pins
 # face the north pads, and passes only if the check fails on exactly that memory. A
 # second copy loses the SCD connection of chain 3's 101st flop, which must break chain 3
-# and leave the flops behind it on no chain.
-check-floorplan-selftest: $(PNR)/stitch.def $(PNR)/chains.txt
+# and leave the flops behind it on no chain. A third gives chain 5's 11th flop a spare's
+# name, which must show as a spare on a chain.
+check-floorplan-selftest: $(PNR)/spares.def $(PNR)/chains.txt
 	@sed -E '/u_sram_sb0[^ ]* RM_/ s/\) N ;$$/) FS ;/' $< > $(PNR)/selftest_turned.def
 	@grep -q 'u_sram_sb0[^ ]* RM_.*) FS ;' $(PNR)/selftest_turned.def || \
 	  { echo 'check-floorplan-selftest: SB0 does not stand upright in $<'; exit 1; }
@@ -144,3 +148,15 @@ check-floorplan-selftest: $(PNR)/stitch.def $(PNR)/chains.txt
 	  && ! grep -qE '^FAIL  (chain [0-24-7]|orientation) ' $(PNR)/selftest_broken.log || \
 	  { echo 'check-floorplan-selftest: FAIL, the broken link went unseen'; exit 1; }
 	@echo 'check-floorplan-selftest: PASS, the broken link of chain 3 was caught'
+	@flop=$$(awk '$$1 == 5 && $$2 == 10 {print $$4}' $(PNR)/chains.txt); \
+	  FLOP="$$flop" perl -pe 's/(?<=[ (] )\Q$$ENV{FLOP}\E(?= )/spare_99_flop/g; s/^(    - )\Q$$ENV{FLOP}\E /$${1}spare_99_flop /' \
+	  $< > $(PNR)/selftest_spare.def; \
+	  grep -q 'spare_99_flop SCD' $(PNR)/selftest_spare.def || \
+	  { echo "check-floorplan-selftest: $$flop was not renamed in $<"; exit 1; }
+	@if CHECK_DEF=$(PNR)/selftest_spare.def CHECK_CHAINS=$(PNR)/chains.txt $(CHECK_FLOORPLAN) \
+	  > $(PNR)/selftest_spare.log 2>&1; then \
+	  echo 'check-floorplan-selftest: FAIL, the check passed a spare on a chain'; exit 1; fi
+	@grep -E '^FAIL' $(PNR)/selftest_spare.log
+	@grep -q '^FAIL  spares ' $(PNR)/selftest_spare.log || \
+	  { echo 'check-floorplan-selftest: FAIL, the spare on chain 5 went unseen'; exit 1; }
+	@echo 'check-floorplan-selftest: PASS, the spare on chain 5 was caught'

@@ -310,11 +310,17 @@ proc root_net {net} {
   return [list $net $inverted]
 }
 
+# Spare cells carry the pattern spare_*. Their flops hold their scan pins on their own tie
+# cells, so they are left out here and counted with the chains.
+set spare_pattern spare_*
 set plain_flops 0
 set scan_flops 0
 set roots {}
 set loose 0
 foreach inst $cells {
+  if {[string match $spare_pattern [$inst getName]]} {
+    continue
+  }
   set name [[$inst getMaster] getName]
   if {[string match sg13g2_df* $name]} {
     incr plain_flops
@@ -365,10 +371,19 @@ verdict $reaches scan "the scan enables reach the scan_en pad"
 # Before stitching every SCD sits on its own flop's Q, and the chain checks wait for a
 # stitched DEF. Links are traced forward through buffers, delay cells, inverter pairs and
 # the scan input's AND with test_mode, as repair and hold fixing leave them.
-set scan_flop_list [lmap inst $cells {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  set inst
-}]
+# Spare flops stay off the chains and are counted apart.
+set spare_flops {}
+set scan_flop_list {}
+foreach inst $cells {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $spare_pattern [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flop_list $inst
+  }
+}
 set stitched 0
 foreach flop $scan_flop_list {
   set scan_data [[$flop findITerm SCD] getNet]
@@ -611,6 +626,22 @@ if {!$stitched} {
   set on_chains [dict size $chain_of]
   verdict [expr {$on_chains == [llength $scan_flop_list] && $twice == 0}] chains \
     "$on_chains of [llength $scan_flop_list] scan flops on the eight chains, $twice twice"
+  set spares_on_chains 0
+  set spares_open 0
+  foreach flop $spare_flops {
+    if {[dict exists $chain_of [$flop getName]]} {
+      incr spares_on_chains
+    }
+    foreach pin {SCD SCE} {
+      set net [[$flop findITerm $pin] getNet]
+      if {$net eq "NULL" || ![string match $spare_pattern [$net getName]]} {
+        incr spares_open
+      }
+    }
+  }
+  verdict [expr {$spares_on_chains == 0 && $spares_open == 0}] spares \
+    "[llength $spare_flops] spare flops ($spare_pattern) off the chains: $spares_on_chains on a chain,\
+    $spares_open scan pins not on their own tie net"
   set spreads {}
   set balanced 1
   dict for {domain lengths} $chain_lengths {

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Core utilization of the routed layout: cells, taps and macros over the core."""
+"""Core utilization of the routed layout: cells, taps and macros over the core, spares apart."""
 
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -16,14 +17,15 @@ def main():
     parser.add_argument("--limit", type=float, default=52.0, help="utilization that the outline is sized for, in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the limit")
     parser.add_argument("--name", default="utilization")
+    parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells")
     args = parser.parse_args()
 
     masters, sites = layout_views.read_lef(args.lef)
     layout = layout_views.read_def(args.def_file, sites)
     failed = False
 
-    cell_area = macro_area = 0.0
-    cells = macros = fill = 0
+    cell_area = macro_area = spare_area = 0.0
+    cells = macros = fill = spares = 0
     unknown = set()
     for component in layout.components.values():
         master = masters.get(component.master)
@@ -37,6 +39,9 @@ def main():
             macros += 1
         elif kind == "CORE SPACER" or "decap" in component.master or "fill" in component.master:
             fill += 1
+        elif kind.startswith("CORE") and fnmatch.fnmatchcase(component.name, args.spares):
+            spare_area += area
+            spares += 1
         elif kind.startswith("CORE"):
             cell_area += area
             cells += 1
@@ -47,13 +52,17 @@ def main():
     left, bottom, right, top = layout.core_box()
     core_area = (right - left) * (top - bottom)
     percent = 100.0 * (cell_area + macro_area) / core_area
+    with_spares = 100.0 * (cell_area + spare_area + macro_area) / core_area
     print(f"     core ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}) um, {core_area / 1e6:.4f} mm2")
     print(f"     {cells} cells and taps {cell_area / 1e6:.4f} mm2, {macros} macros {macro_area / 1e6:.4f} mm2, "
           f"{fill} fill and decap cells left out")
+    print(f"     {spares} spare cells ({args.spares}) {spare_area / 1e6:.4f} mm2, "
+          f"{100.0 * spares / max(cells, 1):.2f}% of the functional cells")
     # The outline is sized for the limit, so a core that is too large fails as well as one too small.
     verdict = "PASS" if abs(percent - args.limit) <= args.tolerance and not failed else "FAIL"
     failed |= verdict == "FAIL"
-    print(f"{verdict} utilization {percent:.2f}%, target {args.limit:g}% within {args.tolerance:g} points")
+    print(f"{verdict} utilization {percent:.2f}% functional, target {args.limit:g}% within {args.tolerance:g} points")
+    print(f"     utilization {with_spares:.2f}% with the spares")
     print(f"{args.name}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

@@ -81,9 +81,10 @@ scan_lengths = $$(awk '$$1 ~ /^[0-7]$$/ {count[$$1] += 0; last[$$1] = $$3; name[
     if (falling[k] == 1 && last[k] == "fall") printf "+falling_tail_%s=%s ", k, name[k]; \
     else if (falling[k] > 0) printf "+falling_misplaced_%s=%d ", k, falling[k] } }' $(1))
 
-# The routed netlist comes from the current stitch when the clock tree stage's stamp holds
-# the stitched database's checksum.
-ROUTED_FROM_STITCH = grep -q "^$$(md5sum < $(BUILD)/pnr/stitch.odb | cut -d ' ' -f 1) " $(BUILD)/pnr/cts.inputs
+# The routed netlist comes from the current stitch when the spares stage's stamp holds the
+# stitched database's checksum and the clock tree stage's stamp holds the spares'.
+ROUTED_FROM_STITCH = grep -q "^$$(md5sum < $(BUILD)/pnr/stitch.odb | cut -d ' ' -f 1) " $(BUILD)/pnr/spares.inputs \
+  && grep -q "^$$(md5sum < $(BUILD)/pnr/spares.odb | cut -d ' ' -f 1) " $(BUILD)/pnr/cts.inputs
 
 define scan_flush
 	@$(GATE_SIM) $(call sim_top,idc_scan_flush_tb) $(1) tb/scan_flush_tb.sv $(call scan_lengths,$(CHAINS_FILE),$(3)) \
