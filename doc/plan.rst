@@ -474,9 +474,52 @@ signal pins on one long edge, and that edge faces the logic that uses it:
 
 Channels between macros are at least 40 um wide, with soft blockages at their
 mouths. The grid is TopMetal2 and TopMetal1 over the whole core, fed from a core
-ring that the twelve core supply pads join. Metal5 straps cross the macros'
-Metal4 supply pins and are added over the encoder and packer, where the power
-virus puts the hot spot. Signals route on Metal1 to Metal5.
+ring. Each of the twelve core supply pads has a strap of its own net from its
+supply pin to the ring, as wide as that pin (65 um for VDD, 70 um for VSS).
+Metal5 straps cross the macros' Metal4 supply pins and are added over the
+encoder band between the strip buffers. The measured hot spots and drop are in
+the *Power and IR drop* document, under *Where the drop is*. Signals route on
+Metal1 to Metal5.
+
+Spare cells and decap
+---------------------
+
+Spare gates are placed so that a late fix can be made in metal alone. They
+come in clusters of twelve gates and four tie-low cells:
+
+==========================  =====================================================
+Gate                        Cell
+==========================  =====================================================
+NAND2, NOR2, AND2, OR2      ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+                            ``sg13g2_or2_1``
+two inverters               ``sg13g2_inv_1``
+2:1 multiplexer             ``sg13g2_mux2_1``
+XOR2                        ``sg13g2_xor2_1``
+AOI21, OAI21                ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+strong buffer               ``sg13g2_buf_8``
+scan flop with reset        ``sg13g2_sdfrbpq_1``
+==========================  =====================================================
+
+Every input is tied low, each tie cell driving at most seven pins, so the flop
+is held in reset and every output is a constant. Outputs are left open. Every
+spare is named ``spare_NN_KIND`` (for example ``spare_07_mux2``, and
+``spare_07_tie0`` for a tie cell), so checks can find them by the pattern
+``spare_*``. Clusters stand on a 250 um grid over the core wherever the point
+falls on cell rows clear of the macros and their halos, and two more stand at
+the median of the named cells of each of the framer, the packer, the settings
+registers and the mm interface. The layout gives 22 grid clusters and 8 more,
+480 cells in all, 1.9% of the 25,539 functional cells (run r11). The scan
+flops stay off the chains, and the functional utilization (52.04% in r11) is
+reported apart from the figure with the spares (52.25%).
+
+The rows also hold 2.5 nF of decap between VDD and VSS (``sg13g2_decap_8``
+and ``sg13g2_decap_4``), about four fifths of the room that the cells leave.
+The decap is placed before the detailed route, where the drop map of VDD puts
+it at its worst spots first, and the rest of the rows get plain fill, which
+leaves room for the hold buffers of the last repair. The capacitance of each
+cell comes from an AC analysis of the kit's transistor netlist (``make
+decap-capacitance``): 35.5 fF for ``decap_8`` and 17.9 fF for ``decap_4`` at
+the typical corner. Where it sits is in the *Power and IR drop* document.
 
 Budgets
 =======
@@ -514,9 +557,10 @@ strip arrives while the first is coded and sent. It prints:
   (at most 16,384);
 * ``FIGURE workload_cycles N``, core cycles from reset release to the end of the
   run (at most 50,000);
-* ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, the start and end of the
-  first segment's coding. Power and IR are taken over that window, in which the
-  transform, the encoder, the packer and the SRAMs all run at once.
+* ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, the bounds of the
+  power-virus window over which sign-off takes power and IR. The *Power and IR
+  drop* document gives the events that bound it and its measured length under
+  *The power virus*.
 
 Unit interfaces
 ===============

@@ -7,7 +7,8 @@ read_sdc -mode func $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # filler cells
-# Plain fill only: the kit's decap cells break rule M1.b beside their neighbours.
+# Plain fill in what the decap left. Decap placed here, after the route, broke M1.b
+# beside its neighbours, so it goes in before the detailed route instead.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect

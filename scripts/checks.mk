@@ -88,7 +88,7 @@ pad-currents:
 # The self-test keeps the first half of each rail's wire currents, so the pads miss part of the load.
 pad-currents-selftest:
 	@mkdir -p $(SELFTEST)/pads
-	@for net in VDD VSS; do cp $(SIGNOFF_OUT)/ir/$$net.log $(SELFTEST)/pads/; \
+	@for net in VDD VSS; do cp $(SIGNOFF_OUT)/ir/$$net.log $(SIGNOFF_OUT)/ir/$$net.voltage.csv $(SELFTEST)/pads/; \
 	  lines=$$(wc -l < $(SIGNOFF_OUT)/ir/$$net.current.csv); \
 	  head -n $$((lines / 2)) $(SIGNOFF_OUT)/ir/$$net.current.csv > $(SELFTEST)/pads/$$net.current.csv; done
 	@if $(PAD_CURRENTS) --ir-dir $(SELFTEST)/pads > $(SELFTEST)/pads/pad_currents.log; then \
