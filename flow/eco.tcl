@@ -23,10 +23,11 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [$inst getLocation]
 }
-# With a margin of 0.08 ns here sign-off read 0.097 ns at the fast corner, on a memory's
-# data input, so the margin is 0.1 ns.
+# Sign-off reads hold at the memories' pins up to 20 ps below this stage's own figure, so
+# the margin is 0.13 ns. At 0.1 and 0.12 ns sign-off read 0.099 and 0.105 ns, under the
+# 0.109 ns of release 1.0.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.13
 detailed_placement
 check_placement -verbose
 
