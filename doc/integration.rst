@@ -22,9 +22,11 @@ whenever the ring changes.
 .. include:: pad_table.rst
 
 Each side has at least one core VDD and one core VSS pad. The pad ring's own VDD
-and VSS rails run through every pad cell and join all twelve. The core ring takes
-straps from those rails on the east and west sides only, so the north and south
-pads feed the core through the pad ring's rails. The west side has no
+and VSS rails run through every pad cell and join all twelve. Each of the twelve
+also has a strap of its own from its supply pin to the core ring, and the core
+ring takes further straps from the pad ring's rails on the east and west sides.
+The current that each pad carries at the power virus is in the *Power and IR
+drop* document, under *Supply pads*. The west side has no
 pad-ring supply pad. Its 14 input pads take IOVDD and IOVSS through the abutted
 ring from the other sides.
 

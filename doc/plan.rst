@@ -30,22 +30,22 @@ Data flow
 
    spi_* <--> idc_spi <--> idc_regs      idc_bist      idc_clock_reset
 
-========================  ===============  ==================================================  ==================
-Unit                      Clock            Job                                                 Memories
-========================  ===============  ==================================================  ==================
-``idc_pixel_if``          clk_pix, core    capture, framing check, 8-entry Gray FIFO           flops
-``idc_dwt``               clk_core         column then row lifting, three levels                L1, L2, L3
-``idc_strip_asm``         clk_core         sign-magnitude, block address, depth                writes SB
-``idc_strip_store``       clk_core         two strip buffers, capture flops at every macro     SB0 to SB3
-``idc_bpe``               clk_core         sizing pass and one coding pass a plane              SIG
-``idc_packer``            clk_core         joins variable-length codes into 32-bit words       flops
-``idc_framer``            clk_core         header, byte count, truncation                      flops
-``idc_out_fifo``          core, clk_mm     Gray-pointer FIFO on the two-port macro             OUT
-``idc_mm_if``             clk_mm           16-bit valid/ready port with sync marker            flops
-``idc_spi``, ``idc_regs``  clk_core         SPI mode 0 slave, oversampled, and registers        flops
-``idc_bist``              clk_core         March C- of each macro through its BIST port        none
-``idc_clock_reset``       all              reset synchronizers, soft resets, BIST clock mux    none
-========================  ===============  ==================================================  ==================
+============================  ===============  ==================================================  ==================
+Unit                          Clock            Job                                                 Memories
+============================  ===============  ==================================================  ==================
+``idc_pixel_if``              clk_pix, core    capture, framing check, 8-entry Gray FIFO           flops
+``idc_dwt``                   clk_core         column then row lifting, three levels                L1, L2, L3
+``idc_strip_asm``             clk_core         sign-magnitude, block address, depth                writes SB
+``idc_strip_store``           clk_core         two strip buffers, capture flops at every macro     SB0 to SB3
+``idc_bpe``                   clk_core         sizing pass and one coding pass a plane              SIG
+``idc_packer``                clk_core         joins variable-length codes into 32-bit words       flops
+``idc_framer``                clk_core         header, byte count, truncation                      flops
+``idc_out_fifo``              core, clk_mm     Gray-pointer FIFO on the two-port macro             OUT
+``idc_mm_if``                 clk_mm           16-bit valid/ready port with sync marker            flops
+``idc_spi``, ``idc_regs``     clk_core         SPI mode 0 slave, oversampled, and registers        flops
+``idc_bist``                  clk_core         March C- of each macro through its BIST port        none
+``idc_clock_reset``           all              reset synchronizers, soft resets, BIST clock mux    none
+============================  ===============  ==================================================  ==================
 
 The memories are the kit's single-port macros with a BIST port, except the
 output FIFO, which is the two-port one.
@@ -524,18 +524,18 @@ the typical corner. Where it sits is in the *Power and IR drop* document.
 Budgets
 =======
 
-========================  ===============================  ============================================
-Path                      Budget                           Plan
-========================  ===============================  ============================================
-mm output from the pad    25 - 16.25 = 8.75 ns, less 0.75   clock pad 0.2, tree under 2.0, flop 0.4,
-                                                           scan mux and wire 0.3, output pad 3.4
-mm input hold             2.0 ns minimum input delay       tree at most 2.0 ns, else delay on mm_ready
-mm clock insertion        3.5 ns from its pad              aim at 2.0 ns, port flops at the south-east
-SPI output                45% of 8.62 ns from the mean     flop 0.4, wire 0.2, pad 3.4, launch flop
-                          clock arrival, into 5 pF         at its pad
-pixel input               15 ns of 34.48 ns                ample
-SRAM read                 8.62 ns less 3%                  access 6.6 ns, captured at the macro
-========================  ===============================  ============================================
+========================  =================================  ============================================
+Path                      Budget                             Plan
+========================  =================================  ============================================
+mm output from the pad    25 - 16.25 = 8.75 ns, less 0.75    clock pad 0.2, tree under 2.0, flop 0.4,
+                                                             scan mux and wire 0.3, output pad 3.4
+mm input hold             2.0 ns minimum input delay         tree at most 2.0 ns, else delay on mm_ready
+mm clock insertion        3.5 ns from its pad                aim at 2.0 ns, port flops at the south-east
+SPI output                45% of 8.62 ns from the mean       flop 0.4, wire 0.2, pad 3.4, launch flop
+                          clock arrival, into 5 pF           at its pad
+pixel input               15 ns of 34.48 ns                  ample
+SRAM read                 8.62 ns less 3%                    access 6.6 ns, captured at the macro
+========================  =================================  ============================================
 
 SPI is asynchronous and oversampled, so its 45% is a budget on the core clock as
 the registers see it. Counted from the pad it would leave 0.3 ns for the clock
@@ -572,19 +572,19 @@ reset. A "pulse" is one clk_core cycle long.
 Resets from ``idc_clock_reset``
 -------------------------------
 
-===============  =========  ===================================================================
-Signal           Domain     Asserted while
-===============  =========  ===================================================================
-rst_core_n       clk_core   ``rst_n``; for the registers, SPI, BIST and the clock mux control
-rst_pipe_n       clk_core   ``rst_n``, ``CTRL.PIPE_RST`` or BIST running
-pix_clear        clk_core   level, 1 while the pixel or pipeline reset is held (synchronized)
-rst_pix_n        clk_pix    ``rst_n``, ``CTRL.PIX_RST``, ``CTRL.PIPE_RST`` or BIST running
-rst_outwr_n      clk_core   ``rst_n``, ``CTRL.OUT_RST``, ``CTRL.PIPE_RST`` or BIST running
-out_clear        clk_core   level, the same condition as ``rst_outwr_n`` without ``rst_n``
-rst_mm_n         clk_mm     ``rst_n`` or the output reset, synchronized to clk_mm
-clk_out_rd       muxed      clk_mm, or clk_core while BIST runs
-rst_out_rd_n     clk_out_rd ``rst_n`` or the output reset, synchronized to ``clk_out_rd``
-===============  =========  ===================================================================
+===============  ===========  ===================================================================
+Signal           Domain       Asserted while
+===============  ===========  ===================================================================
+rst_core_n       clk_core     ``rst_n``; for the registers, SPI, BIST and the clock mux control
+rst_pipe_n       clk_core     ``rst_n``, ``CTRL.PIPE_RST`` or BIST running
+pix_clear        clk_core     level, 1 while the pixel or pipeline reset is held (synchronized)
+rst_pix_n        clk_pix      ``rst_n``, ``CTRL.PIX_RST``, ``CTRL.PIPE_RST`` or BIST running
+rst_outwr_n      clk_core     ``rst_n``, ``CTRL.OUT_RST``, ``CTRL.PIPE_RST`` or BIST running
+out_clear        clk_core     level, the same condition as ``rst_outwr_n`` without ``rst_n``
+rst_mm_n         clk_mm       ``rst_n`` or the output reset, synchronized to clk_mm
+clk_out_rd       muxed        clk_mm, or clk_core while BIST runs
+rst_out_rd_n     clk_out_rd   ``rst_n`` or the output reset, synchronized to ``clk_out_rd``
+===============  ===========  ===================================================================
 
 With ``test_mode`` = 1 every one of these resets follows ``rst_n`` directly.
 
@@ -634,14 +634,14 @@ sb_wr_data[15:0]  ``{sign, magnitude[14:0]}``
 Encoder to strip store
 ----------------------
 
-================  ==============================================================
-Signal            Function
-================  ==============================================================
-sb_rd_en          read this cycle
-sb_rd_buf         buffer
-sb_rd_addr[8:0]   ``8*block + word``
-sb_rd_data[127:0] lane ``k`` in bits ``16k+15 .. 16k``, two cycles after the request
-================  ==============================================================
+==================  ==============================================================
+Signal              Function
+==================  ==============================================================
+sb_rd_en            read this cycle
+sb_rd_buf           buffer
+sb_rd_addr[8:0]     ``8*block + word``
+sb_rd_data[127:0]   lane ``k`` in bits ``16k+15 .. 16k``, two cycles after the request
+==================  ==============================================================
 
 Segment hand-over
 -----------------

@@ -8,7 +8,9 @@ the workload in which the transform, the encoder, the packer and the memories
 all run at once. This note gives the virus's power, the static IR drop it
 causes and the grid that carries it. Every figure names the run it comes from.
 Run r09 is the whole sign-off of a clean checkout of commit 87b5d1c, the
-release layout, and the own checks named below ran on the same build.
+release 1.0 layout, and r11 that of release 1.1, with spare cells, decap and a
+strap from every core supply pad. The own checks named below ran on the same
+builds.
 
 The power virus
 ===============
@@ -54,7 +56,9 @@ total                       36.78      core 26.42, pads 10.36
 ==========================  =========  ==========================================
 
 All figures are from run r09 (``power_mw`` and the group figures of its
-report). Leakage is 0.009 mW of the total. The memories' figure is an estimate,
+report). Release 1.1 (r11) takes 36.85 mW, 0.07 mW more, of which 0.056 mW is
+the leakage of its decap and most of the rest its further hold buffers. Its 480
+spare cells draw 0.1 uW. Leakage is 0.009 mW of the total. The memories' figure is an estimate,
 because the kit's memory Liberty gives each pin's energy as one value for every
 slew and load, and only at the typical corner that the check uses. The output
 pads take 10.31 mW of the pads' 10.36 mW, most of it on the 16 data lines
@@ -145,13 +149,17 @@ Point                         At virus power    At 1.25 times               Limi
 VDD, worst                    1.84 mV, 0.15%    0.192%                      2%      r09
 VSS, worst                    1.18 mV, 0.10%    0.123%                      2%      r09
 clock buffer, worst           2.89 mV, 0.24%    0.301%                      1.5%    r09
+VDD, worst                    1.64 mV, 0.137%   0.171%                      2%      r11
+VSS, worst                    0.88 mV, 0.074%   0.092%                      2%      r11
+clock buffer, worst           2.02 mV, 0.168%   0.210%                      1.5%    r11
 ============================  ================  ==========================  ======  =====
 
-The worst clock buffer is ``clkbuf_leaf_1__00564_`` (``sg13g2_buf_16``), a
-leaf of clk_core at (1012.8, 956.3) um, with 1.84 mV on VDD and 1.05 mV on VSS
-at the virus power. It stands on the worst VDD point of the core. The worst of
-clk_pix is ``clkbuf_leaf_12__00634_`` at 0.272%, and the worst of clk_mm is
-``clkbuf_leaf_12__00658_`` at 0.281% (all r09, 1,157 tree cells checked). The
+In r11 the worst clock buffer is ``clkbuf_9_1__f__00564_`` (``sg13g2_buf_4``),
+in clk_core's tree at (825.6, 1062.2) um, with 1.30 mV on VDD and 0.72 mV on VSS
+at the virus power, beside the worst VDD point. The worst of clk_pix is the
+clock gate ``u_pixel_if.g_record[3].u_gate.u_gate`` at 0.171%, and the worst of
+clk_mm is ``clkbuf_leaf_4__00658_`` at 0.154% (1,057 tree cells checked). In r09 the
+worst was ``clkbuf_leaf_1__00564_`` at (1012.8, 956.3) um, at 0.301%. The
 solver sees each memory through its abstract, as supply pins with the memory's
 current drawn at them, so the drop at and inside the memories is an estimate.
 
@@ -160,23 +168,25 @@ Where the drop is
 
 The maps are ``ir_VDD.png`` and ``ir_VSS.png`` (copied into ``doc/images`` as
 ``ir_vdd.png`` and ``ir_vss.png``), and the power density is ``activity.png``,
-all drawn from r09.
+all drawn from r11.
 
 The drop follows the way to the supply pads more than the power density. VDD
 is fed at two pads on the east side, two on the south, one on the north and one
-at the north end of the west side. The west half of the core lies farthest
+at the north end of the west side. The middle of the west half lies farthest
 from them and holds the transform with L1 and L2 and the west ends of the busy
 strip buffers, so the drop is highest there. The worst VDD point is at
-(1018.8, 959.6) um, east of L2 and south of SIG, on the clock tree's worst
-leaf. VSS has its west pad mid-side, one south pad near the west end and its
-north pad east of the middle, so its worst point lies in the north-west, at
-(560.6, 1787.9) um just south of SB0. The east side, with OUT and the mm port,
-is the best fed.
+(846.0, 1072.9) um, east of L2 and south-west of SIG (r09: (1018.8, 959.6) um).
+VSS has its west pad mid-side, one south pad near the west end and its north
+pad east of the middle, so its worst point lies in the north-west, at
+(562.0, 1787.6) um just south of SB0, as in r09. Since every pad now has its
+own strap, the east side no longer stands out as the best fed.
 
 The densest power is not where the drop is. The small SPI and clock and reset
 blocks, near the middle of the core, draw 65 to 73 mW/mm2, and the hottest
 60 um spots reach 50 to 56 mW/mm2, beside SB2 at (530, 530) um and in the
-encoder band around (1310, 1210) um (r09, ``make activity-map``). With its
+encoder band around (1310, 1210) um (r09, ``make activity-map``). In r11 the
+hottest spot is in the encoder at (1390, 1090) um with 62 mW/mm2, then the one
+beside SB2 with 54 mW/mm2. With its
 clock gated, the BIST block falls from the densest in r05 to 1.6 mW/mm2. These
 spots are small and sit under the 60 um top grid, so they add little to the
 drop.
@@ -193,6 +203,10 @@ core ring                  TopMetal2 and TopMetal1, 10 um wide, 5 um apart, 6 um
                            the core, strapped to the pad ring's supply rails on
                            the east and west sides, which join the six VDD and
                            six VSS core pads
+pad straps                 one from each core supply pad's pin to its ring, in
+                           pieces of at most 29 um (VDD TopMetal2, 58 um of
+                           metal; VSS TopMetal2 on the east and west, TopMetal1
+                           on the north and south, 28 to 49 um)
 core straps                TopMetal1 and TopMetal2, 6 um wide, one pair every 60 um,
                            over the whole core and the memories
 cell rails                 Metal1, 0.44 um, on every row, with a via stack to
@@ -217,6 +231,81 @@ therefore lie in the ring, the pads' joints to it and the via stacks.
 The ring keeps 6 um from the core. L1, L3 and OUT touch the core's edge with
 4 um halos, and with the ring at 4 um the inner ring was cut beside them, so
 the pad straps there ran on across the core and displaced top straps.
+
+Supply pads
+===========
+
+In release 1.0 only the east and west pads had straps to the core ring, and
+those were pdngen's narrow straps of both nets laid over every pad, which land
+on the pad ring's rails rather than on a supply pad's own pin. Release 1.1 gives
+each of the twelve core supply pads a strap of its own net (*The grid and its
+sizing*). ``make pad-currents`` sums the wire currents of sign-off's drop
+analysis across each pad's outline. The sense of a rail piece follows from the
+voltages of the two pad-ring cells it joins. A strap's sense is not known, so
+current that runs along a rail into a pad and out through its strap counts
+twice, which puts the VSS sum of r11 4% over the load.
+
+=====================  =====  ======  =========  ======  =========
+Pad                    Side   r09 mA  on rails   r11 mA  on rails
+=====================  =====  ======  =========  ======  =========
+``u_pad_vdd_east_0``   east   4.61    4.61       1.65    1.08
+``u_pad_vdd_east_1``   east   7.21    7.21       4.25    2.25
+``u_pad_vdd_north_0``  north  1.37    1.37       5.47    0.45
+``u_pad_vdd_south_0``  south  2.49    2.49       5.25    0.88
+``u_pad_vdd_south_1``  south  0.50    0.50       2.87    0.09
+``u_pad_vdd_west_0``   west   5.86    5.86       2.55    1.84
+``u_pad_vss_east_0``   east   5.45    4.12       3.53    2.21
+``u_pad_vss_east_1``   east   4.97    3.88       3.60    2.44
+``u_pad_vss_north_0``  north  1.51    1.51       3.49    0.87
+``u_pad_vss_south_0``  south  2.06    2.06       4.03    1.29
+``u_pad_vss_south_1``  south  0.47    0.47       2.57    0.48
+``u_pad_vss_west_0``   west   7.58    5.76       5.68    3.34
+=====================  =====  ======  =========  ======  =========
+
+By side, VDD's 22.0 mA came 11.8 mA from the east, 5.9 from the west, 3.0 from
+the south and 1.4 from the north in r09. In r11 it comes 5.9 mA from the east,
+2.6 from the west, 8.1 from the south and 5.5 from the north (22.04 mA in all). VSS moves from
+10.4, 7.6, 2.5 and 1.5 mA to 7.1, 5.7, 6.6 and 3.5 mA. The load is now shared
+between the sides. No pad carries more than 5.7 mA, where r09 had 7.6 mA on the
+west VSS pad and 7.2 mA on an east VDD pad. The spread that remains follows the
+load. SB0, SB2 and L1, which draw 41% of the core, stand in the west half and
+along the north and south edges, so the south pads, nearest SB2 and SB3, carry
+the most VDD. The worst drop fell from 0.154% to 0.137% on VDD and from 0.099%
+to 0.074% on VSS (r09, r11). The ``on rails`` columns give what each pad sends
+along the pad ring's rails, the rest goes through straps. In r09 the VDD pads
+fed the core through the rails alone.
+
+Decap
+=====
+
+The rows hold 72,700 decap cells, 2.50 nF between VDD and VSS at the typical
+corner (``make decap-report`` on r11, with 35.5 fF for ``sg13g2_decap_8`` and
+17.9 fF for ``sg13g2_decap_4``). Each rail sees the whole 2.50 nF to the other.
+The router's ``insert_decap`` places them before the detailed route in the
+order of the slow-corner static drop map of VDD, worst spots first, and stops
+at 2.5 nF, about four fifths of the room that the cells leave. The rest is
+plain fill, which also gives the hold buffers of the last repair their room.
+
+============================================  ========  ========
+Where                                         Cells     pF
+============================================  ========  ========
+encoder band, between the strip buffer pairs  72,700    2,498
+within 20 um of a clock-tree cell             25,000    819
+a 120 um square on the spot beside SB2        21        0.74
+a 120 um square on the densest spot           532       17.4
+============================================  ========  ========
+
+The band between the strip buffer pairs holds every standard cell, so all the
+decap lies in it. A third lies beside the clock tree's 1,057 cells. The map of
+the report (216 um tiles) puts 90 to 130 pF a tile in the north half of the
+band and on the east side, where the drop map of VDD sends it first, and 15 to
+30 pF a tile in the rows just north of SB2 and SB3. The order follows the
+static drop and not the power density. The densest 60 um spot of the virus in
+r11, in the encoder at (1390, 1090) um, holds 17.4 pF in its 120 um square, and
+the second, beside SB2 at (530, 530) um, only 0.74 pF, with 5,500 um2 of plain
+fill left around it. That square and the south rows are where more decap would
+do the most for the dynamic supply noise, which no check of the project
+measures. The decap adds 56 uW of leakage to the virus power (r11).
 
 A grid this strong was kept because its cost is small. The 6 um top straps
 take 20% of the two top layers, which carry no signals. The Metal5 straps over

@@ -1,6 +1,62 @@
-=========================
-Didsburo-IDC release 1.0
-=========================
+======================
+Didsburo-IDC releases
+======================
+
+Release 1.1
+===========
+
+Release 1.1 is the chip of commit f3dc8d1, rebuilt from a clean checkout and
+signed off whole in run r11 (``runs/r11_release_1_1.rst``). It is a new build
+of the frozen RTL of 1.0 with these changes to the layout:
+
+* 480 spare cells in 30 clusters, on a 250 um grid and beside the framer,
+  packer, settings registers and mm interface, for changes in metal alone
+  (specification, *Spare cells and decap*);
+* 2.5 nF of decap in the rows, placed before the detailed route (*Power and IR
+  drop*, *Decap*);
+* a strap from each of the twelve core supply pads to the core ring, which
+  shares the load between the four sides (*Power and IR drop*, *Supply pads*);
+* the SPI output's launch flop clocked one tree level early, and the hold ECO
+  timed at sign-off's corner capacitance with a 0.13 ns margin.
+
+The timed BIST's SDF is now written at sign-off's corner capacitance on the
+built tree and the ``bist`` constraints, and the run records name the worst
+register-to-register paths (``make timing-paths``). The SPI tasks of the
+gate-level benches and the single-port memory model each exist once, and the
+equivalence target is ``make equivalence``.
+
+Every figure of the table is from r09 for 1.0 and from r11 for 1.1.
+
+==================================  ==========================  ==========================  ==============
+Target                              1.0 (r09)                   1.1 (r11)                   Limit
+==================================  ==========================  ==========================  ==============
+setup, every mode and corner        +0.358 ns                   +0.508 ns                   0
+hold, every mode and corner         +0.109 ns                   +0.119 ns                   0
+segment time                        10,622 core cycles          10,622 core cycles          16,384
+workload run                        43,761 core cycles          43,761 core cycles          under 50,000
+static drop at the virus power      VDD 0.154%, VSS 0.099%      VDD 0.137%, VSS 0.074%      1.6%
+clock buffers at 1.25 times         0.301%                      0.210%                      1.5%
+largest supply pad current          7.58 mA                     5.68 mA                     reported
+clk_mm insertion, slow              1.21 to 2.00 ns             1.25 to 2.10 ns             3.5 ns
+core utilization                    51.95%                      52.13%, 52.34% with spares  52%
+spare cells                         none                        480 in 30 clusters          1 to 2%
+decap                               none                        2.50 nF                     reported
+power in the virus window           36.78 mW                    36.85 mW                    reported
+DRC, LVS                            0 markers, 26 of 26         0 markers, 26 of 26         clean
+coverage                            100%, 100%                  100%, 100%                  90%
+mutants caught                      27 of 30, 20 of 20          27 of 30, 20 of 20          26, 14
+==================================  ==========================  ==========================  ==============
+
+Setup rose by 0.150 ns (+0.358 to +0.508 ns) because the SPI output's launch flop now takes its clock
+one level up the tree, and the worst setup path is inside the transform. Hold
+rose by 0.010 ns (+0.109 to +0.119 ns) with the ECO's corner capacitance and wider margin. The known
+limits of 1.1 are those of the README's open section. Those of 1.0 below still
+hold, but for the north and south pads, which now have straps of their own, and
+the timed BIST, whose corners now differ in their wire capacitance as sign-off's
+do.
+
+Release 1.0
+===========
 
 Release 1.0 is the chip of commit 87b5d1c, rebuilt from a clean checkout and
 signed off whole in run r09 (``runs/r09_release.rst``). Later commits change
@@ -9,7 +65,7 @@ into procedures. The layout then rebuilds the same ``final.def`` and
 ``final.v``, byte for byte.
 
 Contents
-========
+--------
 
 The repository holds the RTL and its testbench, the bit-exact model, the
 constraints for ``func``, ``shift`` and ``bist``, the layout flow from the
@@ -34,7 +90,7 @@ None of these is committed. The manifest of the release build is in the run
 record.
 
 Figures
-=======
+-------
 
 Every figure is from r09 unless another run is named.
 
@@ -64,7 +120,7 @@ and drop figures of the memories rest on their abstract views and typical-only
 Liberty, so they are estimates.
 
 Known limits
-============
+------------
 
 * The three mutant survivors are proved to change no output under assumptions
   that ``tb/README.rst`` lists, not killed by a test.
@@ -78,6 +134,6 @@ Known limits
   own rails, not through straps of their own.
 
 Open items
-==========
+----------
 
 None. ``signoff/pending`` is empty.

@@ -24,7 +24,7 @@ route_inputs = flow/route.tcl flow/kit.tcl $(PNR)/cts.odb $(sort $(PNR_SDC) $(PN
 eco_inputs = flow/eco.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/eco.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 
-.PHONY: setup floorplan scan pdn place stitch spares cts route eco finish gds picture doc-picture \
+.PHONY: setup floorplan scan pdn place stitch spares cts route eco finish gds picture doc-picture doc-pad-picture \
   check-floorplan check-floorplan-selftest FORCE
 setup: $(PNR)/setup.odb
 floorplan: $(PNR)/floorplan.odb
@@ -109,6 +109,12 @@ $(PNR)/place.png: $(PNR)/place.def flow/picture.tcl flow/kit.tcl
 doc-picture: $(PNR)/final.def flow/picture.tcl flow/kit.tcl
 	PICTURE_DEF=$< PICTURE=doc/images/layout.png PICTURE_RESOLUTION=3.6 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/doc_picture.log 2>&1
+
+# The supply straps of the north pads VDD and VSS and the core ring, at 0.25 um a pixel
+doc-pad-picture: $(PNR)/final.def flow/picture.tcl flow/kit.tcl
+	PICTURE_DEF=$< PICTURE=doc/images/pad_straps.png PICTURE_RESOLUTION=0.25 \
+	  PICTURE_AREA="800 1990 1500 2110" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR)/pad_picture.log 2>&1
 
 # floorplan check
 # The check reads the stitched DEF with its spares, so the chains are held to the plan as

@@ -5,10 +5,15 @@ foreach file $lef_files {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply grid would hide the cells.
+# The supply grid would hide the cells, unless the picture is of the grid.
 set resolution 1.0
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $::env(PICTURE)
+set options [list -resolution $resolution]
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA) -display_option {Layers/Metal1 false}
+} else {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+save_image {*}$options $::env(PICTURE)

@@ -110,3 +110,23 @@ standard-cell area without the macros and pads.
      - 0
      - 25,503
      - 0.462
+   * - `r10 <r10_spares_decap_straps.rst>`_
+     - ce7ccc5, f3dc8d1
+     - spares, decap and pad straps; whole sign-off of the working build
+     - +0.508
+     - 0.00
+     - +0.099 to +0.119
+     - 0 after detailed route
+     - 12 slit markers, then 0
+     - 25,805 and 480 spares
+     - 0.474
+   * - `r11 <r11_release_1_1.rst>`_
+     - f3dc8d1
+     - release 1.1: whole sign-off from a clean checkout
+     - +0.508
+     - 0.00
+     - +0.119
+     - 0 after detailed route
+     - 0
+     - 25,805 and 480 spares
+     - 0.474

@@ -9,7 +9,7 @@ DECAP_CORNER ?= typ
 # two squares of 120 um sit on the densest spots of the power virus, beside SB2 and in the
 # encoder (doc/power.rst).
 DECAP_REGIONS ?= encoder_band=285.12,474.84,2016.0,1821.96 sb2_hot_spot=470,470,590,590 \
-  encoder_hot_spot=1290,1130,1410,1250
+  encoder_hot_spot=1330,1030,1450,1150
 
 DECAP_REPORT = $(PYTHON) scripts/decap_report.py --lef $(CHECK_LEFS) --capacitance $(DECAP_CSV) \
   --corner $(DECAP_CORNER) $(addprefix --region ,$(DECAP_REGIONS))
