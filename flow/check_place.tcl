@@ -8,9 +8,35 @@ set block [ord::get_db_block]
 set failures 0
 
 # every endpoint constrained, every register clocked
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
   puts "FAIL  constraints  check_setup reports problems in $::env(CHECK_SDC)"
   incr failures
+}
+
+# The spare flops have their clock tied low, so they are the only registers allowed
+# without a clock, found by their pattern.
+sta::redirect_string_begin
+set clocked [check_setup -verbose -no_clock]
+set report [sta::redirect_string_end]
+set unclocked {}
+set spares 0
+foreach line [split $report "\n"] {
+  if {[regexp {^\s+(\S+/CLK)$} $line -> pin]} {
+    if {[string match spare_*_flop/CLK $pin]} {
+      incr spares
+    } else {
+      lappend unclocked $pin
+    }
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unclocked $pin
+  }
+}
+if {[llength $unclocked] > 0 || (!$clocked && $spares == 0)} {
+  puts "FAIL  clocks       [llength $unclocked] unclocked register pins besides the spares:\
+    [lrange $unclocked 0 4]"
+  incr failures
+} else {
+  puts "PASS  clocks       every register clocked but $spares spare flops (spare_*) with their clock tied"
 }
 
 # legal placement
