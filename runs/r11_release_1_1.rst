@@ -207,7 +207,17 @@ The netlists hold the 480 spare cells, and the GDS the decap and pad straps.
 Release run
 ===========
 
-«RELEASE»
+``signoff run signoff/idc.toml --release -j 10`` on the same build, from a
+checkout of commit 8bc782a, which adds these records and the recorded figures,
+in 21 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          26 of 26 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS idc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not checked here
 ================
@@ -217,5 +227,10 @@ Not checked here
 * The timed BIST's SDF step reads setup 0.40 ns at the slow corner, 0.11 ns
   under sign-off's 0.508 ns, for the reasons in ``tb/netlist.mk``; at the fast
   corner its hold reads 0.12 ns against sign-off's 0.119 ns.
-* CI (``bash .ci/run``) ran on a clean clone of main after the records were
-  committed: «CI».
+* CI (``bash .ci/run``) on a clean clone of 8bc782a, with an empty HOME,
+  failed one step of ten: the placed-database check, because check_setup lists
+  the spare flops, whose clock is tied low, as unclocked. Commit 573eee3 lets
+  only the spare flops through, by their pattern, and fails on any other
+  unclocked register (seen on a copy with one packer flop's clock cut). CI on a
+  clean clone of 573eee3 then passed, 10 of 10, in 6.5 minutes. The check is
+  not part of sign-off, and the release's build and figures are unchanged.
