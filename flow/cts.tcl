@@ -56,15 +56,19 @@ puts "clock leaf buffers: $leaf_buffers"
 # input of its leaf buffer, one level up the tree, which makes its clock about a buffer
 # earlier than the mean. Paths into the flop lose as much setup, which the SPI block has to
 # spare, and gain as much hold.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set miso_net [[[$block findInst u_pad_spi_miso] findITerm c2p] getNet]
 set miso_driver NULL
 while {$miso_driver eq "NULL" && $miso_net ne "NULL"} {
-  set driver NULL
-  foreach iterm [$miso_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [net_driver $miso_net]
   if {$driver eq "NULL"} {
     break
   }
@@ -81,13 +85,7 @@ if {$miso_driver eq "NULL"} {
   error "no flop drives the spi_miso pad through buffers"
 }
 set leaf_net [[$miso_driver findITerm CLK] getNet]
-set leaf_buffer NULL
-foreach iterm [$leaf_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set leaf_buffer [$iterm getInst]
-  }
-}
-set trunk_net [[$leaf_buffer findITerm A] getNet]
+set trunk_net [[[net_driver $leaf_net] findITerm A] getNet]
 [$miso_driver findITerm CLK] disconnect
 [$miso_driver findITerm CLK] connect $trunk_net
 puts "spi_miso launch flop [$miso_driver getName] moved from [$leaf_net getName] to [$trunk_net getName]"

@@ -63,22 +63,31 @@ proc extract_wires {args} {
   extract_parasitics -allow_connection_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args
 }
 
-# Extraction at sign-off's corners: the rules are calibrated at nominal, and sign-off
-# scales the wires' capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+# corner capacitance
+# The extraction rules are calibrated at nominal, and sign-off scales the wires'
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one. A corner's SPEF is the
+# nominal one with its capacitance unit scaled.
+set ::corner_capacitance {slow 1.12 fast 0.88}
+
+proc write_corner_spef {nominal corner spef} {
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  set scale [dict get $::corner_capacitance $corner]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "$nominal is not in units of 1 PF"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+}
+
+# extraction read at both corners
 proc extract_corner_wires {spef_dir} {
   extract_wires
   write_spef $spef_dir/nominal.spef
-  set spef_file [open $spef_dir/nominal.spef]
-  set spef [read $spef_file]
-  close $spef_file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $spef
-    if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" scaled]} {
-      error "$spef_dir/nominal.spef is not in units of 1 PF"
-    }
-    set spef_file [open $spef_dir/$corner.spef w]
-    puts -nonewline $spef_file $scaled
-    close $spef_file
+  foreach corner {slow fast} {
+    write_corner_spef $spef_dir/nominal.spef $corner $spef_dir/$corner.spef
     read_spef -corner $corner $spef_dir/$corner.spef
   }
   file delete $spef_dir/nominal.spef

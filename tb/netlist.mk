@@ -32,8 +32,6 @@ bist-netlist: bist-netlist-slow bist-netlist-fast
 # The slack printed here reads about 0.1 ns below sign-off's at the slow corner. The router's
 # extraction has 3% more wire capacitance than sign-off's, and its timer takes the SPI output
 # budget from the reference register's early clock arrival, where sign-off takes the late one.
-sdf_capacitance_slow = 1.12
-sdf_capacitance_fast = 0.88
 BIST_NETLIST_SDC = constraints/idc_bist.sdc
 
 $(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
@@ -41,7 +39,7 @@ $(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constra
 	  [ -e $$file ] || { echo "bist-netlist: $$file is missing"; exit 1; }; done
 	@mkdir -p $(@D)
 	@echo 'bist-netlist: parasitics and SDF at the $* corner'
-	@CORNER=$* CAP_SCALE=$(sdf_capacitance_$*) PNR_DIR=$(BUILD)/pnr SDC_FILE=$(BIST_NETLIST_SDC) OUT_DIR=$(@D) \
+	@CORNER=$* PNR_DIR=$(BUILD)/pnr SDC_FILE=$(BIST_NETLIST_SDC) OUT_DIR=$(@D) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) tb/netlist_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
 	@mv $(@D)/$*.sdf $@
 	@grep -E 'Extract [0-9]+ nets|^worst slack' $(@D)/sdf.log | sed 's|^|$*: |'

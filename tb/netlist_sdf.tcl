@@ -11,19 +11,8 @@ read_db $::env(PNR_DIR)/final.odb
 extract_wires
 write_spef $::env(OUT_DIR)/nominal.spef
 
-# corner capacitance
-# The rules are calibrated at nominal, so the corner's capacitance is set by the SPEF's unit,
-# the same scale that sign-off gives its slow and fast extraction.
-set spef_file [open $::env(OUT_DIR)/nominal.spef]
-set spef [read $spef_file]
-close $spef_file
-if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $::env(CAP_SCALE) PF" spef]} {
-  error "$::env(OUT_DIR)/nominal.spef is not in units of 1 PF"
-}
-set spef_file [open $::env(OUT_DIR)/$corner.spef w]
-puts -nonewline $spef_file $spef
-close $spef_file
-unset spef
+# corner capacitance, as sign-off scales it
+write_corner_spef $::env(OUT_DIR)/nominal.spef $corner $::env(OUT_DIR)/$corner.spef
 file delete $::env(OUT_DIR)/nominal.spef
 read_spef $::env(OUT_DIR)/$corner.spef
 
