@@ -72,7 +72,7 @@ at the commit named in the README.
        in sign-off and with SDF at the slow and fast corners
        (``make bist-netlist``); crossings
      - passed in sign-off timing in ``bist``, crossings, and BIST on the final
-       netlist at zero delay and with SDF (r09)
+       netlist at zero delay and with SDF (r09, r11)
    * - R7
      - minor
      - BIST started while frames flow overwrites the strip being coded.
@@ -102,7 +102,7 @@ at the commit named in the README.
      - The workload prints the window of the first segment's coding, and power
        and IR are taken over it.
      - sign-off power and IR; the project's 1.25x and clock-buffer IR script
-     - passed in sign-off power and IR and the clock-buffer IR script (r09)
+     - passed in sign-off power and IR and the clock-buffer IR script (r09, r11)
    * - R11
      - major
      - The mm hold from the pad reaches zero at a 2.0 ns tree, and at 3.5 ns the
@@ -110,7 +110,7 @@ at the commit named in the README.
      - The pixel and mm budgets count from the clock pad. The tree aims at
        2.0 ns.
      - sign-off slack on ``mm_*``; the project's clock insertion script
-     - passed in sign-off slack and the clk_mm insertion script (r09)
+     - passed in sign-off slack and the clk_mm insertion script (r09, r11)
    * - S1
      - major
      - A pipeline reset alone left pixel capture running, so its FIFO overflowed
