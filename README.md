@@ -46,7 +46,7 @@ pad in the layout. The release notes, with 1.0's figures beside 1.1's, are in
 | memory BIST on the routed netlist | reported | all nine pass; each stuck bit found, slow and fast SDF | `make bist-netlist` |
 
 The figures come from the release run r11 on commit f3dc8d1, rebuilt from a
-clean checkout with `make signoff`. Later commits add the run records and release notes, let the placed-database check of CI pass the spare flops' tied clocks, a picture of the pad straps (`make doc-pad-picture`) and the decap report's hot-spot regions, and leave the layout and sign-off's inputs as they are. Power, IR and the memories' timing
+clean checkout with `make signoff`. Later commits add the run records and release notes, let the placed-database check of CI pass the spare flops' tied clocks, a picture of the pad straps (`make doc-pad-picture`) and the decap report's hot-spot regions, and put the corner-capacitance scaling of the hold ECO and the timed BIST into one procedure; a rebuild then gives the same `final.def` and the same SDF files, byte for byte. Power, IR and the memories' timing
 rest on the SRAMs' abstract views, and their power on typical-only data, so
 those figures are estimates.
 
