@@ -134,16 +134,17 @@ only.
 STATUS
 ------
 
-Bits 5:3 and 1:0 are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. When
+Bits 5:0 are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. When
 an event and a write that clears its bit fall in the same clk_core cycle, the
-event wins and the bit stays set.
+event wins and the bit stays set. Only ``rst_n`` resets them, and the soft
+resets leave them as they are.
 
 =======  ==============  =====  =============================================================
 Bit      Name            Kind   Set by
 =======  ==============  =====  =============================================================
 0        FRAME_ERR       W1C    a framing error
 1        OVERRUN         W1C    a strip dropped because both strip buffers were busy
-2        (reserved)      R      0
+2        TRUNCATED       W1C    a segment cut at ``LIMIT`` (from release 1.2)
 3        BIST_REFUSED    W1C    a BIST start that was refused
 4        BIST_DONE       W1C    the end of a BIST run
 5        BIST_FAIL       W1C    a BIST run that found a fault
@@ -153,12 +154,22 @@ Bit      Name            Kind   Set by
                                 8 = OUT), 0 when none failed
 =======  ==============  =====  =============================================================
 
+``TRUNCATED`` is set in the clk_core cycle in which ``SEGS`` counts a header
+whose truncated flag (H1 bit 27) is 1. That is two clk_core edges after the
+header's first word is written into the output FIFO. The flag is 1 when
+``CTRL.TRUNC`` was 1 and the segment's coded byte count was above ``LIMIT``
+at the end of its sizing pass, so with ``LIMIT`` = 0 and ``TRUNC`` = 1 every
+segment with at least one coded byte sets the bit. Like ``SEGS``, the bit
+counts a header that entered the FIFO: an output or pipeline reset that
+flushes the segment afterwards leaves it set, although the segment never
+leaves the chip. In release 1.1 and earlier, bit 2 reads 0 and ignores writes.
+
 IRQ_EN
 ------
 
-Bits 5:3 and 1:0 enable the matching ``STATUS`` bits onto ``irq``, and bit 2
-reads 0. ``irq`` is 1 while ``STATUS[5:0] & IRQ_EN[5:0]`` is not zero, one clk_core cycle after the
-status bit.
+Bits 5:0 enable the matching ``STATUS`` bits onto ``irq`` and read back as
+written. ``irq`` is 1 while ``STATUS[5:0] & IRQ_EN[5:0]`` is not zero, one
+clk_core cycle after the status bit. Bit 2 exists from release 1.2 on.
 
 BIST
 ----
@@ -182,8 +193,16 @@ Where requests meet
 Case                                                            Outcome
 ==============================================================  ===================================================
 SPI write clears a STATUS bit in the cycle its event sets it    the bit stays set
+``TRUNCATED`` cleared in the cycle a truncated header is        the bit stays set
+counted
+``LIMIT`` = 0 with ``TRUNC`` = 1                                every segment with at least one coded byte is
+                                                                cut to its header and sets ``TRUNCATED``
+output or pipeline reset after a truncated header entered       ``TRUNCATED`` stays set, and ``SEGS`` has counted
+the FIFO                                                        the header, though the segment is flushed
 LINES written in mid-frame                                      applies from the next frame
-LIMIT or TRUNC written in mid-segment                           applies from the next sizing pass that ends
+LIMIT or TRUNC written in mid-segment                           applies from the next sizing pass that ends, and
+                                                                ``TRUNCATED`` follows the flag of each header as
+                                                                it is counted
 a soft reset bit set during an SPI transaction                  the transaction completes, since SPI and the
                                                                 registers see only ``rst_n``
 ``rst_n`` during an SPI transaction                             the transaction is lost, and the slave waits for
@@ -195,5 +214,9 @@ CTRL reset bits cleared while BIST runs                         the resets stay 
 pixel and output resets at once                                 each does what it does alone
 a soft reset in the first cycle after another ends              each acts alone, no transfer is accepted until
                                                                 both have ended
+a register read or write in the first clk_core cycle after     served as at any other time, since the registers
+``rst_n`` or a soft reset ends                                  and the SPI slave see only ``rst_n``; after
+                                                                ``rst_n``, ``STATUS`` and ``IRQ_EN`` read 0, and
+                                                                after a soft reset they keep their values
 ``mm_ready`` high while ``mm_valid`` is low                     no transfer
 ==============================================================  ===================================================
