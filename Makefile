@@ -7,6 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+include eco/eco.mk
 include tools/tools.mk
 include model/model.mk
 include tb/tb.mk

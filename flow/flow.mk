@@ -87,17 +87,22 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit}' $(PNR)/final.def)
 FILL_THREADS ?= 4
 
-$(GDS)/idc_chip.gds: $(PNR)/final.def flow/gds.py flow/fill.py
-	@mkdir -p $(GDS)
-	@echo 'gds: idc_chip'
-	@$(PYTHON_EXE) flow/gds.py --def $< --out $(GDS)/merged.gds > $(GDS)/gds.log 2>&1 \
-	  || { tail -20 $(GDS)/gds.log; exit 1; }
+# $(1) routed DEF, $(2) GDS folder
+define stream_gds
+	@mkdir -p $(2)
+	@echo 'gds: $(1)'
+	@$(PYTHON_EXE) flow/gds.py --def $(1) --out $(2)/merged.gds > $(2)/gds.log 2>&1 \
+	  || { tail -20 $(2)/gds.log; exit 1; }
 	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	  -rd input=$(GDS)/merged.gds -rd output=$(GDS)/sealed.gds >> $(GDS)/gds.log 2>&1 \
-	  || { tail -20 $(GDS)/gds.log; exit 1; }
-	@$(PYTHON_EXE) flow/fill.py --input $(GDS)/sealed.gds --output $(GDS)/filled.gds \
-	  --threads $(FILL_THREADS) >> $(GDS)/gds.log 2>&1 || { tail -20 $(GDS)/gds.log; exit 1; }
-	@mv $(GDS)/filled.gds $@
+	  -rd input=$(2)/merged.gds -rd output=$(2)/sealed.gds >> $(2)/gds.log 2>&1 \
+	  || { tail -20 $(2)/gds.log; exit 1; }
+	@$(PYTHON_EXE) flow/fill.py --input $(2)/sealed.gds --output $(2)/filled.gds \
+	  --threads $(FILL_THREADS) >> $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+	@mv $(2)/filled.gds $(2)/idc_chip.gds
+endef
+
+$(GDS)/idc_chip.gds: $(PNR)/final.def flow/gds.py flow/fill.py
+	$(call stream_gds,$(PNR)/final.def,$(GDS))
 
 # picture
 picture: $(PNR)/place.png
