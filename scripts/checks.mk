@@ -118,12 +118,13 @@ timing_paths_run = [ -e $(2) ] || { echo "timing-paths: $(2) is missing"; exit 1
   spef=$$(ls $(SIGNOFF_OUT)/parasitics/$(1)_*.spef 2> /dev/null | head -1); \
   [ -n "$$spef" ] || { echo "timing-paths: no $(1) SPEF in $(SIGNOFF_OUT)/parasitics"; exit 1; }; \
   PATHS_CORNER=$(1) PATHS_DEF=$(2) PATHS_SPEF=$$spef PATHS_SDC=$(TIMING_PATHS_SDC) \
+  $(if $(TIMING_PATHS_NEW_BITS),PATHS_NEW_BITS='$(TIMING_PATHS_NEW_BITS)') \
   PATHS_ROWS=$(3)/paths_$(1).tsv PATHS_DETAIL=$(3)/paths_$(1).txt \
   $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/timing_paths.tcl > $(3)/paths_$(1).log 2>&1 \
   || { grep -E '^Error' $(3)/paths_$(1).log || tail -5 $(3)/paths_$(1).log; exit 1; }; \
   ! grep -m 3 'STA-1650' $(3)/paths_$(1).log || { echo "timing-paths: $$spef is of another layout"; exit 1; }
 
-.PHONY: timing-paths timing-paths-selftest
+.PHONY: timing-paths timing-paths-hold timing-paths-selftest
 
 timing-paths: scripts/timing_paths.tcl
 	@mkdir -p $(TIMING_PATHS)
@@ -131,6 +132,15 @@ timing-paths: scripts/timing_paths.tcl
 	@$(call timing_paths_run,fast,$(FINAL_DEF),$(TIMING_PATHS))
 	@{ echo "Timing paths of $(FINAL_DEF) on the parasitics of $(SIGNOFF_OUT), func mode, times in ns"; echo; \
 	  { printf '$(TIMING_PATHS_HEADER)\n'; cat $(TIMING_PATHS)/paths_slow.tsv $(TIMING_PATHS)/paths_fast.tsv; } \
+	  | column -t -s "$$(printf '\t')"; } > $(TIMING_PATHS)/paths.rpt
+	@cat $(TIMING_PATHS)/paths.rpt
+
+# hold alone, at the fast corner, under the constraints of TIMING_PATHS_SDC
+timing-paths-hold: scripts/timing_paths.tcl
+	@mkdir -p $(TIMING_PATHS)
+	@$(call timing_paths_run,fast,$(FINAL_DEF),$(TIMING_PATHS))
+	@{ echo "Hold paths of $(FINAL_DEF) on the parasitics of $(SIGNOFF_OUT), $(TIMING_PATHS_SDC), times in ns"; echo; \
+	  { printf '$(TIMING_PATHS_HEADER)\n'; cat $(TIMING_PATHS)/paths_fast.tsv; } \
 	  | column -t -s "$$(printf '\t')"; } > $(TIMING_PATHS)/paths.rpt
 	@cat $(TIMING_PATHS)/paths.rpt
 

@@ -169,5 +169,26 @@ if {$corner eq "slow"} {
   record "mm_ready hold" [list -from [pins_of "mm_ready hold" {mm_ready}]]
 }
 
+# Release 1.2's status bit and its enable, given by their instances: the event into the
+# bit, the bit into irq and both bits into the SPI read at the slow corner, and hold into
+# and out of both at the fast one.
+if {[info exists ::env(PATHS_NEW_BITS)]} {
+  lassign $::env(PATHS_NEW_BITS) status enable
+  set irq_pin [pins_of "irq" {u_core.u_regs.irq*/D}]
+  set read_pin [pins_of "SPI read" {u_core.u_spi.tx\[2\]*/D}]
+  if {$corner eq "slow"} {
+    record "event into STATUS\[2\]" [list -from [pins_of "event" {u_core.u_framer.ev_segment*/CLK}] \
+      -to [pins_of "STATUS\[2\]" $status/D]]
+    record "STATUS\[2\] into irq" [list -from [pins_of "STATUS\[2\]" $status/CLK] -to $irq_pin]
+    record "STATUS\[2\] into SPI read" [list -from [pins_of "STATUS\[2\]" $status/CLK] -to $read_pin]
+    record "IRQ_EN\[2\] into SPI read" [list -from [pins_of "IRQ_EN\[2\]" $enable/CLK] -to $read_pin]
+  } else {
+    foreach {label flop} [list "STATUS\[2\]" $status "IRQ_EN\[2\]" $enable] {
+      record "hold into $label" [list -to [pins_of $label [list $flop/D $flop/SCD $flop/SCE $flop/RESET_B]]]
+      record "hold out of $label" [list -from [pins_of $label $flop/CLK]]
+    }
+  }
+}
+
 close $rows_file
 close $detail_file

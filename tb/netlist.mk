@@ -2,6 +2,7 @@
 
 BIST_NETLIST = $(BUILD)/bist_netlist
 BIST_NETLIST_FINAL = $(BUILD)/pnr/final
+BIST_NETLIST_PNR = $(BUILD)/pnr
 
 sdf_delays_slow = max
 sdf_delays_fast = min
@@ -39,7 +40,7 @@ $(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constra
 	  [ -e $$file ] || { echo "bist-netlist: $$file is missing"; exit 1; }; done
 	@mkdir -p $(@D)
 	@echo 'bist-netlist: parasitics and SDF at the $* corner'
-	@CORNER=$* PNR_DIR=$(BUILD)/pnr SDC_FILE=$(BIST_NETLIST_SDC) OUT_DIR=$(@D) \
+	@CORNER=$* PNR_DIR=$(BIST_NETLIST_PNR) SDC_FILE=$(BIST_NETLIST_SDC) OUT_DIR=$(@D) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) tb/netlist_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
 	@mv $(@D)/$*.sdf $@
 	@grep -E 'Extract [0-9]+ nets|^worst slack' $(@D)/sdf.log | sed 's|^|$*: |'
