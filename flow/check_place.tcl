@@ -1,5 +1,6 @@
 # Placed-database checks of CI: constraints in one mode, legal placement, macros and supplies
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] spare_names.tcl]
 
 read_corners
 read_db $::env(CHECK_DB)
@@ -14,29 +15,31 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -gene
 }
 
 # The spare flops have their clock tied low, so they are the only registers allowed
-# without a clock, found by their pattern.
-sta::redirect_string_begin
-set clocked [check_setup -verbose -no_clock]
-set report [sta::redirect_string_end]
+# without a clock, found by their pattern. The timer gives every register clock pin and
+# the clocks that reach it.
+set clock_pins [all_registers -clock_pins]
 set unclocked {}
 set spares 0
-foreach line [split $report "\n"] {
-  if {[regexp {^\s+(\S+/CLK)$} $line -> pin]} {
-    if {[string match spare_*_flop/CLK $pin]} {
-      incr spares
-    } else {
-      lappend unclocked $pin
-    }
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-    lappend unclocked $pin
+foreach pin $clock_pins {
+  if {[llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  set name [get_full_name $pin]
+  if {[string match $spare_flop_pattern/CLK $name]} {
+    incr spares
+  } else {
+    lappend unclocked $name
   }
 }
-if {[llength $unclocked] > 0 || (!$clocked && $spares == 0)} {
+if {[llength $clock_pins] == 0} {
+  puts "FAIL  clocks       the timer finds no register clock pins"
+  incr failures
+} elseif {[llength $unclocked] > 0} {
   puts "FAIL  clocks       [llength $unclocked] unclocked register pins besides the spares:\
-    [lrange $unclocked 0 4]"
+    [join [lrange $unclocked 0 4] {, }]"
   incr failures
 } else {
-  puts "PASS  clocks       every register clocked but $spares spare flops (spare_*) with their clock tied"
+  puts "PASS  clocks       every register clocked but $spares spare flops ($spare_pattern) with their clock tied"
 }
 
 # legal placement

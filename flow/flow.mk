@@ -18,7 +18,7 @@ pdn_inputs = flow/pdn.tcl flow/memories.tcl $(PNR)/scan.odb
 place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 stitch_inputs = flow/stitch.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
-spares_inputs = flow/spares.tcl flow/kit.tcl flow/memories.tcl $(PNR)/stitch.odb
+spares_inputs = flow/spares.tcl flow/spare_names.tcl flow/kit.tcl flow/memories.tcl $(PNR)/stitch.odb
 cts_inputs = flow/cts.tcl flow/kit.tcl $(PNR)/spares.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 route_inputs = flow/route.tcl flow/kit.tcl $(PNR)/cts.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 eco_inputs = flow/eco.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))

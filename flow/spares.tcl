@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] memories.tcl]
+source [file join [file dirname [info script]] spare_names.tcl]
 
 read_db $::env(PNR_DIR)/stitch.odb
 set block [ord::get_db_block]
@@ -91,7 +92,7 @@ puts $record "# cluster region x_um y_um cells"
 set cluster 0
 foreach site $sites {
   lassign $site region x y
-  set prefix [format spare_%02d $cluster]
+  set prefix [format $spare_cluster $cluster]
   set ties {}
   set tie_net NULL
   set loads $tie_fanout
@@ -130,12 +131,13 @@ global_connect
 # Repair must leave the spares alone. A flop under dont_touch stops the tree builder, so
 # the flops stay free, and with no clock and no load they give repair nothing to do.
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match $spare_pattern $name] && ![string match $spare_flop_pattern $name]} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]]} {
+  if {[string match $spare_pattern [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
@@ -146,7 +148,7 @@ check_placement -verbose
 
 set spare_count 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match $spare_pattern [$inst getName]]} {
     incr spare_count
   }
 }

@@ -1,6 +1,7 @@
 # Floorplan and scan checks on a placed DEF and the settings of its run
 
 source [file join [file dirname [info script]] .. flow kit.tcl]
+source [file join [file dirname [info script]] .. flow spare_names.tcl]
 
 foreach file $lef_files {
   read_lef $file
@@ -310,9 +311,8 @@ proc root_net {net} {
   return [list $net $inverted]
 }
 
-# Spare cells carry the pattern spare_*. Their flops hold their scan pins on their own tie
-# cells, so they are left out here and counted with the chains.
-set spare_pattern spare_*
+# Spare cells are found by their name pattern. Their flops hold their scan pins on their own
+# tie cells, so they are left out here and counted with the chains.
 set plain_flops 0
 set scan_flops 0
 set roots {}

@@ -1,4 +1,4 @@
-"""Readers for the routed DEF, the LEF macros and the Liberty cell kinds, standard library only."""
+"""Readers for the routed DEF, the LEF macros, the Liberty cell kinds and plain Tcl settings, standard library only."""
 
 import re
 
@@ -125,6 +125,24 @@ def read_liberty_kinds(path):
             elif pin is not None and re.match(r"direction\s*:\s*output", text):
                 cell["outputs"].add(pin)
     return kinds
+
+
+def read_tcl_settings(path):
+    """Variables of a Tcl file of plain set commands, where ${name} stands for an earlier value."""
+    values = {}
+    with open(path) as settings:
+        for number, line in enumerate(settings, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = re.fullmatch(r"set (\w+) (\S+)", text)
+            if match is None:
+                raise ValueError(f"{path}:{number}: not a plain set command: {text}")
+            value = re.sub(r"\$\{(\w+)\}", lambda name: values[name.group(1)], match.group(2))
+            if "$" in value:
+                raise ValueError(f"{path}:{number}: a variable that is not written as ${{name}}: {text}")
+            values[match.group(1)] = value
+    return values
 
 
 def read_def(path, sites, with_nets=False):

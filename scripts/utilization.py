@@ -9,6 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_views  # noqa: E402
 
+SPARE_NAMES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow", "spare_names.tcl")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -17,8 +19,8 @@ def main():
     parser.add_argument("--limit", type=float, default=52.0, help="utilization that the outline is sized for, in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the limit")
     parser.add_argument("--name", default="utilization")
-    parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells")
     args = parser.parse_args()
+    spare_pattern = layout_views.read_tcl_settings(SPARE_NAMES)["spare_pattern"]
 
     masters, sites = layout_views.read_lef(args.lef)
     layout = layout_views.read_def(args.def_file, sites)
@@ -39,7 +41,7 @@ def main():
             macros += 1
         elif kind == "CORE SPACER" or "decap" in component.master or "fill" in component.master:
             fill += 1
-        elif kind.startswith("CORE") and fnmatch.fnmatchcase(component.name, args.spares):
+        elif kind.startswith("CORE") and fnmatch.fnmatchcase(component.name, spare_pattern):
             spare_area += area
             spares += 1
         elif kind.startswith("CORE"):
@@ -56,7 +58,7 @@ def main():
     print(f"     core ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}) um, {core_area / 1e6:.4f} mm2")
     print(f"     {cells} cells and taps {cell_area / 1e6:.4f} mm2, {macros} macros {macro_area / 1e6:.4f} mm2, "
           f"{fill} fill and decap cells left out")
-    print(f"     {spares} spare cells ({args.spares}) {spare_area / 1e6:.4f} mm2, "
+    print(f"     {spares} spare cells ({spare_pattern}) {spare_area / 1e6:.4f} mm2, "
           f"{100.0 * spares / max(cells, 1):.2f}% of the functional cells")
     # The outline is sized for the limit, so a core that is too large fails as well as one too small.
     verdict = "PASS" if abs(percent - args.limit) <= args.tolerance and not failed else "FAIL"
