@@ -18,7 +18,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/decap.mk
 
-.PHONY: all test signoff-function signoff-early signoff own-checks check-place
+.PHONY: all test signoff-function signoff-early signoff signoff-1v1 own-checks check-place check-place-selftest
 
 all: place
 
@@ -48,6 +48,24 @@ check-place: $(BUILD)/pnr/spares.odb
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# The self-test cuts the clock of the packer's first flop on the chains in a copy of the
+# database, and expects the check to fail in func on that pin alone.
+check-place-selftest: $(BUILD)/pnr/spares.odb $(BUILD)/pnr/chains.txt
+	@flop=$$(awk '$$4 ~ /^u_core\.u_packer\./ && $$4 !~ /\\/ {print $$4; exit}' $(BUILD)/pnr/chains.txt); \
+	  [ -n "$$flop" ] || { echo 'check-place-selftest: no packer flop in $(BUILD)/pnr/chains.txt'; exit 1; }; \
+	  printf 'read_db %s\n[[[ord::get_db_block] findInst {%s}] findITerm CLK] disconnect\nwrite_db %s\n' \
+	    $(BUILD)/pnr/spares.odb "$$flop" $(BUILD)/pnr/selftest_clock.odb > $(BUILD)/pnr/selftest_clock.tcl; \
+	  $(PNR_RUN) $(BUILD)/pnr/selftest_clock.tcl > $(BUILD)/pnr/selftest_clock_cut.log 2>&1 \
+	    || { tail -20 $(BUILD)/pnr/selftest_clock_cut.log; exit 1; }; \
+	  if PNR_DIR=$(BUILD)/pnr CHECK_DB=$(BUILD)/pnr/selftest_clock.odb CHECK_SDC=constraints/idc_func.sdc \
+	    $(PNR_RUN) flow/check_place.tcl > $(BUILD)/pnr/selftest_clock.log 2>&1; then \
+	    echo 'check-place-selftest: FAIL, the check passed a packer flop without a clock'; exit 1; fi; \
+	  grep -E '^(FAIL|check_place)' $(BUILD)/pnr/selftest_clock.log; \
+	  grep -qxF "FAIL  clocks       1 unclocked register pins besides the spares: $$flop/CLK" \
+	    $(BUILD)/pnr/selftest_clock.log || { echo 'check-place-selftest: FAIL, the cut clock went unseen'; exit 1; }; \
+	  echo "check-place-selftest: PASS, the cut clock of $$flop was caught"
+
+
 # signal wiring of the routed layout on Metal1 to Metal5; the ports sit on the pads' own top metal
 .PHONY: check-signal-layers check-signal-layers-selftest
 check-signal-layers: $(BUILD)/pnr/final.def
@@ -61,12 +79,21 @@ check-signal-layers-selftest: $(BUILD)/pnr/final.def
 	  echo 'check-signal-layers-selftest: FAIL, a wire on TopMetal1 passed'; exit 1; fi
 	@echo 'check-signal-layers-selftest: PASS, the wire on TopMetal1 was caught'
 
-# The whole sign-off of the chip from a clean checkout, then the project's own checks.
-# Each own check runs even when one before it fails, and the target fails if sign-off or
-# any own check did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The whole sign-off from a clean checkout: release 1.1's base is built to GDS, the
+# metal-only change of release 1.2 runs on it, and 1.2 is signed off with every own
+# check. Each own check runs even when one before it fails, and the target fails if
+# sign-off or any own check did. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
+	@status=0; \
+	  $(MAKE) signoff-1v2 || status=1; \
+	  $(MAKE) -k own-checks-1v2 || status=1; \
+	  exit $$status
+
+# release 1.1's own sign-off, on the base layout
+signoff-1v1: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
 	@status=0; \
 	  $(SIGNOFF) run signoff/idc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) -k own-checks || status=1; \

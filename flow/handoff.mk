@@ -1,6 +1,9 @@
 # Hand-off views of the routed chip for the block owner
 
-HANDOFF := $(BUILD)/handoff
+# Release 1.2's views by default; release 1.1's with handoff-1v1
+HANDOFF_PNR ?= $(BUILD)/eco/pnr
+HANDOFF_GDS ?= $(BUILD)/eco/gds
+HANDOFF ?= $(BUILD)/eco/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift bist
@@ -11,20 +14,23 @@ HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF)/idc_chip_%.lib)
 HANDOFF_FILES = $(HANDOFF)/idc_chip.gds $(HANDOFF)/idc_chip.lef $(HANDOFF)/idc_chip.v $(HANDOFF)/idc_chip_pg.v \
   $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_MODELS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-1v1
 handoff: $(HANDOFF)/manifest.txt
 
+handoff-1v1:
+	@$(MAKE) handoff HANDOFF_PNR=$(BUILD)/pnr HANDOFF_GDS=$(BUILD)/gds HANDOFF=$(BUILD)/handoff
+
 # GDS
-$(HANDOFF)/idc_chip.gds: $(GDS)/idc_chip.gds
+$(HANDOFF)/idc_chip.gds: $(HANDOFF_GDS)/idc_chip.gds
 	@mkdir -p $(@D)
 	@cp $< $@
 
 # abstract, netlist, extraction and mode constraints
 $(HANDOFF)/idc_chip.lef $(HANDOFF)/idc_chip.v $(HANDOFF_WORK)/idc_chip.spef $(HANDOFF_MODES:%=$(HANDOFF_WORK)/idc_%.sdc) &: \
-  $(PNR)/final.odb flow/handoff.tcl flow/kit.tcl $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+  $(HANDOFF_PNR)/final.odb flow/handoff.tcl flow/kit.tcl $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 	@mkdir -p $(HANDOFF_WORK)
 	@echo 'handoff: abstract, netlist, parasitics and constraints'
-	@PNR_DIR=$(PNR) SDC_FILE=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) \
+	@PNR_DIR=$(HANDOFF_PNR) SDC_FILE=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) \
 	  HANDOFF_WORK=$(HANDOFF_WORK) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/handoff.log; exit 1; }
 
@@ -38,10 +44,10 @@ $(HANDOFF_SDCS): $(HANDOFF)/idc_%.sdc: $(HANDOFF_WORK)/idc_%.sdc
 # netlist with supplies
 # The layout tool's netlist writer leaves out the memories' supply pins (VDD!, VDDARRAY!
 # and VSS!), so OpenROAD writes this netlist from the routed DEF.
-$(HANDOFF)/idc_chip_pg.v: $(PNR)/final.def flow/handoff_supply.tcl flow/kit.tcl
+$(HANDOFF)/idc_chip_pg.v: $(HANDOFF_PNR)/final.def flow/handoff_supply.tcl flow/kit.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo 'handoff: netlist with supplies'
-	@PNR_DIR=$(PNR) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/handoff_supply.tcl \
+	@PNR_DIR=$(HANDOFF_PNR) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/handoff_supply.tcl \
 	  > $(HANDOFF_WORK)/supply.log 2>&1 || { tail -20 $(HANDOFF_WORK)/supply.log; exit 1; }
 
 # parasitics by corner
@@ -66,9 +72,9 @@ $(HANDOFF_WORK)/idc_func_model.sdc: $(HANDOFF)/idc_func.sdc
 
 $(HANDOFF_MODELS): private override PNR_THREADS = 1
 $(HANDOFF_MODELS): $(HANDOFF)/idc_chip_%.lib: $(HANDOFF)/idc_chip_%.spef $(HANDOFF_WORK)/idc_func_model.sdc \
-  $(PNR)/final.odb flow/handoff_model.tcl flow/kit.tcl
+  $(HANDOFF_PNR)/final.odb flow/handoff_model.tcl flow/kit.tcl
 	@echo 'handoff: timing model at $*'
-	@PNR_DIR=$(PNR) HANDOFF_CORNER=$* HANDOFF_ROLE=$(firstword $(subst _, ,$*)) HANDOFF_SPEF=$< \
+	@PNR_DIR=$(HANDOFF_PNR) HANDOFF_CORNER=$* HANDOFF_ROLE=$(firstword $(subst _, ,$*)) HANDOFF_SPEF=$< \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/idc_func_model.sdc HANDOFF_LIBERTY=$@ \
 	  $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }

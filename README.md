@@ -78,8 +78,9 @@ those figures are estimates.
 * Spare cells: 30 clusters of twelve gates and four tie cells, 480 cells (1.9%
   of the functional cells), on a 250 um grid and beside the framer, packer,
   settings registers and mm interface; mix, names and places in `doc/plan.rst`
-  (*Spare cells and decap*). They stay off the scan chains, and the checks find
-  them by the pattern `spare_*`.
+  (*Spare cells and decap*). They stay off the scan chains. Their names
+  (`spare_*`) are set once in `flow/spare_names.tcl`, which the spares stage
+  and the checks read.
 * Decap: 2.5 nF between VDD and VSS, placed before the detailed route with DRC
   clean; where it sits is in `doc/power.rst` (*Decap*).
 * A strap from each of the twelve core supply pads to the core ring; the
@@ -137,9 +138,9 @@ Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
 The tests are run by `bash .ci/run` (also `make test`), which installs what it
 needs, runs the model's unit tests, sign-off's lock, design, bench, coverage
 and mutant checks, synthesis, the layout through scan stitching and spares, the
-placed-database check in every mode, the floorplan and scan check and its
-self-test, equivalence of the stitched netlist and its spares with the RTL and
-early sign-off.
+placed-database check in every mode and the floorplan and scan check, each
+with its self-test, equivalence of the stitched netlist and its spares with the
+RTL and early sign-off.
 It ends with a line `ci: N passed, N failed`.
 
 | Command | Result |
