@@ -44,7 +44,7 @@ def main():
     arguments = parser.parse_args()
 
     with open(arguments.nets) as file:
-        patch = [line.strip() for line in file if line.strip()]
+        patch = [line.split()[0] for line in file if line.strip()]
     patched, patched_nets = read_nets(arguments.patched)
     scratch, scratch_nets = read_nets(arguments.scratch)
 

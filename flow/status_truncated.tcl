@@ -72,6 +72,24 @@ proc loads {net} {
   return $pins
 }
 
+# Metal5 carries the grid's straps and stays as in 1.1 where it can.
+proc on_metal5 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $iterator $wire
+  while {[odb::dbWireShapeItr_next $iterator $shape]} {
+    set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getTopLayer] getName] : [[$shape getTechLayer] getName]}]
+    if {$layer eq "Metal5"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A net that the change reads is found from its driver, and the driver's kind and inputs
 # are checked so that a different base netlist stops the script instead of joining the
 # wrong signal.
@@ -100,6 +118,9 @@ set write_data [pin_net [inst_named {u_core.u_spi.reg_wdata[2]$_DFFE_PN0P_}] Q]
 set segment_event [pin_net [inst_named {u_core.u_framer.ev_segment$_DFF_PN0_}] Q]
 set header_truncated [pin_net [inst_named {u_core.u_bpe.header_truncated$_DFFE_PN0P_}] Q]
 set irq_before [pin_net $irq_flop D]
+if {[[[[driver $irq_before] getInst] getMaster] getName] ne "sg13g2_nand3_1"} {
+  error "the irq flop's input is not a NAND3 of its terms"
+}
 set transmit_before [pin_net $transmit_flop D]
 
 # decoded register accesses of the base netlist
@@ -200,7 +221,8 @@ proc clock_suffix {flop} {
 }
 
 # The leaf, pair and cluster for a new flop: of the leaves with room and a pair, the one
-# whose driver lies nearest a cluster within reach of the register file
+# whose driver lies nearest a cluster within reach of the register file, and one
+# without wire on Metal5 before one with
 proc choose_leaf {suffix name_pattern reach clusters} {
   set best {}
   foreach net [leaf_nets $suffix] {
@@ -212,12 +234,13 @@ proc choose_leaf {suffix name_pattern reach clusters} {
       continue
     }
     set leaf_at [center [[driver $net] getInst]]
+    set penalty [expr {[on_metal5 $net] ? 1e6 : 0}]
     foreach cluster $clusters {
       lassign $cluster name at from_regs
       if {$from_regs > $reach} {
         continue
       }
-      set gap [distance $leaf_at $at]
+      set gap [expr {[distance $leaf_at $at] + $penalty}]
       if {$best eq "" || $gap < [lindex $best 0]} {
         set best [list $gap $net $name $pairs]
       }
@@ -248,10 +271,15 @@ set read_cluster [lindex [lsearch -all -inline -not -index 0 [lrange $clusters 0
 puts "read terms: cluster $read_cluster"
 
 # scan pairs nearest the new flops
+# The first flop's output loses the second's scan input, so its wire is routed again,
+# and a pair whose wire reaches Metal5 is taken only if there is no other.
 proc nearest_pair {pairs at} {
   set best {}
   foreach pair $pairs {
     set gap [distance [center [lindex $pair 1]] $at]
+    if {[on_metal5 [pin_net [lindex $pair 0] Q]]} {
+      set gap [expr {$gap + 1e6}]
+    }
     if {$best eq "" || $gap < [lindex $best 0]} {
       set best [list $gap $pair]
     }
@@ -550,20 +578,24 @@ wire_pin $enable_mux S $write_irq_enable
 wire_pin $enable_mux X $enable_next
 wire_pin $enable_bit D $enable_next
 
-# irq = old terms | (STATUS[2] & IRQ_EN[2]), as a mux on STATUS[2]
-set irq_or [use $status_cluster or2]
-set irq_with_enable [new_net eco_irq_or_enable]
-wire_pin $irq_or A $irq_before
-wire_pin $irq_or B $enable_q
-wire_pin $irq_or X $irq_with_enable
+# irq = old terms | (STATUS[2] & IRQ_EN[2])
+# The irq flop's input is a NAND3 of the inverted terms, whose wire runs far on Metal5.
+# The new term goes into its C input instead, C' = C & ~(STATUS[2] & IRQ_EN[2]), so
+# that wire stays as it is.
+set irq_nand [[driver $irq_before] getInst]
+set irq_term [pin_net $irq_nand C]
+set irq_pair [use $enable_cluster nand2]
+set irq_pair_low [new_net eco_irq_truncated_n]
+wire_pin $irq_pair A $status_q
+wire_pin $irq_pair B $enable_q
+wire_pin $irq_pair Y $irq_pair_low
 
-set irq_mux [use $status_cluster mux2]
-set irq_next [new_net eco_irq_next]
-wire_pin $irq_mux A0 $irq_before
-wire_pin $irq_mux A1 $irq_with_enable
-wire_pin $irq_mux S $status_q
-wire_pin $irq_mux X $irq_next
-wire_pin $irq_flop D $irq_next
+set irq_and [use $enable_cluster and2]
+set irq_term_new [new_net eco_irq_term]
+wire_pin $irq_and A $irq_term
+wire_pin $irq_and B $irq_pair_low
+wire_pin $irq_and X $irq_term_new
+wire_pin $irq_nand C $irq_term_new
 
 # The SPI read of bit 2: tx[2] loads STATUS[2] at address 4 and IRQ_EN[2] at address 5.
 # The base read mux gives 0 in bit 2 at both addresses, so the new term is ORed in:
@@ -609,6 +641,8 @@ foreach line $changes {
 puts "\nnets joined or left, loads before -> after:"
 set over 0
 set patch_nets {}
+# A net that keeps every pin it had and has a wire keeps that wire and is only
+# extended to its new pins. Any other is routed anew.
 dict for {name net} $joined {
   set after [loads $net]
   puts [format "  %-34s %2d -> %2d  %s" $name [llength $before($name)] [llength $after] $after]
@@ -616,11 +650,18 @@ dict for {name net} $joined {
     puts "  FAIL $name has [llength $after] loads, above the limit of $max_fanout"
     incr over
   }
-  lappend patch_nets $name
+  set kept 1
+  foreach pin $before($name) {
+    if {[lsearch -exact $after $pin] < 0} {
+      set kept 0
+    }
+  }
+  set route [expr {$kept && [$net getWire] ne "NULL" && ![dict exists $cleared $name] ? "extend" : "reroute"}]
+  lappend patch_nets [list $name $route]
 }
 dict for {name net} $cleared {
   if {![dict exists $joined $name]} {
-    lappend patch_nets $name
+    lappend patch_nets [list $name reroute]
   }
 }
 if {$over > 0} {
@@ -633,7 +674,9 @@ foreach inst $used {
 
 # records
 set file [open $::env(PNR_DIR)/patch_nets.txt w]
-puts $file [join [lsort $patch_nets] \n]
+foreach entry [lsort -index 0 $patch_nets] {
+  puts $file [join $entry]
+}
 close $file
 
 set file [open $::env(PNR_DIR)/spares_used.txt w]
