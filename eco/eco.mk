@@ -87,7 +87,8 @@ own-checks-1v2:
 	@status=0; \
 	  $(MAKE) -k $(ECO_CHECKS) utilization clk-mm-insertion ir-check activity-map pad-currents decap-report \
 	    xprop bist-netlist virus-activity mutant-proofs || status=1; \
-	  $(MAKE) -k spares-1v2 scan-flush-1v2 check-signal-layers-1v2 timing-paths-1v2 gds-xor-1v2 || status=1; \
+	  $(MAKE) -k base-1v1-check spares-1v2 scan-flush-1v2 check-signal-layers-1v2 timing-paths-1v2 gds-xor-1v2 \
+	    || status=1; \
 	  exit $$status
 
 # spares used and left, by kind and cluster
@@ -118,3 +119,25 @@ timing-paths-1v2:
 	    $(MAKE) -s $(ECO_CHECKS) TIMING_PATHS=$(ECO)/timing/$$mode TIMING_PATHS_SDC=constraints/idc_$$mode.sdc \
 	      timing-paths-hold || status=1; \
 	  done; exit $$status
+
+# The base must be release 1.1: its synthesized netlist and routed DEF carry the
+# checksums of run r11, and its GDS matches 1.1's layer by layer (gds-xor-1v2 lists the
+# masks that 1.2 changes against this base).
+.PHONY: base-1v1-check base-1v1-check-selftest
+base-1v1-check: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def
+	@cd $(BUILD) && sha256sum --check $(CURDIR)/eco/base_1v1.sha256
+
+# The self-test checks a copy of the routed DEF with one placement moved by one unit.
+base-1v1-check-selftest: $(BUILD)/pnr/final.def
+	@mkdir -p $(ECO)/selftest/pnr
+	@awk '/^COMPONENTS/ {inside = 1} inside && /PLACED \( / && !done {sub(/PLACED \( [0-9]+/, "&1"); done = 1} {print}' \
+	  $(BUILD)/pnr/final.def > $(ECO)/selftest/pnr/final.def
+	@mkdir -p $(ECO)/selftest/synth
+	@cp $(BUILD)/synth/idc_chip.v $(ECO)/selftest/synth/idc_chip.v
+	@if (cd $(ECO)/selftest && sha256sum --check --quiet $(CURDIR)/eco/base_1v1.sha256) > /dev/null 2>&1; then \
+	  echo 'base-1v1-check-selftest: FAIL, a moved cell passed'; exit 1; fi
+	@echo 'base-1v1-check-selftest: PASS, the moved cell was caught'
+
+gds-xor-1v2: $(BUILD)/gds/idc_chip.gds $(ECO_GDS)/idc_chip.gds
+	@$(MAKE) -s gds-xor GDS_XOR_BASE=$(BUILD)/gds/idc_chip.gds GDS_XOR_CANDIDATE=$(ECO_GDS)/idc_chip.gds \
+	  REPORTS=$(ECO)/reports

@@ -154,3 +154,46 @@ timing-paths-selftest: scripts/timing_paths.tcl
 	@grep -q '^Error: .*packer shifter: .* matches no pins' $(SELFTEST)/timing/paths_slow.log \
 	  || { echo 'timing-paths-selftest: FAIL, the run stopped for another reason'; exit 1; }
 	@echo 'timing-paths-selftest: PASS, the missing packer was caught'
+
+# GDS against a base layout
+# A metal patch may change the metal and via masks only, so every other layer must match
+# the base layout. GDS_XOR_BASE names the base layout's GDS.
+.PHONY: gds-xor gds-xor-selftest
+GDS_XOR = $(PYTHON_EXE) scripts/gds_xor.py --threads $(THREADS)
+GDS_XOR_BASE ?=
+GDS_XOR_CANDIDATE ?= $(BUILD)/gds/idc_chip.gds
+
+gds-xor:
+	@test -n '$(GDS_XOR_BASE)' || { echo 'gds-xor: FAIL, GDS_XOR_BASE names no base layout'; exit 1; }
+	@mkdir -p $(REPORTS)
+	@$(GDS_XOR) $(GDS_XOR_BASE) $(GDS_XOR_CANDIDATE) --report $(REPORTS)/gds_xor.rpt
+
+# The self-test cuts a 40 um window out of the chip's GDS and moves one shape by 1 um in
+# copies of it. The moved Activ shape must fail the check, the moved Metal3 shape must pass
+# with Metal3 as the one mask that changes, and a missing file must fail.
+GDS_XOR_SAMPLE ?= $(BUILD)/gds/idc_chip.gds
+GDS_XOR_WINDOW = 1000,1000,1040,1040
+GDS_XOR_SELFTEST = $(SELFTEST)/gds_xor
+
+gds-xor-selftest: $(GDS_XOR_SAMPLE)
+	@mkdir -p $(GDS_XOR_SELFTEST)
+	@$(PYTHON_EXE) scripts/gds_move_shape.py $< $(GDS_XOR_SELFTEST)/window.gds --window $(GDS_XOR_WINDOW)
+	@$(PYTHON_EXE) scripts/gds_move_shape.py $(GDS_XOR_SELFTEST)/window.gds $(GDS_XOR_SELFTEST)/activ.gds --layer 1/0
+	@$(PYTHON_EXE) scripts/gds_move_shape.py $(GDS_XOR_SELFTEST)/window.gds $(GDS_XOR_SELFTEST)/metal3.gds --layer 30/0
+	@if $(GDS_XOR) $(GDS_XOR_SELFTEST)/window.gds $(GDS_XOR_SELFTEST)/activ.gds > $(GDS_XOR_SELFTEST)/activ.log 2>&1; then \
+	  echo 'gds-xor-selftest: FAIL, a moved Activ shape passed'; exit 1; fi
+	@grep -E '^FAIL|^MASK' $(GDS_XOR_SELFTEST)/activ.log
+	@grep -q '^FAIL  base layer Activ.drawing 1/0' $(GDS_XOR_SELFTEST)/activ.log || \
+	  { echo 'gds-xor-selftest: FAIL, the check stopped for another reason'; exit 1; }
+	@echo 'gds-xor-selftest: PASS, the moved Activ shape was caught'
+	@$(GDS_XOR) $(GDS_XOR_SELFTEST)/window.gds $(GDS_XOR_SELFTEST)/metal3.gds > $(GDS_XOR_SELFTEST)/metal3.log 2>&1 || \
+	  { tail -5 $(GDS_XOR_SELFTEST)/metal3.log; echo 'gds-xor-selftest: FAIL, a moved Metal3 shape failed'; exit 1; }
+	@grep -E '^FAIL|^MASK' $(GDS_XOR_SELFTEST)/metal3.log
+	@[ "$$(grep '^MASK' $(GDS_XOR_SELFTEST)/metal3.log)" = 'MASK  Metal3 changes (30/0)' ] || \
+	  { echo 'gds-xor-selftest: FAIL, Metal3 is not the one mask listed'; exit 1; }
+	@echo 'gds-xor-selftest: PASS, the moved Metal3 shape passed and Metal3 was listed'
+	@if $(GDS_XOR) $(GDS_XOR_SELFTEST)/window.gds $(GDS_XOR_SELFTEST)/missing.gds > $(GDS_XOR_SELFTEST)/missing.log 2>&1; then \
+	  echo 'gds-xor-selftest: FAIL, a missing file passed'; exit 1; fi
+	@grep -q 'FAIL, cannot read' $(GDS_XOR_SELFTEST)/missing.log || \
+	  { echo 'gds-xor-selftest: FAIL, the missing file stopped the check for another reason'; exit 1; }
+	@echo 'gds-xor-selftest: PASS, the missing file was caught'
