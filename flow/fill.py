@@ -170,7 +170,9 @@ def main():
             front.append(db.Region(top.begin_shapes_rec(index)))
     grid = squares(frame, FRONT_PITCH, GATPOLY_SQUARE, CELL_MARGIN, dbu)
     poly = select(grid, front, CELL_MARGIN, frame, dbu, args.threads, "front-end fill")
-    for layer, pattern in ((GATPOLY, poly), (ACTIV, poly.sized(-um(GATPOLY_OVERLAP)))):
+    # The squares come in the order in which the threads finish their tiles. Merged, they are
+    # written in scan-line order, so the stream repeats; the squares never touch, so each stays whole.
+    for layer, pattern in ((GATPOLY, poly.merged()), (ACTIV, poly.sized(-um(GATPOLY_OVERLAP)))):
         top.shapes(layout.layer(layer, FILL)).insert(pattern)
         print(f"fill: {pattern.count()} squares on {layer}/{FILL}, {pattern.area() * dbu * dbu:.0f} um2", flush=True)
 
@@ -186,10 +188,11 @@ def main():
             result += chosen
             print(f"fill: {chosen.count()} squares of {size} um on {layer}/{FILL}, {chosen.area() * dbu * dbu:.0f} um2, "
                   f"{time.time() - start:.0f} s", flush=True)
-        top.shapes(layout.layer(layer, FILL)).insert(result)
+        top.shapes(layout.layer(layer, FILL)).insert(result.merged())
 
     save = db.SaveLayoutOptions()
     save.write_context_info = False
+    save.gds2_write_timestamps = False
     layout.write(args.output, save)
     print(f"fill: {args.output} in {time.time() - start:.0f} s")
 
