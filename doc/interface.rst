@@ -214,9 +214,13 @@ CTRL reset bits cleared while BIST runs                         the resets stay 
 pixel and output resets at once                                 each does what it does alone
 a soft reset in the first cycle after another ends              each acts alone, no transfer is accepted until
                                                                 both have ended
-a register read or write in the first clk_core cycle after     served as at any other time, since the registers
-``rst_n`` or a soft reset ends                                  and the SPI slave see only ``rst_n``; after
-                                                                ``rst_n``, ``STATUS`` and ``IRQ_EN`` read 0, and
-                                                                after a soft reset they keep their values
+an SPI transaction whose ``spi_cs_n`` falls before the third    ignored, and ``spi_miso`` stays 0, because the
+rising clk_core edge after ``rst_n`` rises                      slave starts only after it has seen ``spi_cs_n``
+                                                                high, and its synchronizer leaves reset with the
+                                                                core's
+a transaction whose ``spi_cs_n`` falls from the third edge on   served; ``STATUS`` and ``IRQ_EN`` read 0
+a register read or write right after a soft reset ends          served as at any other time, since the registers
+                                                                and the SPI slave see only ``rst_n``;
+                                                                ``STATUS`` and ``IRQ_EN`` keep their values
 ``mm_ready`` high while ``mm_valid`` is low                     no transfer
 ==============================================================  ===================================================
