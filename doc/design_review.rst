@@ -6,8 +6,9 @@ The plan was reviewed against the customer's requirements before any design
 work, by reviewers who had no part in it and who worked concrete cases through
 it. Each row below is a fault that they showed, with the fix that the
 specification now carries and the test or run that covers it. A second reading
-of the plan raised the cases S1 and S2. The state column says what has been run
-at the commit named in the README.
+of the plan raised the cases S1 and S2. The plan of release 1.2, a change in
+metal alone, was reviewed in the same way, and its faults are the rows E1 to
+E4. The state column says what has been run at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,53 @@ at the commit named in the README.
        until the clock mux is back on clk_mm.
      - bench: reset bits cleared during a BIST run
      - passed in the run ``bist``
+   * - E1
+     - critical
+     - Release 1.2 edited ``rtl/idc_regs.v`` and ``rtl/idc_core.v`` in place.
+       Every base stage reads ``rtl/``, so the base would have been
+       synthesized with the new bits, the frozen start would have been a
+       layout that was never released, and 1.1's bench and gate simulation
+       would have run against 1.2's RTL.
+     - The RTL, model and testbench of 1.1 stay as they are. 1.2's change is a
+       patch in ``eco/`` that make applies to a copy, the golden of 1.2. The
+       rebuilt base is compared with release 1.1's netlist, DEF and GDS.
+     - base rebuild checksums against r11; sign-off of the 1.2 configuration
+       (frozen, equiv, rtl, gatesim)
+     - synthesized netlist and routed DEF equal to r11's (r12); frozen, equiv
+       and rtl in r12
+   * - E2
+     - major
+     - The settings registers' gated clock was thought to have four full
+       leaves, and the reset and scan enable nets may be full too, so hanging
+       ``IRQ_EN[2]`` on any of them would break the fanout limit while no cell
+       may be added.
+     - The ECO script lists the nets with room within reach in 1.1's final
+       database and picks one, or moves the flop to a cluster nearer a net with
+       room. The gated leaves had room; every clk_core leaf near the register
+       file had 8 sinks, so ``STATUS[2]`` went to a cluster 170 um away beside a
+       leaf with 7.
+     - sign-off electrical; the ECO script's printed loads
+     - the script's table (most loads 8), sign-off electrical in r12
+   * - E3
+     - major
+     - The router, run on a routed database, moves neighbouring wires and clock
+       trunks whatever FIXED or dont_touch says, so Metal5 and the clock tree
+       could not both stay as they were, and clock arrivals near ``u_spi`` would
+       move the SPI output path.
+     - The patch's nets are routed in a scratch database in which every other
+       net is special wiring, then spliced into the patched DEF. The GDS XOR
+       by layer fails on any base layer and lists the metal masks that change.
+     - GDS XOR against 1.1; sign-off frozen (clock tree) and slack
+     - GDS XOR, frozen and slack in r12
+   * - E4
+     - major
+     - ``IRQ_EN[2]`` on the gated clock with its scan input from an ungated
+       leaf, or write data through a mux, can miss hold at the fast corner by
+       the gated branch's skew, and a long branch of ``header_truncated`` into
+       a small gate can break the antenna ratio. 1.1 fixed both by adding cells.
+     - Each new flop joins its chain between two flops of its own leaf; the
+       patch is routed with the router's layer bridges for antennas; no hold
+       or antenna repair of 1.1 runs on 1.2. Hold of both new flops is timed in
+       every mode at the fast corner.
+     - sign-off slack (hold) and antenna; the named hold paths in the 1.2 record
+     - sign-off slack and antenna in r12; named hold paths in r12

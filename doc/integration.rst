@@ -149,21 +149,25 @@ output macro's read side onto clk_mm and routes the scan outputs to
 ``mm_data[7:0]``. ``scan_en`` at 1 shifts and at 0 captures. All three clock pads
 take one 20 MHz tester clock, in phase.
 
-=====  ========  =================  =================  =====  ============
-Chain  Clock     Scan in            Scan out           Flops  Shift cycles
-=====  ========  =================  =================  =====  ============
-0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626    626
-1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627    626
-2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626    626
-3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627    627
-4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626    626
-5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627    627
-6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155    155
-7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280    279
-=====  ========  =================  =================  =====  ============
+=====  ========  =================  =================  =========  =============  =========  =============
+Chain  Clock     Scan in            Scan out           1.1 flops  1.1 shift      1.2 flops  1.2 shift
+=====  ========  =================  =================  =========  =============  =========  =============
+0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626        626            626        626
+1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627        626            627        626
+2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626        626            627        627
+3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627        627            628        628
+4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626        626            626        626
+5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627        627            627        627
+6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155        155            155        155
+7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280        279            280        279
+=====  ========  =================  =================  =========  =============  =========  =============
 
-The chains hold all 4,194 flops, listed in their order in
-``build/pnr/chains.txt`` (r09). A load or unload takes 627 shift cycles. The two
+The chains of 1.1 hold all 4,194 flops, listed in their order in
+``build/pnr/chains.txt`` (r09, r11). Release 1.2 adds ``IRQ_EN[2]`` to chain 2
+after ``u_regs.limit[3]`` and ``STATUS[2]`` to chain 3 after
+``u_bpe.u_size.sum_groups[0]``, so its 4,196 flops are listed in
+``build/eco/pnr/chains.txt`` and a load or unload takes 628 shift cycles
+(r12). In 1.1 it takes 627. The two
 falling-edge flops of the BIST clock mux (``on_core`` and ``on_mm``) end chains
 1 and 7, right before the scan output. They add no shift cycle. Each captures at
 the falling edge of the capture cycle, and its value is on the scan output at
@@ -195,6 +199,25 @@ setup slack of the mode. The ``scan_en`` setup path ends at ``on_mm``, which
 leaves it half a cycle. The scan flush bench (``tb/scan.rst``) has shifted all
 eight chains of the routed netlist, 827 cycles a pass, and seen the captured
 values of both tail flops at the capture cycle's strobe (r09). No ATPG patterns exist yet.
+
+Release 1.2 for software
+========================
+
+Release 1.2 makes a segment cut at ``LIMIT`` visible at the registers. Software
+that knows only 1.1 keeps working: bit 2 of ``STATUS`` and of ``IRQ_EN`` read 0
+after reset, as before, and nothing else moved.
+
+* ``STATUS[2]`` (``TRUNCATED``) is set when a header with its truncated flag
+  enters the output, in the cycle that ``SEGS`` counts it, and is cleared by
+  writing 1 to it. A write of 0xFFFF to ``STATUS``, which cleared every status
+  bit in 1.1, now clears this one too.
+* ``IRQ_EN[2]`` enables it onto ``irq``. In 1.1 the bit ignored writes, so a
+  driver that writes 0xFFFF to ``IRQ_EN`` now also gets an interrupt for each
+  truncated segment.
+* ``ID`` still reads 0x1DC1. Software tells 1.2 from 1.1 by writing 1 to
+  ``IRQ_EN[2]`` and reading it back: 1.1 returns 0.
+* The bit stays set when an output or pipeline reset flushes the segment after
+  its header entered the output FIFO, as ``SEGS`` counts that header too.
 
 Memory BIST
 ===========
