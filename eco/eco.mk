@@ -83,7 +83,7 @@ ECO_CHECKS = FINAL_DEF=$(ECO_PNR)/final.def SIGNOFF_OUT=$(SIGNOFF_OUT_1V2) REPOR
 
 .PHONY: own-checks-1v2 spares-1v2 scan-flush-1v2 check-signal-layers-1v2 timing-paths-1v2 gds-xor-1v2
 
-own-checks-1v2:
+own-checks-1v2: $(ECO_PNR)/final.odb $(ECO_PNR)/final.v $(ECO_GDS)/idc_chip.gds
 	@status=0; \
 	  $(MAKE) -k $(ECO_CHECKS) utilization clk-mm-insertion ir-check activity-map pad-currents decap-report \
 	    xprop bist-netlist virus-activity mutant-proofs || status=1; \
