@@ -2,6 +2,45 @@
 Didsburo-IDC releases
 ======================
 
+Release 1.2
+===========
+
+Release 1.2 is the chip of commit 0271cf7, signed off in run r12
+(``runs/r12_release_1_2.rst``). It adds ``STATUS[2]`` (TRUNCATED) and
+``IRQ_EN[2]`` (interface, *STATUS* and *IRQ_EN*) as a change in metal alone on
+release 1.1's layout, so a controller that polls the registers or takes ``irq``
+learns of a segment cut at ``LIMIT``. Nothing else in the chip changes.
+
+* The RTL and bench change is ``eco/status_truncated.patch``, applied by make
+  to a copy of ``rtl/``, ``tb/`` and ``design.json``. The frozen sources still
+  build 1.1, whose netlist and routed DEF carry r11's checksums.
+* The ECO uses 14 spares: two flops, three NAND2, two AND2, two MUX2, two
+  inverters, an OR2, an AOI21 and an OAI21, in clusters 12, 26 and 27.
+  ``STATUS[2]`` sits on a clk_core leaf 176 um from the register file, because
+  no nearer leaf had room under the fanout limit. No cell is added, moved or
+  resized, and no hold or antenna repair runs.
+* 44 nets change: 30 routed anew, 14 kept and extended. The masks to remake
+  are Metal2, Via1, Via2, Metal3, Via3, Metal4 and Via4.
+* Chains 2 and 3 each gain a flop, so a scan load takes 628 shift cycles.
+
+==================================  ==========================  ==========================  ==============
+Target                              1.1 (r11)                   1.2 (r12)                   Limit
+==================================  ==========================  ==========================  ==============
+setup, every mode and corner        +0.508 ns                   +0.508 ns                   0
+hold, every mode and corner         +0.119 ns                   +0.119 ns                   0
+new paths, setup and hold           none                        +6.10 ns, +0.215 ns         0
+static drop at the virus power      VDD 0.137%                  VDD 0.137%                  1.6%
+clock buffers at 1.25 times         0.210%                      0.210%                      1.5%
+power in the virus window           36.85 mW                    36.86 mW                    reported
+spare cells used                    none                        14 of 480                   reported
+DRC, LVS                            0 markers, 26 of 26         0 markers, 26 of 26         clean
+==================================  ==========================  ==========================  ==============
+
+Known limits of 1.2 are the README's open section. Software notes are in the
+integration notes (*Release 1.2 for software*). A transaction whose
+``spi_cs_n`` falls before the third clk_core edge after ``rst_n`` is ignored,
+as in 1.1; the interface now says so.
+
 Release 1.1
 ===========
 

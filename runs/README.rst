@@ -130,3 +130,13 @@ standard-cell area without the macros and pads.
      - 0
      - 25,805 and 480 spares
      - 0.474
+   * - `r12 <r12_release_1_2.rst>`_
+     - 0271cf7
+     - whole sign-off of 1.2, metal-only ECO
+     - +0.508
+     - 0.00
+     - +0.119
+     - none
+     - 0
+     - 26,285 (14 spares used)
+     - 0.474

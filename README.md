@@ -18,35 +18,39 @@ shows the straps of the north VDD and VSS pads to the core ring.
 
 ## Status
 
-**Release 1.1.** The whole sign-off of a clean checkout of commit f3dc8d1
-gives SIGNOFF PASS with nothing on the open list, and every own check passes
-on the same build ([r11](runs/r11_release_1_1.rst)). Release 1.1 is the frozen
-RTL of 1.0 with spare cells, 2.5 nF of decap and a strap from every core supply
-pad in the layout. The release notes, with 1.0's figures beside 1.1's, are in
-[doc/release.rst](doc/release.rst). Release 1.0 stays buildable from commit
-87b5d1c.
+**Release 1.2.** Release 1.2 adds `STATUS[2]` (TRUNCATED) and `IRQ_EN[2]`
+(doc/interface.rst) as a change in metal alone on the layout of release 1.1,
+with 14 of its spare cells and no new cell. `make signoff` on a clean checkout
+of commit 0271cf7 rebuilt 1.1's base with r11's netlist and DEF checksums, ran
+the ECO and gave SIGNOFF PASS on `signoff/idc_1v2.toml` with its `[frozen]`
+table kept (base layers, pins, pin order, outline, ports, clock tree but the two
+flops), 30 checks passed ([r12](runs/r12_release_1_2.rst)). The masks that 1.2
+changes are Metal2, Via1, Via2, Metal3, Via3, Metal4 and Via4; every front-end
+layer, Metal1, Metal5 and the top metals are 1.1's (`make gds-xor-1v2`). The
+release notes are in [doc/release.rst](doc/release.rst). Release 1.1 stays
+signed off by `make signoff-1v1` and buildable by the same tree.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| setup, every mode and corner | not negative, 5% OCV, 3% uncertainty | +0.508 ns (SPI output, func, slow); 1.0: +0.358 | sign-off slack |
-| hold, every mode and corner | not negative | +0.119 ns (FIFO pointer synchronizer, bist, fast); 1.0: +0.109 | sign-off slack |
+| setup, every mode and corner | not negative, 5% OCV, 3% uncertainty | +0.508 ns (SPI output, func, slow); 1.1: +0.508 | sign-off slack |
+| hold, every mode and corner | not negative | +0.119 ns (FIFO pointer synchronizer, bist, fast); 1.1: +0.119 | sign-off slack |
+| new paths of 1.2 | not negative | setup +6.10 ns or more; hold +0.215 ns or more in every mode at the fast corner | `make timing-paths-1v2` |
 | segment time | at most 16,384 core cycles | 10,622 | bench `workload` |
 | workload run | under 50,000 core cycles | 43,761 | bench `workload` |
-| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.137%, VSS 0.074% (0.171%, 0.092% at 1.25x) | sign-off ir, `make ir-check` |
+| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.137% | sign-off ir, `make ir-check` |
 | IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.210% at 1.25x, worst buffer | `make ir-check` |
 | clk_mm insertion from its pad | at most 3.5 ns | 1.25 to 2.10 ns slow, 0.56 to 0.92 ns fast | `make clk-mm-insertion` |
-| core utilization | 52%, fixing the outline | 52.13% functional, 52.34% with spares | `make utilization` |
+| core utilization | 52%, fixing the outline | 52.13% functional | `make utilization` |
 | die area | at most 5,294,601 um2 | 5,294,601 um2 | sign-off goals |
-| cells | planned 31,000, ceiling 62,000 | 19,188 synthesized, 25,805 placed and 480 spares | sign-off size, `make utilization` |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 (3 survivors, each proved to change no output) | sign-off mutants, `make mutant-proofs` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| DRC | no violation | 0 (863 rules with density) | sign-off drc |
-| LVS | clean | 26 of 26 items | sign-off lvs |
-| power in the virus window | reported | 36.85 mW (26.50 mW in the core, 56 uW of it decap leakage) | sign-off power |
-| memory BIST on the routed netlist | reported | all nine pass; each stuck bit found, slow and fast SDF | `make bist-netlist` |
+| cells | planned 31,000, ceiling 62,000 | 26,285 placed, none added; 14 of 480 spares used | sign-off frozen, `make spares-1v2` |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | passed | sign-off mutants, coverage |
+| DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
+| power in the virus window | reported | 36.86 mW (1.1: 36.85) | sign-off power |
+| base layers against 1.1 | unchanged | no difference on any front-end layer | `make gds-xor-1v2` |
 
-The figures come from the release run r11 on commit f3dc8d1, rebuilt from a
-clean checkout with `make signoff`. Later commits add the run records and release notes, let the placed-database check of CI pass the spare flops' tied clocks, a picture of the pad straps (`make doc-pad-picture`) and the decap report's hot-spot regions, and put the corner-capacitance scaling of the hold ECO and the timed BIST into one procedure; a rebuild then gives the same `final.def` and the same SDF files, byte for byte. Power, IR and the memories' timing
+The figures come from r12, the clean checkout of 0271cf7. The later commits
+add the records, the sign-off figures of `idc-1v2` in `runs/signoff.csv` and
+own-checks-1v2's wait for 1.2's database. Power, IR and the memories' timing
 rest on the SRAMs' abstract views, and their power on typical-only data, so
 those figures are estimates.
 
@@ -98,9 +102,30 @@ those figures are estimates.
   timing paths, and the floorplan (with the spares) and placed-database checks
   of CI.
 
+* Release 1.2: the RTL and bench change as `eco/status_truncated.patch` on a
+  copy (`build/eco/source`), the ECO script and its scratch route
+  (`flow/status_truncated.tcl`, `patch_route.tcl`, `patch_splice.py`,
+  `patch_finish.tcl`), the sign-off configuration `signoff/idc_1v2.toml`, and
+  own checks on 1.2 (`make own-checks-1v2`): base checksums, GDS XOR by layer,
+  spares used and left, scan flush with 1.2's chains, four-state check, timed
+  BIST, virus activity, IR maps, clk_mm insertion, pad currents and the named
+  paths with the new ones.
+
 ### Open
 
 Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
+
+* Release 1.2's ECO takes the decoded register accesses of the base netlist by
+  name, with a check of each driver's kind and inputs. Its fill is rerun over
+  the whole die; that it changes only near the changed wires was seen in the
+  XOR, not enforced. Its bench sees the bit's cycle only through `irq` and
+  `SEGS` at the pins, with one strip type, period and seed.
+* A transaction whose `spi_cs_n` falls before the third clk_core edge after
+  `rst_n` is ignored (doc/interface.rst), a rule of 1.1's RTL that the 1.2
+  bench found and that a metal-only release does not change.
+* From 1.1, and not part of a metal-only release: decap is placed by the
+  static drop map, with 0.74 pF and plain fill left at the SB2 hot spot, and
+  1.1's hold ECO inserts about 540 buffers for a 0.13 ns margin.
 
 * The three mutant survivors (in `idc_reset_sync`, `idc_bpe` and
   `idc_dwt_col3`) are proved equivalent at the ports under assumptions that
@@ -114,17 +139,13 @@ Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
   setup about 0.1 ns below sign-off's at the slow corner, because the router's
   extraction has 3% more wire capacitance and its timer takes the SPI budget
   from the reference register's early clock arrival (`tb/netlist.mk`).
-* Decap follows the slow-corner static drop map of VDD, not the power density.
-  The densest spot of the power virus, beside SB2, holds 0.74 pF with
-  5,500 um2 of plain fill left around it, and no check measures dynamic supply
-  noise.
+* Decap follows the slow-corner static drop map of VDD, not the power density,
+  and no check measures dynamic supply noise.
 * The pad currents come from sign-off's wire currents, which have no sense. A
   strap's sense is assumed, so the VSS pads' sum reads a few percent over the
   load.
 * The SPI output's setup rests on its launch flop taking the clock one tree
   level early, a change by hand after the tree is built.
-* The hold ECO inserts about 540 buffers, where 1.0 took 188, to keep
-  sign-off's hold at or above 1.0's.
 * Metal2 fill reaches 35.9% against the 35% minimum, and Metal1 fill also sits
   over the standard-cell rows, 0.42 um clear of the cells' metal.
 * The hand-off Liberty models leave out the 5% OCV on clock-to-output, which
@@ -137,7 +158,7 @@ Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
 
 The tests are run by `bash .ci/run` (also `make test`), which installs what it
 needs, runs the model's unit tests, sign-off's lock, design, bench, coverage
-and mutant checks, synthesis, the layout through scan stitching and spares, the
+and mutant checks of release 1.2, synthesis, the layout through scan stitching and spares, the
 placed-database check in every mode and the floorplan and scan check, each
 with its self-test, equivalence of the stitched netlist and its spares with the
 RTL and early sign-off.
@@ -154,8 +175,11 @@ It ends with a line `ci: N passed, N failed`.
 | `make check-place`, `make check-floorplan` | the placed database against the constraints and the floorplan and scan targets |
 | `make equivalence` | proves the stitched netlist with its spares equal to the RTL |
 | `make signoff-function`, `make signoff-early` | the sign-off checks that CI runs |
-| `make signoff` | the whole sign-off, then `make own-checks`; fails if either does |
-| `make handoff` | the hand-off views and their manifest in `build/handoff/` |
+| `make signoff` | 1.1's base, the ECO of 1.2, the sign-off of 1.2 and `make own-checks-1v2`; fails if either does |
+| `make signoff-1v1` | release 1.1's sign-off and own checks on the base |
+| `make eco-layout`, `make eco-gds` | 1.2's patched database and GDS in `build/eco/` |
+| `make signoff-function-1v2` | sign-off's function checks of 1.2, as CI runs them |
+| `make handoff`, `make handoff-1v1` | the hand-off views of 1.2 (`build/eco/handoff/`) or 1.1 (`build/handoff/`) |
 | `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast |
 | `make virus-activity`, `make virus-power` | SAIF of the power-virus window from the routed netlist, and its power |
 | `make mutant-proofs` | proofs that the mutant survivors change no output |
