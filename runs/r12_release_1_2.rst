@@ -220,4 +220,11 @@ Hand-off and release run
 ``make handoff`` wrote 1.2's views (GDS, LEF, netlists, SPEF, SDC and Liberty at
 three corners, with their sha256 in ``build/eco/handoff/manifest.txt``) on the
 same build. ``signoff run signoff/idc_1v2.toml --release`` ran on the same build
-after the records commit 29758e8.
+after the records commit 29758e8, with the recorded figures compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS idc-1v2: 31 passed; not applicable: rebuilt, levels, faults
+
+CI passed on a clean clone of the README commit that followed (11 of 11
+steps, about 8 minutes).

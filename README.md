@@ -24,7 +24,8 @@ with 14 of its spare cells and no new cell. `make signoff` on a clean checkout
 of commit 0271cf7 rebuilt 1.1's base with r11's netlist and DEF checksums, ran
 the ECO and gave SIGNOFF PASS on `signoff/idc_1v2.toml` with its `[frozen]`
 table kept (base layers, pins, pin order, outline, ports, clock tree but the two
-flops), 30 checks passed ([r12](runs/r12_release_1_2.rst)). The masks that 1.2
+flops), 30 checks passed, and `signoff run --release` on the records commit
+29758e8 gave SIGNOFF PASS with 31 ([r12](runs/r12_release_1_2.rst)). The masks that 1.2
 changes are Metal2, Via1, Via2, Metal3, Via3, Metal4 and Via4; every front-end
 layer, Metal1, Metal5 and the top metals are 1.1's (`make gds-xor-1v2`). The
 release notes are in [doc/release.rst](doc/release.rst). Release 1.1 stays
