@@ -1,7 +1,7 @@
 # Release 1.2: STATUS[2] TRUNCATED as a metal-only change on release 1.1's layout
-# Read ahead of the tools' rules, which build the copy's netlist.
-# The frozen sources build 1.1. The patch goes to a copy of rtl/, tb/ and design.json, which
-# is the golden of 1.2, and the change itself is a script on 1.1's final database.
+# Read ahead of the tools' rules.
+# rtl/ and tb/ now hold 1.2's function, so these rules no longer build 1.2 from this tree;
+# releases 1.1 and 1.2 are rebuilt from their release commit instead.
 
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/source
@@ -11,24 +11,11 @@ ECO_PNR := $(ECO)/pnr
 ECO_GDS := $(ECO)/gds
 ECO_SYNTH := $(ECO)/synth
 
-.PHONY: eco-source eco-synth eco-layout eco-gds
+.PHONY: eco-synth eco-layout eco-gds
 
-eco-source: $(ECO)/design.json
 eco-synth: $(ECO_SYNTH)/idc_chip.v
 eco-layout: $(ECO_PNR)/final.odb
 eco-gds: $(ECO_GDS)/idc_chip.gds
-
-# the patched copy
-$(ECO_SOURCE)/patched: $(ECO_PATCH) design.json $(wildcard rtl/*.v tb/*.sv tb/*.svh tb/models/*.v)
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb design.json $(ECO_SOURCE)/
-	@patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	@touch $@
-	@echo 'eco: $(ECO_PATCH) applied to a copy in $(ECO_SOURCE)'
-
-$(ECO)/design.json: $(ECO_SOURCE)/patched eco/design.py
-	@$(PYTHON) eco/design.py --source $(ECO_SOURCE) --out $@
 
 # The patch on 1.1's final database: the edit, the route of the patch's nets with every
 # other net held, the splice into the edited DEF, and the database with its checks.
@@ -62,14 +49,11 @@ $(ECO_GDS)/idc_chip.gds: $(ECO_PNR)/final.def flow/gds.py flow/fill.py
 # sign-off of release 1.2
 SIGNOFF_OUT_1V2 ?= $(BUILD)/signoff/idc_1v2
 
-.PHONY: signoff-1v2 signoff-function-1v2
+.PHONY: signoff-1v2
 
 signoff-1v2: $(ECO)/design.json $(ECO_SYNTH)/idc_chip.v $(BUILD)/pnr/final.def $(ECO_PNR)/final.def $(ECO_GDS)/idc_chip.gds
 	$(SIGNOFF) run signoff/idc_1v2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1V2)
 
-signoff-function-1v2: $(ECO)/design.json
-	$(SIGNOFF) run signoff/idc_1v2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/function_1v2
 
 # The project's own checks on release 1.2, each on 1.2's layout, netlist and sign-off run.
 # Each runs even when one before it fails.

@@ -204,6 +204,7 @@ module idc_core (
     .ev_frame_err(ev_frame_err),
     .ev_overrun(ev_overrun),
     .ev_segment(ev_segment),
+    .header_truncated(header_truncated),
     .in_frame(in_frame),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
