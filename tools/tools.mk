@@ -87,12 +87,3 @@ SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $$(($(3) * 
 # timing-check violation in place of messages
 SIM_TIMED_FLAGS = $(SIM_TIMESCALE)
 sim_sdf = -sdf $(1):$(2)=$(3) -tchk_report $(4)
-
-# synthesis of release 1.2's patched copy, the golden of its metal-only change
-$(ECO_SYNTH)/idc_chip.v $(ECO_SYNTH)/cells.txt &: tools/synth.tcl $(ECO_SOURCE)/patched $(SDC_FILES)
-	@mkdir -p $(ECO_SYNTH)
-	@rm -rf $(ECO_SYNTH)/stages
-	@echo 'synthesis: idc_chip of release 1.2'
-	@THREADS=$(THREADS) $(SYNTH_RUN) tools/synth.tcl $(ECO_SYNTH) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	@grep -E '^Note: \[FLOW-040\]' $(ECO_SYNTH)/synth.log
