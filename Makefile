@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include eco/eco.mk
+include eco/release.mk
 include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
@@ -18,7 +19,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/decap.mk
 
-.PHONY: all test signoff-function signoff-early signoff signoff-1v1 own-checks check-place check-place-selftest
+.PHONY: all test signoff-function signoff-early signoff own-checks check-place check-place-selftest
 
 all: place
 
@@ -79,25 +80,23 @@ check-signal-layers-selftest: $(BUILD)/pnr/final.def
 	  echo 'check-signal-layers-selftest: FAIL, a wire on TopMetal1 passed'; exit 1; fi
 	@echo 'check-signal-layers-selftest: PASS, the wire on TopMetal1 was caught'
 
-# The whole sign-off from a clean checkout: release 1.1's base is built to GDS, the
-# metal-only change of release 1.2 runs on it, and 1.2 is signed off with every own
-# check. Each own check runs even when one before it fails, and the target fails if
-# sign-off or any own check did. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv.
+# The whole sign-off of release 2.0 from a clean checkout: the rebuild of release 1.1,
+# whose routed DEF is the start of [frozen], then sign-off of this tree's layout, then
+# the own checks. Each part runs even when one before it fails, and the target fails if
+# any did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
-	@status=0; \
-	  $(MAKE) signoff-1v2 || status=1; \
-	  $(MAKE) -k own-checks-1v2 || status=1; \
-	  exit $$status
+.PHONY: signoff-run
 
-# release 1.1's own sign-off, on the base layout
-signoff-1v1: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
+signoff:
 	@status=0; \
-	  $(SIGNOFF) run signoff/idc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) release-1v1-check || status=1; \
+	  $(MAKE) signoff-run || status=1; \
 	  $(MAKE) -k own-checks || status=1; \
 	  exit $$status
+
+signoff-run: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_chip.gds
+	$(SIGNOFF) run signoff/idc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop \
   bist-netlist virus-activity mutant-proofs pad-currents decap-report

@@ -1,9 +1,8 @@
 # Hand-off views of the routed chip for the block owner
 
-# Release 1.2's views by default; release 1.1's with handoff-1v1
-HANDOFF_PNR ?= $(BUILD)/eco/pnr
-HANDOFF_GDS ?= $(BUILD)/eco/gds
-HANDOFF ?= $(BUILD)/eco/handoff
+HANDOFF_PNR ?= $(BUILD)/pnr
+HANDOFF_GDS ?= $(BUILD)/gds
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift bist
@@ -14,11 +13,8 @@ HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF)/idc_chip_%.lib)
 HANDOFF_FILES = $(HANDOFF)/idc_chip.gds $(HANDOFF)/idc_chip.lef $(HANDOFF)/idc_chip.v $(HANDOFF)/idc_chip_pg.v \
   $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff-1v1
+.PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt
-
-handoff-1v1:
-	@$(MAKE) handoff HANDOFF_PNR=$(BUILD)/pnr HANDOFF_GDS=$(BUILD)/gds HANDOFF=$(BUILD)/handoff
 
 # GDS
 $(HANDOFF)/idc_chip.gds: $(HANDOFF_GDS)/idc_chip.gds

@@ -3,7 +3,7 @@
 A spare is left when every input sits on a tie net of the spares and no output drives a
 load. A spare is used when no input is tied and its output drives a load. The check fails
 on a spare in between, on a used spare that the ECO's list does not name, and on a named
-one that is not used.
+one that is not used. Without a list, no spare may be used.
 """
 
 import argparse
@@ -41,15 +41,17 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--used", required=True, help="the ECO's list of used spares")
+    parser.add_argument("--used", help="the ECO's list of used spares")
     parser.add_argument("--name", default="spares")
     arguments = parser.parse_args()
 
     cells = read_def(arguments.def_file)
     if not cells:
         sys.exit(f"{arguments.name}: FAIL, no spare cell in {arguments.def_file}")
-    with open(arguments.used) as file:
-        listed = {line.split()[0] for line in file if line.strip()}
+    listed = set()
+    if arguments.used:
+        with open(arguments.used) as file:
+            listed = {line.split()[0] for line in file if line.strip()}
 
     failures = []
     by_kind = collections.defaultdict(lambda: [0, 0])

@@ -1,4 +1,4 @@
-# Sign-off of the chip level, release 1.1: the base layout
+# Sign-off of the chip level, release 2.0: a new layout of release 1.2's function
 include = ["signoff/idc.limits.toml", "signoff/idc_chip.toml"]
 design = "design.json"
 patience = 3
@@ -11,3 +11,9 @@ build = "build"
 synth = "$build/synth/idc_chip.v"
 def = "$build/pnr/final.def"
 gds = "$build/gds/idc_chip.gds"
+
+# The start is release 1.1's routed DEF, rebuilt by make release-1v1-check.
+[frozen]
+start = "$build/release/build/pnr/final.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "release 2.0 is a new mask set on the die and pad ring of release 1.1 and goes into the same package and board, so its outline, pins, pin order and ports stay those of 1.1"

@@ -155,6 +155,21 @@ Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
   model keeps its own copy of the stuck-bit logic. `rtl/idc_sram_1p.v` has
   four near-identical branches, left as they are with the RTL frozen.
 
+## Releases
+
+Releases 1.1 and 1.2 are rebuilt from commit 5551ba6 by that commit's own make,
+in a worktree and build folder of their own under `build/release/`. The table
+gives each synthesized netlist's SHA-256 and each routed DEF's MD5, which
+`eco/base_1v1.sha256` and `eco/release.md5` hold for the rebuild checks. The
+netlist of 1.2 is the golden of its ECO. It is rebuilt but not compared.
+
+| Release | Commit | Sign-off configuration | Synthesized netlist (SHA-256) | Routed DEF (MD5) | Rebuild |
+|---|---|---|---|---|---|
+| 1.0 | 87b5d1c | `signoff/idc.toml` at 87b5d1c | | | none, superseded by 1.1 on the same RTL |
+| 1.1 | f3dc8d1 | `signoff/idc.toml` at 5551ba6 | e210bec4644b8aad4724511e7ffd8a0feff079ceeddd1babc798413d0c01babd | ecafecd710e3bb879af24aee4d836689 | `make release-1v1-check` |
+| 1.2 | 5551ba6 | `signoff/idc_1v2.toml` at 5551ba6 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | b82e27a74ca2f5b8fac70274a8c2947a | `make release-1v2-check` |
+| 2.0 | in progress | `signoff/idc.toml` | | | `make gds`, `make signoff` |
+
 ## Building and testing
 
 The tests are run by `bash .ci/run` (also `make test`), which installs what it
