@@ -83,14 +83,23 @@ proc write_corner_spef {nominal corner spef} {
 }
 
 # extraction read at both corners
+# A SPEF read for one corner reaches only the scene of that name, so the test modes'
+# scenes would keep no wires at all and read hold far too short. Each scene takes the
+# file of its corner.
 proc extract_corner_wires {spef_dir} {
   extract_wires
   write_spef $spef_dir/nominal.spef
   foreach corner {slow fast} {
     write_corner_spef $spef_dir/nominal.spef $corner $spef_dir/$corner.spef
-    read_spef -corner $corner $spef_dir/$corner.spef
   }
   file delete $spef_dir/nominal.spef
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {![regexp {(^|_)(slow|fast)$} $name -> _ corner]} {
+      error "scene $name has no corner of the extraction"
+    }
+    read_spef -corner $name $spef_dir/$corner.spef
+  }
 }
 
 # The shift and bist modes beside func, each at both corners, for hold repair
