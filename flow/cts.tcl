@@ -52,10 +52,10 @@ puts "clock leaf buffers: $leaf_buffers"
 
 # SPI output launch
 # The SPI output's budget counts from the registers' mean clock arrival, and the flop that
-# launches spi_miso sits at its pad, at the far end of a leaf. It takes its clock from the
-# input of its leaf buffer, one level up the tree, which makes its clock about a buffer
-# earlier than the mean. Paths into the flop lose as much setup, which the SPI block has to
-# spare, and gain as much hold.
+# launches spi_miso sits at its pad, at the far end of a leaf. It takes its clock from
+# higher up the tree (memory clock taps, below), which makes its clock earlier than the
+# mean. Paths into the flop lose as much setup, which the SPI block has to spare, and
+# gain as much hold.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -84,35 +84,419 @@ while {$miso_driver eq "NULL" && $miso_net ne "NULL"} {
 if {$miso_driver eq "NULL"} {
   error "no flop drives the spi_miso pad through buffers"
 }
-set leaf_net [[$miso_driver findITerm CLK] getNet]
-set trunk_net [[[net_driver $leaf_net] findITerm A] getNet]
-[$miso_driver findITerm CLK] disconnect
-[$miso_driver findITerm CLK] connect $trunk_net
-puts "spi_miso launch flop [$miso_driver getName] moved from [$leaf_net getName] to [$trunk_net getName]"
 
 # propagated clocks
 # The port budgets follow the registers' clock arrival, so the constraints are read
-# again now that the tree is built.
+# again now that the tree is built. The test modes come in here as well, since the
+# memories' taps and the scan order are judged in them too.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
+read_test_modes
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
+# memory clock taps
+# The single-port memories' hold arcs are several times a flop's clock-to-Q (A_ADDR
+# 0.34 ns against 0.15 ns at fast, 0.85 against 0.46 at slow), and the tree gives their
+# clock pins the arrival of their own flops, so every input path would need delay. Each
+# memory's two clock pins move up the tree a buffer at a time, as the SPI launch flop
+# does, until the worst hold slack at its inputs reaches the repair margin at both
+# corners and its read path has 0.6 ns of setup at slow, and never so far that setup
+# into it falls below the setup margin. The SPI output's launch flop takes its tap the
+# same way, last, once the memories have loaded the tree.
+# Hold margins of the three repairs are the 0.10 ns target plus each stage's timer
+# against sign-off (make hold-difference, doc/plan.rst). The placement estimate reads
+# the typical endpoint 0.006 ns above sign-off, and up to 0.44 ns at long memory inputs,
+# which only the last repair can see.
+set cts_hold_margin 0.106
+set corner_scenes {fast {fast shift_fast bist_fast} slow {slow shift_slow bist_slow}}
+set hold_target $cts_hold_margin
+set setup_floor 0.4
+set read_floor 0.6
+
+proc macro_slack {name direction delay scenes} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == $direction"]
+  set side [expr {$direction eq "input" ? "-to" : "-through"}]
+  set worst 1e3
+  foreach path [find_timing_paths $side $pins -path_delay $delay -scenes $scenes \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# hold into the memory at both corners, setup into it and out of it at slow
+proc macro_figures {name} {
+  global corner_scenes
+  estimate_parasitics -placement
+  return [list [macro_slack $name input min [dict get $corner_scenes fast]] \
+    [macro_slack $name input min [dict get $corner_scenes slow]] \
+    [macro_slack $name input max [dict get $corner_scenes slow]] \
+    [macro_slack $name output max [dict get $corner_scenes slow]]]
+}
+
+proc move_clock_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A tap higher up drives the cell through a buffer of its own beside the tap's driver,
+# so the trunk sees one buffer's input and not the cell's pins and the long wire to them.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_count 0
+
+proc hang_on_tap {buffer tap} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $tap
+  lassign [[net_driver $tap] getLocation] x y
+  $buffer setLocation $x $y
+}
+
+# One level at a time up the tree, while hold at the inputs or setup out of the cell
+# misses its target and setup into it keeps the floor.
+proc lead_clock {name clock_pins out_floor record} {
+  global hold_target setup_floor tap_master tap_count block
+  set leaf [[lindex $clock_pins 0] getNet]
+  foreach iterm $clock_pins {
+    if {[$iterm getNet] ne $leaf} {
+      error "$name: its clock pins are on different nets"
+    }
+  }
+  set taps [list $leaf]
+  set figures [list [macro_figures $name]]
+  set buffer NULL
+  while {1} {
+    lassign [lindex $figures end] hold_fast hold_slow setup_in setup_out
+    puts $record "$name [expr {[llength $taps] - 1}] [join [lindex $figures end] { }]"
+    if {$hold_fast >= $hold_target && $hold_slow >= $hold_target && $setup_out >= $out_floor} {
+      break
+    }
+    set driver [net_driver [lindex $taps end]]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set tap [[$driver findITerm A] getNet]
+    if {$buffer eq "NULL"} {
+      set buffer [odb::dbInst_create $block $tap_master clock_tap_$tap_count]
+      $buffer setPlacementStatus PLACED
+      set tap_net [odb::dbNet_create $block clock_tap_net_$tap_count]
+      $tap_net setSigType CLOCK
+      [$buffer findITerm X] connect $tap_net
+      [$buffer findITerm A] connect $leaf
+      incr tap_count
+      move_clock_pins $clock_pins $tap_net
+    }
+    hang_on_tap $buffer $tap
+    set next [macro_figures $name]
+    if {[lindex $next 2] < $setup_floor} {
+      puts $record "$name [llength $taps] [join $next { }] setup in below $setup_floor"
+      if {[llength $taps] == 1} {
+        move_clock_pins $clock_pins $leaf
+        set tap_net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $tap_net
+      } else {
+        hang_on_tap $buffer [lindex $taps end]
+      }
+      break
+    }
+    lappend taps $tap
+    lappend figures $next
+  }
+  puts "clock of $name: [expr {[llength $taps] - 1}] levels up, on [[lindex $taps end] getName]\
+    ([join [lindex $figures end] { }])"
+}
+
+set tap_record [open $::env(PNR_DIR)/clock_taps.txt w]
+puts $tap_record "# cell level hold_in_fast hold_in_slow setup_in_slow setup_out_slow, in ns"
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    lead_clock [$inst getName] [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]] \
+      $read_floor $tap_record
+  }
+}
+lead_clock [$miso_driver getName] [list [$miso_driver findITerm CLK]] $read_floor $tap_record
+close $tap_record
+estimate_parasitics -placement
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# flop pairs
+# A flop whose D comes straight from another flop's Q, or through buffers alone, holds
+# only by that flop's clock-to-Q, so the pair should share a leaf. Where the tree put them on two leaves and
+# the capturing flop is clocked later, the capturing flop moves to the launching flop's
+# leaf, or the other way round, if that leaf has room under the fanout limit of 8 and
+# its driver is within 60 um. Both leaves must hang below the same clock gate.
+proc clock_source {net} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
+proc leaf_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc near_driver {flop net limit} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [expr {[distance $flop $driver] <= $limit}]
+}
+
+set pair_limit [expr {60 * [$block getDbUnitsPerMicron]}]
+set pairs {}
+foreach capture [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$capture getMaster] getName]]} {
+    continue
+  }
+  set data [[$capture findITerm D] getNet]
+  if {$data eq "NULL"} {
+    continue
+  }
+  set launch [net_driver $data]
+  while {$launch ne "NULL" && [string match sg13g2_buf_* [[$launch getMaster] getName]]} {
+    set launch [net_driver [[$launch findITerm A] getNet]]
+  }
+  if {$launch eq "NULL" || ![string match sg13g2_sdf* [[$launch getMaster] getName]]} {
+    continue
+  }
+  set capture_leaf [[$capture findITerm CLK] getNet]
+  set launch_leaf [[$launch findITerm CLK] getNet]
+  if {$capture_leaf eq $launch_leaf || [llength [net_clocks $capture_leaf]] == 0
+      || [clock_source $capture_leaf] ne [clock_source $launch_leaf]} {
+    continue
+  }
+  set paired($capture) 1
+  set paired($launch) 1
+  lappend pairs [list $capture $launch]
+}
+
+# A full leaf can still take the flop in exchange for one of its own that is in no pair
+# and lies as near the other leaf's driver.
+proc exchange {flop leaf other_leaf} {
+  global paired pair_limit
+  foreach iterm [$leaf getITerms] {
+    set other [$iterm getInst]
+    if {![$iterm isInputSignal] || [info exists paired($other)]
+        || ![string match sg13g2_sdf* [[$other getMaster] getName]]
+        || ![near_driver $other $other_leaf $pair_limit]} {
+      continue
+    }
+    move_clock_pins [list [$other findITerm CLK]] $other_leaf
+    move_clock_pins [list [$flop findITerm CLK]] $leaf
+    return 1
+  }
+  return 0
+}
+
+set pairs_moved 0
+set pairs_left 0
+foreach pair $pairs {
+  lassign $pair capture launch
+  set capture_leaf [[$capture findITerm CLK] getNet]
+  set launch_leaf [[$launch findITerm CLK] getNet]
+  if {$capture_leaf eq $launch_leaf || [get_property [get_pins [$capture getName]/CLK] arrival_min_rise]
+      <= [get_property [get_pins [$launch getName]/CLK] arrival_min_rise]} {
+    continue
+  }
+  set capture_near [near_driver $capture $launch_leaf $pair_limit]
+  set launch_near [near_driver $launch $capture_leaf $pair_limit]
+  if {$capture_near && [leaf_sinks $launch_leaf] < 8} {
+    move_clock_pins [list [$capture findITerm CLK]] $launch_leaf
+  } elseif {$launch_near && [leaf_sinks $capture_leaf] < 8} {
+    move_clock_pins [list [$launch findITerm CLK]] $capture_leaf
+  } elseif {!($capture_near && [exchange $capture $launch_leaf $capture_leaf])
+      && !($launch_near && [exchange $launch $capture_leaf $launch_leaf])} {
+    incr pairs_left
+    continue
+  }
+  incr pairs_moved
+}
+puts "flop pairs: [llength $pairs] on two leaves, $pairs_moved moved onto one, $pairs_left without room"
+estimate_parasitics -placement
+
+# scan order
+# The chains were stitched by placement before the tree existed, so a hop could run
+# from a flop to one that is clocked later, with up to the skew bound against its
+# hold. Each chain keeps its flops, its clock and its falling tail, and is walked
+# again from its latest clock arrival: every hop goes to the nearest flop of the same
+# leaf or one clocked no later, within 5 ps, which is about the spread inside a leaf
+# (95% of leaves within 2.7 ps). The rising tail is the earliest flop that can end
+# the chain, but for the SPI output's launch flop, whose load is on the port budget.
+set arrival_tolerance 0.005
+set chain_file [open $::env(PNR_DIR)/chains.txt]
+set chain_lines [split [string trim [read $chain_file]] "\n"]
+close $chain_file
+set chain_heads {}
+foreach line $chain_lines {
+  if {[string match "#*" $line]} {
+    lappend chain_heads $line
+    continue
+  }
+  lassign [split $line " "] index position edge name
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    error "chains.txt: no flop $name"
+  }
+  lappend chain_flops($index) $flop
+  set falling($name) [expr {$edge eq "fall"}]
+}
+# The spares' flops have no clock and stand on no chain.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]
+      && [llength [net_clocks [[$inst findITerm CLK] getNet]]] > 0} {
+    set domain_of([$inst getName]) [lindex [flop_domain $inst] 0]
+  }
+}
+
+proc clock_arrival {flop} {
+  return [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]
+}
+
+
+proc by_arrival {flops} {
+  global arrival
+  return [lmap entry [lsort -real -index 1 [lmap flop $flops {list $flop $arrival($flop)}]] {
+    lindex $entry 0
+  }]
+}
+
+proc walk_chain {members tail} {
+  global arrival leaf arrival_tolerance
+  set left {}
+  foreach flop $members {
+    if {$flop ne $tail} {
+      lappend left $flop
+    }
+  }
+  set current [lindex [by_arrival $left] end]
+  set order [list $current]
+  set left [lsearch -all -inline -not -exact $left $current]
+  set uphill 0
+  while {[llength $left] > 0} {
+    set best NULL
+    set best_distance 0
+    set latest NULL
+    foreach flop $left {
+      if {$latest eq "NULL" || $arrival($flop) > $arrival($latest)} {
+        set latest $flop
+      }
+      if {$leaf($flop) ne $leaf($current)
+          && $arrival($flop) > $arrival($current) + $arrival_tolerance} {
+        continue
+      }
+      set gap [distance $current $flop]
+      if {$best eq "NULL" || $gap < $best_distance} {
+        set best $flop
+        set best_distance $gap
+      }
+    }
+    if {$best eq "NULL"} {
+      set best $latest
+      incr uphill
+    }
+    lappend order $best
+    set left [lsearch -all -inline -not -exact $left $best]
+    set current $best
+  }
+  return [list [concat $order [list $tail]] $uphill]
+}
+foreach index [lsort -integer [array names chain_flops]] {
+  foreach flop $chain_flops($index) {
+    set name [$flop getName]
+    set arrival($flop) [clock_arrival $flop]
+    set leaf($flop) [[[$flop findITerm CLK] getNet] getName]
+  }
+}
+
+set chain_record [open $::env(PNR_DIR)/scan_chains.txt w]
+set total_uphill 0
+foreach index [lsort -integer [array names chain_flops]] {
+  set members $chain_flops($index)
+  set tail [lindex $members end]
+  if {!$falling([$tail getName])} {
+    set tail NULL
+    foreach flop [by_arrival $members] {
+      if {$flop ne $miso_driver && [ends_cleanly $flop]} {
+        set tail $flop
+        break
+      }
+    }
+    if {$tail eq "NULL"} {
+      error "chain $index: no flop can end it"
+    }
+  }
+  lassign [walk_chain $members $tail] order uphill
+  incr total_uphill $uphill
+
+  # new links
+  # Buffers that the stitching put on the old links lose their loads and go.
+  set gate [$block findInst u_scan_in_gate_$index]
+  set previous [[$gate findITerm X] getNet]
+  set old_nets {}
+  foreach flop $order {
+    set scan_data [$flop findITerm SCD]
+    lappend old_nets [$scan_data getNet]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [q_net $flop]
+  }
+  set scan_output [[$block findInst u_scan_mux_$index] findITerm A1]
+  lappend old_nets [$scan_output getNet]
+  $scan_output disconnect
+  $scan_output connect $previous
+  foreach net [lsort -unique $old_nets] {
+    if {[$block findNet [$net getName]] ne "NULL"} {
+      remove_unloaded $net
+    }
+  }
+  lassign [[lindex $order 0] getLocation] x y
+  $gate setLocation $x $y
+
+  puts "chain $index: [llength $order] flops, head [[lindex $order 0] getName],\
+    tail [[lindex $order end] getName], $uphill hops to a later arrival"
+  puts $chain_record [lindex $chain_heads $index]
+  set position 0
+  foreach flop $order {
+    set edge [expr {$falling([$flop getName]) ? "fall" : "rise"}]
+    puts $chain_record "$index $position $edge [$flop getName]"
+    incr position
+  }
+}
+close $chain_record
+puts "scan order: $total_uphill hops to a later arrival"
+
+# The new links are wired by repair like any other net.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # timing repair
 # Setup keeps 0.4 ns in hand, because the placement estimate reads about 0.3 ns better
-# than the extracted wires on the transform's adders. The kit's memories need a wider
-# hold margin than the flops, so hold keeps 0.1 ns everywhere.
+# than the extracted wires on the transform's adders. Hold is repaired in every mode.
 repair_timing -setup -setup_margin 0.4
-repair_timing -hold -hold_margin 0.1
-
-# test modes
-# In shift the tester's input delays count from the clock pads, so the scan inputs,
-# SPI and scan_en reach their flops before the clock does. Hold is repaired in shift
-# and bist as well, while setup stays with func.
-read_test_modes
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

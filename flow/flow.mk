@@ -17,9 +17,9 @@ scan_inputs = flow/scan.tcl $(PNR)/floorplan.odb
 pdn_inputs = flow/pdn.tcl flow/memories.tcl $(PNR)/scan.odb
 place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
-stitch_inputs = flow/stitch.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+stitch_inputs = flow/stitch.tcl flow/scan_chains.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 spares_inputs = flow/spares.tcl flow/spare_names.tcl flow/kit.tcl flow/memories.tcl $(PNR)/stitch.odb
-cts_inputs = flow/cts.tcl flow/kit.tcl $(PNR)/spares.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+cts_inputs = flow/cts.tcl flow/scan_chains.tcl flow/kit.tcl $(PNR)/spares.odb $(PNR)/chains.txt $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 route_inputs = flow/route.tcl flow/kit.tcl $(PNR)/cts.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 eco_inputs = flow/eco.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/eco.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
@@ -67,6 +67,7 @@ $(PNR)/%.odb: $(PNR)/%.inputs
 
 $(PNR)/%.def: $(PNR)/%.odb ;
 $(PNR)/chains.txt: $(PNR)/stitch.odb ;
+$(PNR)/scan_chains.txt: $(PNR)/cts.odb ;
 
 # The last stage writes the database under the name that sign-off reads.
 $(PNR)/final.odb: $(PNR)/finish.inputs

@@ -65,7 +65,7 @@ $(foreach corner,slow fast,$(foreach run,$(BIST_NETLIST_RUNS),$(eval $(call bist
 # scan input comes from the output memory's read side: that side runs on clk_core during BIST,
 # and the cell model checks the scan input even while scan_en is 0 and the input is not taken.
 # Any other one fails the run.
-BIST_SCAN_BOUNDARY = $(BUILD)/pnr/chains.txt
+BIST_SCAN_BOUNDARY = $(BUILD)/pnr/scan_chains.txt
 tchk_summary = awk -F'\t' 'FNR == NR { split($$0, field, " "); if ($$0 ~ /^\# chain/) clock = field[4]; \
     else { name = field[4]; gsub(/\\/, "", name); if (clock == "clk_mm" && last ~ /u_out_fifo\./ && name !~ /u_out_fifo\./) \
     boundary["idc_bist_netlist_tb.dut." name] = 1; last = name }; next } \

@@ -103,7 +103,9 @@ scan-flush: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	  echo 'scan-flush: final.v was not routed from this stitch and was not checked'; \
 	  else $(MAKE) -s scan-flush-final; fi
 
+# The routed netlist has the chains in the order that the clock tree stage gave them.
 .PHONY: scan-flush-final
+scan-flush-final: CHAINS_FILE = $(BUILD)/pnr/scan_chains.txt
 scan-flush-final:
 	@mkdir -p $(SCAN_BUILD)
 	$(call scan_flush,$(BUILD)/pnr/final.v,flush_final,-1)
