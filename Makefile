@@ -18,6 +18,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/decap.mk
+include scripts/hold.mk
 
 .PHONY: all test signoff-function signoff-early signoff own-checks check-place check-place-selftest
 

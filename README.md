@@ -203,6 +203,7 @@ It ends with a line `ci: N passed, N failed`.
 | `make timing-paths` | the named timing paths on a sign-off run's parasitics |
 | `make pad-currents` | the current of each core supply pad from sign-off's drop analysis |
 | `make decap-capacitance`, `make decap-report` | the decap cells' capacitance and where the decap sits |
+| `make hold-classes` | the routed layout's hold and delay cells by the pins at the end of their chains, beside release 1.1's layout rebuilt in `build/release/build` when that is there (`HOLD_BASE_DEF`) |
 
 `build/` may be a link to a cache folder. Each layout stage restarts only when
 the content of its inputs changes.
