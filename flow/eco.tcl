@@ -23,11 +23,11 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [$inst getLocation]
 }
-# Sign-off reads hold at the memories' pins up to 20 ps below this stage's own figure, so
-# the margin is 0.13 ns. At 0.1 and 0.12 ns sign-off read 0.099 and 0.105 ns, under the
-# 0.109 ns of release 1.0.
+# This stage's extraction reads hold at most 0.026 ns above sign-off at any endpoint
+# within 0.3 ns of failing (at SB0's data inputs), so the margin is 0.126 ns.
+set eco_hold_margin 0.126
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.13
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ read_corners
 read_db $::env(PNR_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
+read_test_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 
@@ -30,14 +31,13 @@ if {$setup_slack < $setup_limit} {
 }
 
 # timing repair
-# As after the clock tree, setup is repaired in func alone, and hold in func with the
-# memories' margin and then in every mode.
+# As after the clock tree, hold is repaired in every mode with one margin. The
+# global-route estimate reads the typical endpoint 0.004 ns above extraction, which reads
+# 0.001 ns above sign-off.
+set route_hold_margin 0.105
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.4
-repair_timing -hold -hold_margin 0.1
-read_test_modes
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
