@@ -131,7 +131,9 @@ so the timer takes those
 outputs for register outputs, sets their activity itself and drops the
 simulated one. It finds no activity there, which loses 0.02 mW in the memories
 and 0.06 mW in the buffers behind them. The simulator is four-state, and a net
-at X counts as low and not toggling.
+at X counts as low and not toggling. The spare cells' outputs have no net and
+so no simulated activity, and they are set to never toggle. On r11's netlist
+and SPEF the check gives 36.77 mW, 0.08 mW under r11.
 
 Static IR drop
 ==============
@@ -278,34 +280,132 @@ fed the core through the rails alone.
 Decap
 =====
 
-The rows hold 72,700 decap cells, 2.50 nF between VDD and VSS at the typical
-corner (``make decap-report`` on r11, with 35.5 fF for ``sg13g2_decap_8`` and
-17.9 fF for ``sg13g2_decap_4``). Each rail sees the whole 2.50 nF to the other.
-The router's ``insert_decap`` places them before the detailed route in the
-order of the slow-corner static drop map of VDD, worst spots first, and stops
-at 2.5 nF, about four fifths of the room that the cells leave. The rest is
-plain fill, which also gives the hold buffers of the last repair their room.
+Decap goes where the cells switch. The standard-cell rows are cut into tiles
+of 50 um from the core's south-west corner, and each tile is to hold at least
+ten times the capacitance that its cells switch in one core cycle of the virus
+window,
 
-============================================  ========  ========
-Where                                         Cells     pF
-============================================  ========  ========
-encoder band, between the strip buffer pairs  72,700    2,498
-within 20 um of a clock-tree cell             25,000    819
-a 120 um square on the spot beside SB2        21        0.74
-a 120 um square on the densest spot           532       17.4
-============================================  ========  ========
+.. code-block:: text
 
-The band between the strip buffer pairs holds every standard cell, so all the
-decap lies in it. A third lies beside the clock tree's 1,057 cells. The map of
-the report (216 um tiles) puts 90 to 130 pF a tile in the north half of the
-band and on the east side, where the drop map of VDD sends it first, and 15 to
-30 pF a tile in the rows just north of SB2 and SB3. The order follows the
-static drop and not the power density. The densest 60 um spot of the virus in
-r11, in the encoder at (1390, 1090) um, holds 17.4 pF in its 120 um square, and
-the second, beside SB2 at (530, 530) um, only 0.74 pF, with 5,500 um2 of plain
-fill left around it. That square and the south rows are where more decap would
-do the most for the dynamic supply noise, which no check of the project
-measures. The decap adds 56 uW of leakage to the virus power (r11).
+   C_sw = P / (VDD^2 f)
+
+with ``P`` the tile's dynamic power (internal and switching) in the window,
+``VDD`` 1.2 V and ``f`` 116 MHz. A cell belongs to the tile of its centre. In
+every cycle the tile's cells draw the charge ``C_sw VDD`` within a fraction of
+a nanosecond, long before the top straps can bring it from the pads, so it
+comes from the capacitance around them. With decap ``C_d`` beside them the
+local rail dips by about ``VDD C_sw / (C_sw + C_d)``, and ten times ``C_sw``
+keeps that under VDD/11 (110 mV) before the quiet cells' own capacitance and
+the grid's share are counted. For example, a tile at 28 mW/mm2 draws 70 uW,
+switches 0.42 pF a cycle and asks for 4.2 pF.
+
+A whole tile has 1,352 sites, which would hold 6.9 pF of ``sg13g2_decap_8`` alone,
+but its cells take half of them or more. Hold repair runs once more after the
+detailed route (the ``eco`` stage) and needs free sites near the pins that it
+repairs. In release 1.1 it added 536 cells to 201 tiles, at most 108 sites in
+one tile and 52 at the 99th percentile, so each tile keeps a reserve of 120
+sites, room for 0.6 pF. Where the target needs more than the free sites less
+the reserve, the tile is filled up to its reserve and no further.
+
+============================  =====================================================
+Setting                       Value
+============================  =====================================================
+tile                          50 um, from the core's south-west corner
+ratio                         decap at least 10 times ``C_sw``
+reserve                       120 free sites a tile
+aim of the route stage        1.2 times the target, plus 0.2 pF
+cells                         ``sg13g2_decap_8`` (7 sites, 35.5 fF) and
+                              ``sg13g2_decap_4`` (4 sites, 17.9 fF) at the typical
+                              corner (``make decap-capacitance``)
+============================  =====================================================
+
+The settings are kept in ``flow/decap_settings.tcl``, which the route stage
+and the check both read.
+
+Placement
+---------
+
+Decap is placed in the route stage, after its timing repair, antenna repair
+and global route and before the detailed route. Placed after the detailed
+route, it broke M1.b beside its neighbours. The space that the repairs' cells
+leave goes to decap first, because it is placed after them.
+
+The stage needs the activity of its own netlist, so ``make cts-activity``
+writes the netlist of the clock-tree database, runs the testbench's
+``workload`` on it in the simulator with the window taken from that same run,
+as ``make virus-activity`` does on the routed netlist, and takes the power of
+every instance at the typical corner in OpenROAD, with the wires estimated
+from the placement. The table (``$(BUILD)/pnr/cts_power.tsv``) is an input of
+the route stage, so the stage runs again when its content changes.
+
+For each tile, ``flow/decap.tcl`` sums the power of the cells and their centre
+of power, finds the free runs of sites (clear of memories, halos and the
+channel blockages) and fills them with ``sg13g2_decap_8``, and a
+``sg13g2_decap_4`` where four to six sites remain, nearest the centre of power
+first. It stops at its aim or when only the reserve is left. The stage sees
+the activity after the clock tree with estimated wires, while the check reads
+sign-off's power of the routed chip. In release 1.1 the two differed by up to
+18% on a busy tile, and by up to twice the few microwatts of a quiet tile
+where later hold buffers went, which is why the stage aims at 1.2 times the
+target plus 0.2 pF. The cells are legal by construction and
+``check_placement`` confirms it. ``decap_tiles.tsv`` lists every tile with its
+power, ``C_sw``, target, placed decap, free sites left and reserve.
+
+The check
+---------
+
+``make decap-tiles`` reads the routed DEF and sign-off's power by instance
+(``power/instances.tsv``). A tile fails where its decap is under ten times its
+``C_sw`` while a ``sg13g2_decap_4`` would still fit in a run of its free sites
+with the reserve left over. Fill cells count as free sites, and sites under a
+memory, a halo or a blockage do not. The check prints the tiles of the spot
+beside SB2 (the square from 470 to 590 um) and the total decap.
+``make decap-tiles-selftest`` takes every decap cell out of a copy of the DEF,
+which must leave more tiles failing, and gives it a power table of other
+instances, which must fail.
+
+Release 1.1 fails the check. Its 2.50 nF followed the slow-corner drop map of
+VDD, worst spots first, and left 54 tiles under ten times with room to spare,
+46 of them in the 200 um of rows just north of SB2 and SB3. The tile with the
+most power beside SB2 (485 to 535 um, 483.5 to 533.5 um) has only 85 free
+sites and no decap, in 1.1 and under the new rule alike, because the cells at
+SB2's pins and the blockage of the channel between SB2 and L1 fill the tile.
+
+The route stage was tried on release 1.1's clock-tree database, followed by
+the ``eco`` and ``finish`` stages. Sign-off was not run on that layout, so its
+column takes the power of its own virus run with the placement's wire
+estimate in place of sign-off's table. The release column is filled from the
+release run.
+
+======================================  ================  ================  ============
+Figure                                  1.1 (r11)         trial             2.0
+======================================  ================  ================  ============
+decap                                   2,498 pF          690 pF            release run
+leakage of the decap                    56 uW             15 uW             release run
+tiles with power                        517               519               release run
+at ten times or more                    300               319               release run
+under it, full to the reserve           163               200               release run
+under it with room (fails)              54                0                 release run
+9 tiles beside SB2                      4.13 pF, 1.6x     11.43 pF, 4.5x    release run
+120 um square beside SB2                0.74 pF           5.38 pF           release run
+120 um square on the densest spot       17.4 pF           14.5 pF           release run
+router and antenna violations           0, 0              0, 0              release run
+cells of the last hold repair           536               1,698             release run
+======================================  ================  ================  ============
+
+The two squares are those of ``make decap-report``, which counts a cell by its
+centre.
+
+The new rule places far less than 1.1's 2.50 nF, because quiet tiles get only
+what they switch, and the rest of the rows take plain fill. In the trial the
+median tile with power had 560 free sites when the decap went in, 440 beyond
+its reserve, which hold 2.2 pF. The target passes that at 15 mW/mm2, and 137 of
+the 200 tiles held back by room lie above it. The densest spot, in the
+encoder, holds less than in 1.1, because its tiles keep their reserve where 1.1
+filled them. The last hold repair of the trial took up to 114 sites in one
+tile, within the reserve, but it inserted 1,698 cells where 1.1's took 536,
+most of them ``sg13g2_buf_1``. No check measures the dynamic supply noise
+itself.
 
 A grid this strong was kept because its cost is small. The 6 um top straps
 take 20% of the two top layers, which carry no signals. The Metal5 straps over

@@ -496,7 +496,7 @@ estimate_parasitics -placement
 # Setup keeps 0.4 ns in hand, because the placement estimate reads about 0.3 ns better
 # than the extracted wires on the transform's adders. Hold is repaired in every mode.
 repair_timing -setup -setup_margin 0.4
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

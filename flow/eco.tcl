@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 # within 0.3 ns of failing (at SB0's data inputs), so the margin is 0.126 ns.
 set eco_hold_margin 0.126
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement -verbose
 

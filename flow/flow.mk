@@ -20,7 +20,8 @@ place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
 stitch_inputs = flow/stitch.tcl flow/scan_chains.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 spares_inputs = flow/spares.tcl flow/spare_names.tcl flow/kit.tcl flow/memories.tcl $(PNR)/stitch.odb
 cts_inputs = flow/cts.tcl flow/scan_chains.tcl flow/kit.tcl $(PNR)/spares.odb $(PNR)/chains.txt $(sort $(PNR_SDC) $(PNR_SDC_FILES))
-route_inputs = flow/route.tcl flow/kit.tcl $(PNR)/cts.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+route_inputs = flow/route.tcl flow/decap.tcl flow/decap_settings.tcl flow/kit.tcl $(PNR)/cts.odb $(PNR)/cts_power.tsv \
+  $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 eco_inputs = flow/eco.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/eco.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 
@@ -56,7 +57,7 @@ $(PNR)/place.inputs: $(PNR)/pdn.odb
 $(PNR)/stitch.inputs: $(PNR)/place.odb
 $(PNR)/spares.inputs: $(PNR)/stitch.odb
 $(PNR)/cts.inputs: $(PNR)/spares.odb
-$(PNR)/route.inputs: $(PNR)/cts.odb
+$(PNR)/route.inputs: $(PNR)/cts.odb $(PNR)/cts_power.tsv
 $(PNR)/eco.inputs: $(PNR)/route.odb
 $(PNR)/finish.inputs: $(PNR)/eco.odb
 

@@ -124,3 +124,12 @@ proc router_violations {report_file} {
   close $report
   return $count
 }
+
+# hold repair
+# A hook file of the layout tool's own may refine it (tools/).
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

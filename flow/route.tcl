@@ -37,7 +37,7 @@ if {$setup_slack < $setup_limit} {
 set route_hold_margin 0.105
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.4
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
@@ -47,16 +47,10 @@ repair_antennas sg13g2_antennanp
 check_antennas -report_file $::env(PNR_DIR)/route_antenna_global.rpt
 
 # decoupling
-# Decap cells go in before the detailed route, which then keeps its Metal1 clear of
-# theirs; placed after it, they broke M1.b beside their neighbours. The drop map of VDD
-# at the slow corner sends them to the worst spots first. The capacitance of each cell
-# between the rails comes from the kit's transistor netlist (doc/power.rst).
-set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_target 2500.0
-analyze_power_grid -net VDD -corner slow
-insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
-global_connect
-check_placement -verbose
+# Decap goes in before the detailed route, which then keeps its Metal1 clear of the
+# decap's own. Placed after it, decap broke M1.b beside its neighbours. It comes after
+# the repairs, so it takes the room that they leave.
+source [file join [file dirname [info script]] decap.tcl]
 
 # detailed route
 detailed_route -output_drc $::env(PNR_DIR)/route_drc.rpt -bottom_routing_layer Metal2 \

@@ -86,8 +86,10 @@ those figures are estimates.
   (*Spare cells and decap*). They stay off the scan chains. Their names
   (`spare_*`) are set once in `flow/spare_names.tcl`, which the spares stage
   and the checks read.
-* Decap: 2.5 nF between VDD and VSS, placed before the detailed route with DRC
-  clean; where it sits is in `doc/power.rst` (*Decap*).
+* Decap: 2.5 nF between VDD and VSS in releases 1.1 and 1.2, placed before the
+  detailed route with DRC clean; where it sits is in `doc/power.rst` (*Decap*).
+  The flow now places it tile by tile from the virus activity after the clock
+  tree (`make cts-activity`), which no release has used yet.
 * A strap from each of the twelve core supply pads to the core ring; the
   current of each pad before and after is in `doc/power.rst` (*Supply pads*).
 * Timing records of the named register-to-register paths and the `mm_ready`
@@ -99,8 +101,9 @@ those figures are estimates.
   target): scan flush of every chain with the falling-edge tail flops' captured
   values, four-state reset check, clock-buffer IR and the 1.25x maps, clk_mm
   insertion, utilization, signal layers, the timed BIST run, the virus
-  activity, the mutant proofs, the pad currents, the decap report, the named
-  timing paths, and the floorplan (with the spares) and placed-database checks
+  activity, the mutant proofs, the pad currents, the decap report, the decap
+  of each tile against its switching power, the named timing paths, and the
+  floorplan (with the spares) and placed-database checks
   of CI.
 
 * Release 1.2: the RTL and bench change as `eco/status_truncated.patch` on a
@@ -140,8 +143,9 @@ Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
   setup about 0.1 ns below sign-off's at the slow corner, because the router's
   extraction has 3% more wire capacitance and its timer takes the SPI budget
   from the reference register's early clock arrival (`tb/netlist.mk`).
-* Decap follows the slow-corner static drop map of VDD, not the power density,
-  and no check measures dynamic supply noise.
+* The released layouts' decap follows the slow-corner static drop map of VDD,
+  not the power density, and fails `make decap-tiles`. No check measures
+  dynamic supply noise.
 * The pad currents come from sign-off's wire currents, which have no sense. A
   strap's sense is assumed, so the VSS pads' sum reads a few percent over the
   load.
@@ -198,12 +202,14 @@ It ends with a line `ci: N passed, N failed`.
 | `make handoff`, `make handoff-1v1` | the hand-off views of 1.2 (`build/eco/handoff/`) or 1.1 (`build/handoff/`) |
 | `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast |
 | `make virus-activity`, `make virus-power` | SAIF of the power-virus window from the routed netlist, and its power |
+| `make cts-activity` | the same window on the clock-tree netlist and the power of each instance, which the route stage places decap by |
 | `make mutant-proofs` | proofs that the mutant survivors change no output |
 | `make pad-table` | the pad ring table of the integration notes |
 | `make timing-paths` | the named timing paths on a sign-off run's parasitics |
 | `make pad-currents` | the current of each core supply pad from sign-off's drop analysis |
 | `make decap-capacitance`, `make decap-report` | the decap cells' capacitance and where the decap sits |
 | `make hold-classes` | the routed layout's hold and delay cells by the pins at the end of their chains, beside release 1.1's layout rebuilt in `build/release/build` when that is there (`HOLD_BASE_DEF`) |
+| `make decap-tiles` | the decap of each 50 um tile against ten times what it switches per core cycle |
 
 `build/` may be a link to a cache folder. Each layout stage restarts only when
 the content of its inputs changes.
