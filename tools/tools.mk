@@ -4,7 +4,8 @@ SYNTH_RUN = gatesyn
 # The layout repeats exactly only at one thread count, so it is pinned here rather than
 # taken from THREADS, and a check run with other threads leaves the stages alone.
 PNR_THREADS = 4
-PNR_RUN = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+PNR_RUN = LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM_RUN = poppy sim --threads 2 --build-threads 2
 EQ_RUN = eqcheck
 EQ_REFERENCE = gatesyn ref
