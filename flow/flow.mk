@@ -19,10 +19,10 @@ place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 stitch_inputs = flow/stitch.tcl flow/scan_chains.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 spares_inputs = flow/spares.tcl flow/spare_names.tcl flow/kit.tcl flow/memories.tcl $(PNR)/stitch.odb
-cts_inputs = flow/cts.tcl flow/scan_chains.tcl flow/kit.tcl $(PNR)/spares.odb $(PNR)/chains.txt $(sort $(PNR_SDC) $(PNR_SDC_FILES))
-route_inputs = flow/route.tcl flow/decap.tcl flow/decap_settings.tcl flow/kit.tcl $(PNR)/cts.odb $(PNR)/cts_power.tsv \
+cts_inputs = flow/cts.tcl flow/scan_chains.tcl flow/kit.tcl $(LAYOUT_HOOKS) $(PNR)/spares.odb $(PNR)/chains.txt $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+route_inputs = flow/route.tcl flow/decap.tcl flow/decap_settings.tcl flow/kit.tcl $(LAYOUT_HOOKS) $(PNR)/cts.odb $(PNR)/cts_power.tsv \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
-eco_inputs = flow/eco.tcl flow/kit.tcl $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+eco_inputs = flow/eco.tcl flow/kit.tcl $(LAYOUT_HOOKS) $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 finish_inputs = flow/finish.tcl flow/kit.tcl $(PNR)/eco.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 
 .PHONY: setup floorplan scan pdn place stitch spares cts route eco finish gds picture doc-picture doc-pad-picture \
