@@ -100,4 +100,5 @@ signoff-run: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_c
 	$(SIGNOFF) run signoff/idc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop \
-  bist-netlist virus-activity mutant-proofs pad-currents decap-report
+  bist-netlist virus-activity mutant-proofs pad-currents decap-report decap-tiles hold-classes \
+  timing-paths-modes spares-report

@@ -67,14 +67,15 @@ clk-mm-insertion-selftest:
 	@echo 'clk-mm-insertion-selftest: PASS, the tree of delay cells was caught'
 
 # core utilization
+# The outline is release 1.1's, kept for its package, so the recovered cells may only lower it.
 utilization:
-	@$(PYTHON) scripts/utilization.py $(FINAL_DEF) --lef $(CHECK_LEFS)
+	@$(PYTHON) scripts/utilization.py $(FINAL_DEF) --lef $(CHECK_LEFS) --at-most
 
 # The self-test keeps only the rows below y = 1200 um, which halves the core.
 utilization-selftest:
 	@mkdir -p $(SELFTEST)
 	@awk '!($$1 == "ROW" && $$5 >= 1200000)' $(FINAL_DEF) > $(SELFTEST)/half_core.def
-	@if $(PYTHON) scripts/utilization.py $(SELFTEST)/half_core.def --lef $(CHECK_LEFS) --name utilization-bad; then \
+	@if $(PYTHON) scripts/utilization.py $(SELFTEST)/half_core.def --lef $(CHECK_LEFS) --at-most --name utilization-bad; then \
 	  echo 'utilization-selftest: FAIL, a core of half the height passed'; exit 1; fi
 	@echo 'utilization-selftest: PASS, the core of half the height was caught'
 
@@ -143,6 +144,16 @@ timing-paths-hold: scripts/timing_paths.tcl
 	  { printf '$(TIMING_PATHS_HEADER)\n'; cat $(TIMING_PATHS)/paths_fast.tsv; } \
 	  | column -t -s "$$(printf '\t')"; } > $(TIMING_PATHS)/paths.rpt
 	@cat $(TIMING_PATHS)/paths.rpt
+
+# named paths in func at both corners, then hold in shift and bist
+.PHONY: timing-paths-modes
+timing-paths-modes:
+	@status=0; \
+	  $(MAKE) -s TIMING_PATHS=$(TIMING_PATHS)/func timing-paths || status=1; \
+	  for mode in shift bist; do \
+	    $(MAKE) -s TIMING_PATHS=$(TIMING_PATHS)/$$mode TIMING_PATHS_SDC=constraints/idc_$$mode.sdc \
+	      timing-paths-hold || status=1; \
+	  done; exit $$status
 
 # The self-test renames the packer's instances in the layout, so the packer's path matches nothing.
 timing-paths-selftest: scripts/timing_paths.tcl

@@ -161,6 +161,12 @@ if {$corner eq "slow"} {
     -from [pins_of "strip read into encoder" {u_core.u_strip_store.u_sram_sb*.dout*/CLK}] \
     -to [pins_of "strip read into encoder" {u_core.u_bpe.*/D}]]
 
+  # setup into each single-port memory, whose clock comes early from a tap of the tree
+  foreach macro [lsort [get_full_name [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]]] {
+    regexp {\.(u_sram_[a-z0-9]+)\.} $macro -> label
+    record "into $label" [list -to [get_pins -of_objects [get_cells $macro] -filter "direction == input"]]
+  }
+
   # packer shifter, from the fill count and the code FIFO to the pending bits and the word
   record "packer shifter" [list \
     -from [pins_of "packer shifter" {u_core.u_packer.fill*/CLK u_core.u_bpe.u_fifo.*/CLK}] \

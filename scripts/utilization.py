@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=52.0, help="utilization that the outline is sized for, in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the limit")
+    parser.add_argument("--at-most", action="store_true",
+                        help="the outline is kept from an earlier release, so only the upper bound holds")
     parser.add_argument("--name", default="utilization")
     args = parser.parse_args()
     spare_pattern = layout_views.read_tcl_settings(SPARE_NAMES)["spare_pattern"]
@@ -60,10 +62,17 @@ def main():
           f"{fill} fill and decap cells left out")
     print(f"     {spares} spare cells ({spare_pattern}) {spare_area / 1e6:.4f} mm2, "
           f"{100.0 * spares / max(cells, 1):.2f}% of the functional cells")
-    # The outline is sized for the limit, so a core that is too large fails as well as one too small.
-    verdict = "PASS" if abs(percent - args.limit) <= args.tolerance and not failed else "FAIL"
-    failed |= verdict == "FAIL"
-    print(f"{verdict} utilization {percent:.2f}% functional, target {args.limit:g}% within {args.tolerance:g} points")
+    # The outline is sized for the limit, so a core that is too large fails as well as one too small,
+    # unless the outline is an earlier release's and the cells may only shrink.
+    if args.at_most:
+        verdict = "PASS" if percent <= args.limit and not failed else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} utilization {percent:.2f}% functional, at most {args.limit:g}%, "
+              f"{args.limit - percent:.2f} points below")
+    else:
+        verdict = "PASS" if abs(percent - args.limit) <= args.tolerance and not failed else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} utilization {percent:.2f}% functional, target {args.limit:g}% within {args.tolerance:g} points")
     print(f"     utilization {with_spares:.2f}% with the spares")
     print(f"{args.name}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
