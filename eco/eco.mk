@@ -69,3 +69,16 @@ spares-report-selftest: $(SPARES_DEF)
 	@[ "$$(grep -c '^FAIL .* is in the ECO.s list but not used$$' $(SELFTEST)/spares/bad.log)" = 1 ] \
 	  || { echo 'spares-report-selftest: FAIL, the check stopped for another reason'; exit 1; }
 	@echo 'spares-report-selftest: PASS, the tied spare listed as used was caught'
+
+# Release 1.2's golden RTL: rtl/ of the release commit with the patch that made 1.2. The patch
+# also edits the testbench, so tb/ is taken along for it to apply whole.
+RELEASE_1V2_COMMIT = 5551ba6
+GOLDEN_1V2 = $(BUILD)/golden_1v2
+
+$(GOLDEN_1V2)/patched:
+	@rm -rf $(GOLDEN_1V2)
+	@mkdir -p $(GOLDEN_1V2)
+	@set -o pipefail; git archive $(RELEASE_1V2_COMMIT) rtl tb eco/status_truncated.patch | tar -x -C $(GOLDEN_1V2)
+	@patch -d $(GOLDEN_1V2) -p1 --quiet --no-backup-if-mismatch < $(GOLDEN_1V2)/eco/status_truncated.patch
+	@touch $@
+	@echo 'golden of release 1.2: $(RELEASE_1V2_COMMIT) with its patch, in $(GOLDEN_1V2)'

@@ -28,39 +28,26 @@ module idc_sram_1p #(
   wire [BITS-1:0] bist_bm = {BITS{1'b1}};
   wire [ADDR_BITS-1:0] bist_addr_cut = bist_addr[ADDR_BITS-1:0];
 
+  // A module name can't be a parameter, so every size expands this one instance with its own
+  // macro type. The g_<size>.u_macro names stay, because the layout and its checks use them.
+`define IDC_SRAM_1P_MACRO(macro_type) \
+      macro_type u_macro ( \
+        .A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren), .A_ADDR(addr), \
+        .A_DIN(din), .A_DLY(1'b1), .A_DOUT(macro_dout), .A_BM(bm), \
+        .A_BIST_CLK(clk), .A_BIST_EN(bist_en), .A_BIST_MEN(bist_men), \
+        .A_BIST_WEN(bist_wen), .A_BIST_REN(bist_ren), .A_BIST_ADDR(bist_addr_cut), \
+        .A_BIST_DIN(bist_din), .A_BIST_BM(bist_bm) \
+      );
+
   generate
     if (WORDS == 512 && BITS == 64) begin : g_512x64
-      RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-        .A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren), .A_ADDR(addr),
-        .A_DIN(din), .A_DLY(1'b1), .A_DOUT(macro_dout), .A_BM(bm),
-        .A_BIST_CLK(clk), .A_BIST_EN(bist_en), .A_BIST_MEN(bist_men),
-        .A_BIST_WEN(bist_wen), .A_BIST_REN(bist_ren), .A_BIST_ADDR(bist_addr_cut),
-        .A_BIST_DIN(bist_din), .A_BIST_BM(bist_bm)
-      );
+      `IDC_SRAM_1P_MACRO(RM_IHPSG13_1P_512x64_c2_bm_bist)
     end else if (WORDS == 256 && BITS == 64) begin : g_256x64
-      RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-        .A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren), .A_ADDR(addr),
-        .A_DIN(din), .A_DLY(1'b1), .A_DOUT(macro_dout), .A_BM(bm),
-        .A_BIST_CLK(clk), .A_BIST_EN(bist_en), .A_BIST_MEN(bist_men),
-        .A_BIST_WEN(bist_wen), .A_BIST_REN(bist_ren), .A_BIST_ADDR(bist_addr_cut),
-        .A_BIST_DIN(bist_din), .A_BIST_BM(bist_bm)
-      );
+      `IDC_SRAM_1P_MACRO(RM_IHPSG13_1P_256x64_c2_bm_bist)
     end else if (WORDS == 256 && BITS == 32) begin : g_256x32
-      RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
-        .A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren), .A_ADDR(addr),
-        .A_DIN(din), .A_DLY(1'b1), .A_DOUT(macro_dout), .A_BM(bm),
-        .A_BIST_CLK(clk), .A_BIST_EN(bist_en), .A_BIST_MEN(bist_men),
-        .A_BIST_WEN(bist_wen), .A_BIST_REN(bist_ren), .A_BIST_ADDR(bist_addr_cut),
-        .A_BIST_DIN(bist_din), .A_BIST_BM(bist_bm)
-      );
+      `IDC_SRAM_1P_MACRO(RM_IHPSG13_1P_256x32_c2_bm_bist)
     end else begin : g_64x64
-      RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
-        .A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren), .A_ADDR(addr),
-        .A_DIN(din), .A_DLY(1'b1), .A_DOUT(macro_dout), .A_BM(bm),
-        .A_BIST_CLK(clk), .A_BIST_EN(bist_en), .A_BIST_MEN(bist_men),
-        .A_BIST_WEN(bist_wen), .A_BIST_REN(bist_ren), .A_BIST_ADDR(bist_addr_cut),
-        .A_BIST_DIN(bist_din), .A_BIST_BM(bist_bm)
-      );
+      `IDC_SRAM_1P_MACRO(RM_IHPSG13_1P_64x64_c2_bm_bist)
     end
   endgenerate
 
@@ -103,3 +90,5 @@ module idc_sram_1p #(
   end
 
 endmodule
+
+`undef IDC_SRAM_1P_MACRO

@@ -156,8 +156,7 @@ Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
 * The hand-off Liberty models leave out the 5% OCV on clock-to-output, which
   the integrator applies with `set_timing_derate`.
 * `tb/idc_tb.sv` keeps its own, fuller SPI task, and the dual-port memory
-  model keeps its own copy of the stuck-bit logic. `rtl/idc_sram_1p.v` has
-  four near-identical branches, left as they are with the RTL frozen.
+  model keeps its own copy of the stuck-bit logic.
 
 ## Releases
 
@@ -194,6 +193,7 @@ It ends with a line `ci: N passed, N failed`.
 | `make spares`, `make gds` | the layout to the stitched placement with its spares, or to the filled GDS |
 | `make check-place`, `make check-floorplan` | the placed database against the constraints and the floorplan and scan targets |
 | `make equivalence` | proves the stitched netlist with its spares equal to the RTL |
+| `make equivalence-1v2` | proves the synthesized netlist of `rtl/` equal to release 1.2's RTL (its release commit with its patch) |
 | `make signoff-function`, `make signoff-early` | the sign-off checks that CI runs |
 | `make signoff` | 1.1's base, the ECO of 1.2, the sign-off of 1.2 and `make own-checks-1v2`; fails if either does |
 | `make signoff-1v1` | release 1.1's sign-off and own checks on the base |
