@@ -13,7 +13,7 @@ EQ_REFERENCE = gatesyn ref
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 SDC_FILES = $(wildcard constraints/*.sdc)
 
-.PHONY: synth equivalence
+.PHONY: synth equivalence equivalence-1v2 equivalence-1v2-selftest
 
 # synthesis
 SYNTH = $(BUILD)/synth
@@ -50,20 +50,53 @@ $(BUILD)/pnr/%.v: $(BUILD)/pnr/%.odb
 	@$(PNR_RUN) $(BUILD)/pnr/$*_netlist.tcl > $(BUILD)/pnr/$*_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/pnr/$*_netlist.log; exit 1; }
 
-equivalence: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.lib
-	@rm -rf $(EQ_DIR)
-	@mkdir -p $(EQ_DIR)/in
-	@$(EQ_REFERENCE) --top idc_chip $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(EQ_DIR)/in/ref.v \
-	  --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	@cp $(EQ_NETLIST) $(EQ_DIR)/in/idc_chip.v
-	@cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages
-	@golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings && golden_x=dont_care; \
+# The job in folder $(1) proves netlist $(3) equal to the RTL files $(2).
+define eq_job
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@$(EQ_REFERENCE) --top idc_chip $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(1)/in/ref.v \
+	  --findings $(1)/in/ref.findings $(2) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	@cp $(3) $(1)/in/idc_chip.v
+	@cp -r $(SYNTH)/stages $(1)/in/stages
+	@golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && golden_x=dont_care; \
 	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
-	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	  tools/eqcheck.yaml > $(1)/job.yaml
+endef
+
+eq_run = cd $$(realpath $(1)) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1
+
+equivalence: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.lib
+	$(call eq_job,$(EQ_DIR),$(RTL_FILES),$(EQ_NETLIST))
 	@echo 'equivalence: $(EQ_NETLIST) against rtl/'
-	@cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	@$(call eq_run,$(EQ_DIR)); status=$$?; \
 	  grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+# release 1.2's golden against the synthesized netlist of rtl/
+EQ_1V2_DIR = $(BUILD)/eqcheck_1v2
+
+equivalence-1v2: $(SYNTH)/idc_chip.v $(GOLDEN_1V2)/patched tools/eqcheck.yaml tools/eqcheck_pads.lib
+	$(call eq_job,$(EQ_1V2_DIR),$(GOLDEN_1V2)/rtl/*.v,$(SYNTH)/idc_chip.v)
+	@echo 'equivalence: $(SYNTH)/idc_chip.v against release 1.2 ($(RELEASE_1V2_COMMIT) with its patch)'
+	@$(call eq_run,$(EQ_1V2_DIR)); status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+# The self-test sets bit 0 of LIMIT's reset value in a copy of the golden, and the check must
+# answer not equivalent (exit 1). Any other exit is no catch.
+EQ_1V2_SELFTEST = $(BUILD)/eqcheck_1v2_selftest
+
+equivalence-1v2-selftest: $(SYNTH)/idc_chip.v $(GOLDEN_1V2)/patched tools/eqcheck.yaml tools/eqcheck_pads.lib
+	@rm -rf $(EQ_1V2_SELFTEST)
+	@mkdir -p $(EQ_1V2_SELFTEST)
+	@cp -r $(GOLDEN_1V2)/rtl $(EQ_1V2_SELFTEST)/golden
+	@sed -i "s/limit <= 16'h2000;/limit <= 16'h2001;/" $(EQ_1V2_SELFTEST)/golden/idc_regs.v
+	@[ $$(diff $(GOLDEN_1V2)/rtl/idc_regs.v $(EQ_1V2_SELFTEST)/golden/idc_regs.v | grep -c '^>') -eq 1 ] \
+	  || { echo 'equivalence-1v2-selftest: FAIL, the reset value of LIMIT was not changed once'; exit 1; }
+	$(call eq_job,$(EQ_1V2_SELFTEST)/job,$(EQ_1V2_SELFTEST)/golden/*.v,$(SYNTH)/idc_chip.v)
+	@$(call eq_run,$(EQ_1V2_SELFTEST)/job); status=$$?; \
+	  grep -E 'Verdict|Found difference' eqcheck.out || tail -20 eqcheck.out; \
+	  [ $$status -eq 1 ] || { echo "equivalence-1v2-selftest: FAIL, exit $$status on a golden with LIMIT reset to 0x2001"; exit 1; }
+	@echo 'equivalence-1v2-selftest: PASS, the golden with LIMIT reset to 0x2001 was found not equivalent'
 
 # the four tools must be on the machine
 .PHONY: tools-check
