@@ -8,7 +8,10 @@ it. Each row below is a fault that they showed, with the fix that the
 specification now carries and the test or run that covers it. A second reading
 of the plan raised the cases S1 and S2. The plan of release 1.2, a change in
 metal alone, was reviewed in the same way, and its faults are the rows E1 to
-E4. The state column says what has been run at the commit named in the README.
+E4. The plan of release 2.0, a new layout that takes back the cells and area
+that 1.1 spent on hold repair, was reviewed in one round by one reviewer with no
+part in it, who showed the five faults H1 to H5. The state column says what has
+been run at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +185,65 @@ E4. The state column says what has been run at the commit named in the README.
        every mode at the fast corner.
      - sign-off slack (hold) and antenna; the named hold paths in the 1.2 record
      - sign-off slack and antenna in r12; named hold paths in r12
+   * - H1
+     - major
+     - Decap was to be placed before the detailed route from the virus
+       activity, which exists only for the routed netlist, so after the
+       decap. The last hold repair also runs after the detailed route and
+       needs free sites near the pins that it repairs, which the decap would
+       take.
+     - The route stage places decap from the virus activity of the netlist
+       after the clock tree (``make cts-activity``). Each 50 um tile keeps a
+       stated reserve of free sites for the last repair, twice the most that
+       it took in one tile. ``make decap-tiles`` checks each tile on the
+       routed layout with sign-off's power.
+     - ``make decap-tiles`` on 2.0, seen failing on 1.1 (54 tiles); sign-off
+       hold and drc
+     - see run r13
+   * - H2
+     - major
+     - The tree builder ignores pin latencies, so an insertion delay given at
+       the memories' clock pins would not lead their clocks. The memories would
+       keep the arrival of the flops that feed them, and their hold arcs of up
+       to 0.34 ns at the fast corner would keep the delay cells that 1.1 put
+       on their inputs (526 cells).
+     - Each single-port memory's clock pins move up the tree on a tap buffer,
+       a level at a time, until hold into the memory meets the repair margin
+       at both corners. Setup into the memory is timed at each level and
+       never falls under 0.4 ns at the slow corner.
+     - sign-off slack in every mode; ``make hold-classes``, 1.1 against 2.0;
+       the named paths into each memory
+     - see run r13
+   * - H3
+     - major
+     - A tap on the two-port memory's ``B_CLK`` would lead its read side. In
+       ``bist`` that side runs on clk_core, and hold into the output FIFO's
+       pointer synchronizer, 1.1's worst hold path, would break.
+     - The read side stays as in 1.1, with delay cells on the ``B`` pins.
+     - sign-off hold in ``func``, ``shift`` and ``bist`` at the fast corner
+     - see run r13
+   * - H4
+     - major
+     - Releases 1.1 and 1.2 must stay buildable to their checksums, but this
+       tree holds 1.2's function in ``rtl/`` and 2.0's flow, so it can build
+       neither, and no checksum of 1.2's routed DEF had been recorded.
+     - Both releases are rebuilt only in one worktree of 5551ba6 by that
+       commit's make at four threads, as the recorded builds were made. 1.2's
+       DEF checksum is the one that two clean builds gave. ``make signoff``
+       rebuilds 1.1, whose DEF is the start of the frozen check, and 1.2 has a
+       target of its own.
+     - ``make release-1v1-check`` and ``make release-1v2-check``; the README's
+       release table
+     - see run r13
+   * - H5
+     - major
+     - 1.1's margin of the last repair (0.13 ns) was found by trial on the
+       worst slack that sign-off read, not from how far each stage's timer
+       reads from sign-off's at each endpoint. A margin too small leaves hold
+       misses to sign-off, and one too large pads endpoints that need nothing.
+     - The last repair takes 0.10 ns plus the most that its extraction reads
+       above sign-off near failing endpoints (``make hold-difference``), and
+       the earlier repairs take 0.10 ns plus the median of their estimates'
+       difference.
+     - sign-off hold; the margins and the table of hold cells in the run record
+     - see run r13

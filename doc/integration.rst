@@ -149,31 +149,37 @@ output macro's read side onto clk_mm and routes the scan outputs to
 ``mm_data[7:0]``. ``scan_en`` at 1 shifts and at 0 captures. All three clock pads
 take one 20 MHz tester clock, in phase.
 
-=====  ========  =================  =================  =========  =============  =========  =============
-Chain  Clock     Scan in            Scan out           1.1 flops  1.1 shift      1.2 flops  1.2 shift
-=====  ========  =================  =================  =========  =============  =========  =============
-0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626        626            626        626
-1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627        626            627        626
-2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626        626            627        627
-3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627        627            628        628
-4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626        626            626        626
-5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627        627            627        627
-6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155        155            155        155
-7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280        279            280        279
-=====  ========  =================  =================  =========  =============  =========  =============
+=====  ========  =================  =================  ==========  ==========  ==========
+Chain  Clock     Scan in            Scan out           1.1         1.2         2.0
+=====  ========  =================  =================  ==========  ==========  ==========
+0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626
+1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626
+2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627
+3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627
+4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627
+5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627
+6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155
+7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279
+=====  ========  =================  =================  ==========  ==========  ==========
 
-The chains of 1.1 hold all 4,194 flops, listed in their order in
-``build/pnr/chains.txt`` (r09, r11). Release 1.2 adds ``IRQ_EN[2]`` to chain 2
+Each release column gives the chain's flops and its shift cycles. The chains of
+1.1 hold all 4,194 flops (r09, r11). Release 1.2 adds ``IRQ_EN[2]`` to chain 2
 after ``u_regs.limit[3]`` and ``STATUS[2]`` to chain 3 after
-``u_bpe.u_size.sum_groups[0]``, so its 4,196 flops are listed in
-``build/eco/pnr/chains.txt`` and a load or unload takes 628 shift cycles
-(r12). In 1.1 it takes 627. The two
-falling-edge flops of the BIST clock mux (``on_core`` and ``on_mm``) end chains
-1 and 7, right before the scan output. They add no shift cycle. Each captures at
-the falling edge of the capture cycle, and its value is on the scan output at
-that cycle's strobe, before the next falling edge shifts the chain into it. The
-stitching decides which chains hold them, so the table has to be read again
-from ``chains.txt`` after each layout.
+``u_bpe.u_size.sum_groups[0]``, so a load or unload of its 4,196 flops takes
+628 shift cycles (r12), where 1.1 takes 627. Release 2.0 has the same 4,196
+flops, but its layout stitches them anew and the clock tree stage orders each
+chain again by clock arrival. Its longest chains take 627 cycles (r13), and
+its order is that of ``build/pnr/scan_chains.txt``, so the test program of 1.2
+does not apply to it. The rebuilds of 1.1 and 1.2 list their chains in
+``build/release/build/pnr/chains.txt`` and
+``build/release/build/eco/pnr/chains.txt``.
+
+The two falling-edge flops of the BIST clock mux (``on_core`` and ``on_mm``) end
+chains 1 and 7, right before the scan output. They add no shift cycle. Each
+captures at the falling edge of the capture cycle, and its value is on the scan
+output at that cycle's strobe, before the next falling edge shifts the chain
+into it. The stitching decides which chains hold them, so the table has to be
+read again from the chain list after each layout.
 
 The tester changes its inputs 1 to 4 ns after the clock edge and strobes the
 outputs 10 ns before the next one (``constraints/idc_scan_ports.sdc``). The
@@ -193,12 +199,13 @@ whole mode                        +5.58 ns slow   +0.109 ns fast
 
 So an input may change as early as about 0.5 ns after the clock edge, and the
 scan outputs of the rising-edge flops settle about 10 ns after it. The two
-falling-edge tail flops drive ``mm_data[1]`` and ``mm_data[7]`` from the
-falling edge, so those outputs settle about 9.4 ns after it and leave the worst
-setup slack of the mode. The ``scan_en`` setup path ends at ``on_mm``, which
-leaves it half a cycle. The scan flush bench (``tb/scan.rst``) has shifted all
-eight chains of the routed netlist, 827 cycles a pass, and seen the captured
-values of both tail flops at the capture cycle's strobe (r09). No ATPG patterns exist yet.
+falling-edge tail flops drive ``mm_data[1]`` and ``mm_data[7]`` from the falling
+edge, so those outputs settle about 9.4 ns after it and leave the worst setup
+slack of the mode. The ``scan_en`` setup path ends at ``on_mm``, which leaves it
+half a cycle. The scan flush bench (*Scan flush and unknown checks*) has shifted
+all eight chains of the routed netlist, 827 cycles a pass, and seen the captured
+values of both tail flops at the capture cycle's strobe (r09). No ATPG patterns
+exist yet.
 
 Release 1.2 for software
 ========================
@@ -218,6 +225,30 @@ after reset, as before, and nothing else moved.
   ``IRQ_EN[2]`` and reading it back: 1.1 returns 0.
 * The bit stays set when an output or pipeline reset flushes the segment after
   its header entered the output FIFO, as ``SEGS`` counts that header too.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of release 1.2's chip on the same die. Its pad ring,
+pads, pin order and ports are 1.1's, and sign-off's frozen check compares them
+with 1.1's rebuilt layout (r13), so the package and board of 1.1 and 1.2 take it
+without change. Its pad cells stand where 1.1's do, so the pad table above holds
+for all three releases. The supplies, the reset sequence, the port budgets and
+the constraints are unchanged too. The slacks of 2.0 against them are in run
+r13.
+
+Software sees 1.2's registers, as described under *Release 1.2 for software*.
+``ID`` reads 0x1DC1 in 2.0 as in 1.1 and 1.2, and no register differs between
+1.2 and 2.0, so software cannot tell them apart and has no need to. It can
+still tell 1.1 from both by reading back ``IRQ_EN[2]``.
+
+``make handoff`` now writes the views of 2.0 into ``build/handoff``, with the
+same files as before. The views of 1.2 are those that the ``make handoff`` of
+its release commit, 5551ba6, writes.
+
+The scan chains of 2.0 differ from those of 1.2 in order and in the lengths of
+chains 3 and 4 (*Scan test*), so a test program must be made from 2.0's own
+chain list.
 
 Memory BIST
 ===========

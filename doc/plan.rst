@@ -140,7 +140,7 @@ of the 4,096 output coefficients is then converted to sign and magnitude with
 coefficient over the pixels is 6.73 (an HH2 coefficient, the sum of the
 magnitudes of its weights), so a magnitude never exceeds about 13,800 for pixels
 from 0 to 4095, and the worst-case pattern found by search gives ``D = 14``.
-The chip therefore has no saturation logic and ``STATUS`` bit 2 is reserved.
+The chip therefore has no saturation logic.
 
 Transform widths
 ----------------
@@ -415,6 +415,24 @@ In ``shift`` all three clocks run at 20 MHz and only ``test_mode = 1`` is held b
 case analysis, so ``scan_en`` and ``rst_n`` are timed inputs and the mode covers
 both shift and capture.
 
+The chains are stitched by placement, before the clock tree exists, so a hop can
+run from a flop to one that is clocked later and lose hold by as much as the
+tree's skew. From release 2.0 the clock tree stage walks every chain again once
+the tree is built. A chain keeps its flops, its clock, its falling-edge tail and
+therefore its length. The walk starts at the chain's latest clock arrival, and
+each hop goes to the nearest remaining flop that is on the same leaf or clocked
+at most 5 ps later. That is about the spread inside a leaf, which is under
+2.7 ps for 95% of the leaves and under 6.3 ps for 99%. Where no such flop is left,
+the hop goes to the remaining flop with the latest arrival. A chain with a
+rising-edge tail ends at the earliest flop that the stitching's rule lets end a
+chain, but never at the SPI output's launch flop, whose load counts against the
+port budget. Since no chain crosses a clock, no lockup latch is needed.
+
+The stitched order stays in ``chains.txt``, which the floorplan check traces.
+The order of the routed netlist is ``scan_chains.txt``, written by the clock
+tree stage, and the scan flush of the routed netlist and the timed BIST run read
+that file.
+
 BIST is started and read through SPI and runs at 116 MHz. It runs March C- on
 each macro in turn (L1, L2, L3, SB0, SB1, SB2, SB3, SIG, OUT) through the
 macro's own BIST port, with solid backgrounds of all zeros and all ones:
@@ -457,8 +475,10 @@ r03), 1.557 mm2 in all. At 52% utilization that needs a core of 2.994 mm2, so th
 outline fixed at RTL freeze is a core of 1,730.88 x 1,731.24 um in a die of
 2,301 um square. Each side keeps 285 um for the pads (180 um), the ring gap to
 the seal ring (60 um) and the core ring (45 um). The plan's first estimate of
-0.65 mm2 of cells had given a 1.83 mm core and a 2.4 mm die. Every macro has all its
-signal pins on one long edge, and that edge faces the logic that uses it:
+0.65 mm2 of cells had given a 1.83 mm core and a 2.4 mm die. Release 2.0 keeps
+this die, pad ring and core for release 1.1's package and board, so the cells
+that it saves on hold repair lower its utilization below 52%. Every macro has
+all its signal pins on one long edge, and that edge faces the logic that uses it:
 
 * SB0 and SB1 stand side by side along the north edge and SB2 and SB3 along the
   south edge, so the encoder and packer sit in the band between them (about
@@ -508,18 +528,23 @@ spare is named ``spare_NN_KIND`` (for example ``spare_07_mux2``, and
 falls on cell rows clear of the macros and their halos, and two more stand at
 the median of the named cells of each of the framer, the packer, the settings
 registers and the mm interface. The layout gives 22 grid clusters and 8 more,
-480 cells in all, 1.9% of the 25,539 functional cells (run r11). The scan
-flops stay off the chains, and the functional utilization (52.04% in r11) is
-reported apart from the figure with the spares (52.25%).
+480 cells in all. In release 1.1 that was 1.9% of the 25,805 functional cells
+and taps (run r11). The scan flops stay off the chains, and the functional
+utilization (52.13% in r11) is reported apart from the figure with the spares
+(52.34%).
 
-The rows also hold 2.5 nF of decap between VDD and VSS (``sg13g2_decap_8``
-and ``sg13g2_decap_4``), about four fifths of the room that the cells leave.
-The decap is placed before the detailed route, where the drop map of VDD puts
-it at its worst spots first, and the rest of the rows get plain fill, which
-leaves room for the hold buffers of the last repair. The capacitance of each
-cell comes from an AC analysis of the kit's transistor netlist (``make
-decap-capacitance``): 35.5 fF for ``decap_8`` and 17.9 fF for ``decap_4`` at
-the typical corner. Where it sits is in the *Power and IR drop* document.
+The rows also hold decap between VDD and VSS (``sg13g2_decap_8`` and
+``sg13g2_decap_4``), placed before the detailed route. From release 2.0 it goes
+where the cells switch. Every 50 um tile of the rows takes at least ten times
+the capacitance that its cells switch in one core cycle of the power virus, as
+far as its free sites allow once a reserve for the last hold repair is kept.
+The activity comes from the virus run on the netlist after the clock tree,
+because the decap must be in place before the routed netlist exists, and
+``make decap-tiles`` checks the ratio on the routed layout with sign-off's
+power. The rule, the reserve and the figures are in the *Power and IR drop*
+document (*Decap*). Releases 1.1 and 1.2 hold 2.5 nF that followed the static
+drop map of VDD, worst spots first (r11). On 1.1's layout the check fails
+54 tiles.
 
 Budgets
 =======
@@ -544,6 +569,99 @@ pad.
 
 Static IR drop is linear in current, so 2% at 1.25 times the power-virus power
 is 1.6% at that power, and 1.5% at every clock buffer is 1.2%.
+
+Clock tree and hold
+===================
+
+Each clock's tree is built on the placed design with leaf clusters of eight
+sinks, the kit's fanout limit, and a skew bound of 0.2 ns. The tree builder
+gives the sinks of a leaf about the same arrival and ignores the latency of a
+pin, so a memory's clock pins arrive with the flops that feed them. That suits
+flops, whose clock-to-Q covers their hold, but not the single-port memories.
+Their hold arcs are several times a flop's clock-to-Q (``A_ADDR`` 0.34 ns
+against 0.15 ns at the fast corner, 0.85 against 0.46 ns at the slow one), so
+every path into them would need delay. Release 1.1's routed layout has 1,391
+hold and delay cells, and ``make hold-classes`` traces 674 of them to memory
+inputs and 399 to scan inputs fed from a flop's ``Q`` (on r11's layout as
+rebuilt). Release 2.0 removes these causes, most of them in the clock tree
+stage.
+
+From the clock tree on, hold is timed and repaired in ``func``, ``shift`` and
+``bist`` at both corners with one margin, and after the detailed route every
+one of the six scenes reads the extraction of its own corner.
+
+Memory clock taps
+-----------------
+
+Each single-port memory's two clock pins (``A_CLK`` and ``A_BIST_CLK``) move up
+the tree one buffer level at a time. They hang on a tap buffer of their own
+(``sg13g2_buf_8``, named ``clock_tap_N``) placed beside the driver of the net
+that they move to, so the trunk sees one buffer input and not the memory's pins
+with the long wire to them. The move stops at the first level where hold at the
+memory's inputs reaches the tree stage's repair margin at both corners and the
+read path out of it keeps 0.6 ns of setup at the slow corner. It never goes so
+far that setup into the memory falls under 0.4 ns at the slow corner, the setup
+margin that the repairs keep, and it stops where the driver above is not a
+buffer (an inverting stage of the tree, for example). The SPI output's launch
+flop is led the same way, last, once the memories have loaded the tree, because
+its output budget counts from the registers' mean clock arrival. The stage
+records every cell and level that it tries in ``clock_taps.txt``, with hold into
+the cell at both corners and setup into it and out of it at the slow corner.
+
+The two-port output memory is left as in release 1.1. A tap on its read clock
+would lead the read side, and in ``bist``, where that side runs on clk_core, it
+would take hold from the output FIFO's pointer synchronizer, which holds 1.1's
+worst hold path (+0.119 ns). Its ``B`` pins keep their delay cells, and its
+write side is an ordinary sink of its leaf.
+
+Flop pairs
+----------
+
+A flop whose ``D`` comes straight from another flop's ``Q``, or through buffers
+only, holds by that flop's clock-to-Q alone, so the pair should share a leaf.
+Where the tree puts such a pair on two leaves below the same clock gate and the
+capturing flop is clocked later, the capturing flop moves to the launching
+flop's leaf, or the other way round. The leaf must have fewer than eight sinks
+and its driver must lie within 60 um of the flop. A full leaf can still take the
+flop in exchange for one of its own flops that is in no pair and lies as near
+the other leaf's driver. Pairs that find no room are left to hold repair. The
+scan order that follows the tree is given under *Modes and test*.
+
+Repair margins
+--------------
+
+Hold is repaired three times: after the clock tree on the placement estimate,
+at global route on the global-route estimate, and after the detailed route on
+the extracted wires with sign-off's corner capacitance. The target is 0.10 ns
+at sign-off. Each stage's timer reads hold a little differently from
+sign-off's, so each margin is the target plus what that timer reads above its
+reference. ``make hold-difference`` measures this endpoint by endpoint at the
+fast corner, over every endpoint within 0.3 ns of failing.
+
+=========================  ======================  ==========  ===================  ==========
+Repair                     Timer                   Reference   Difference, median   Margin
+                                                               and largest
+=========================  ======================  ==========  ===================  ==========
+after the clock tree       placement estimate      sign-off    +0.006, +0.44 ns     0.106 ns
+at global route            global-route estimate   extraction  +0.004, +0.24 ns     0.105 ns
+after the detailed route   extraction              sign-off    +0.001, +0.026 ns    0.126 ns
+=========================  ======================  ==========  ===================  ==========
+
+The estimates' largest differences lie at long memory data inputs, where they
+read too much hold. A margin that covered them would pad every endpoint for the
+sake of a few, so the first two repairs take the target plus the median, and
+the global-route one also the extraction's median of +0.001 ns against
+sign-off. The endpoints that they misread are left to the last repair, which
+takes the largest difference of its extraction (at SB0's data inputs). Release
+1.1 used 0.13 ns there.
+
+The three stages call one procedure, ``repair_hold``, with their margin. The
+layout scripts define it as the plain hold repair, and a hook file of the
+layout tool in ``tools/`` may refine it. By default the layout tool's repair
+also pads endpoints that already meet the margin. On the last repair of one
+2.0 build it inserted 558 cells for 88 failing endpoints, and 58 with the
+tool's option to repair only the endpoints that miss, at the same worst slack,
+so the hook turns that option on.
 
 Workload and power virus
 ========================

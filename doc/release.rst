@@ -2,6 +2,151 @@
 Didsburo-IDC releases
 ======================
 
+Release 2.0
+===========
+
+Release 2.0 is a new full mask set of release 1.2's chip, signed off in run r13
+with ``signoff/idc.toml``. It keeps release 1.1's die, pad ring, pads, pin
+order and ports, which sign-off's frozen check compares with 1.1's rebuilt
+DEF, so it drops into the board and package of 1.1 and 1.2. The function is
+1.2's. The change of 1.2 (``STATUS[2]``, TRUNCATED, and ``IRQ_EN[2]``) now
+stands in ``rtl/`` and ``tb/``, the testbench equals the locked one, and ``make
+equivalence-1v2`` proves the synthesized netlist equal to 1.2's golden RTL
+(commit 5551ba6 with its patch). The single-port memory wrapper now writes the
+memory's port list once, and synthesis gives the same netlist, byte for byte.
+
+The layout takes back the cells, area and power that 1.1 spent on hold repair
+by removing their causes, and puts decap where the power virus switches most.
+Every target of the specification is unchanged. All figures of this section
+are from r13, with 1.1's layout as rebuilt by ``make release-1v1-check``.
+
+Hold recovery
+-------------
+
+Release 1.1's routed layout has 1,391 hold and delay cells. Two of their
+causes lay in the flow:
+
+* A SPEF read for one corner reached only the scene of that name, so the
+  ``shift`` and ``bist`` scenes of the last repair timed every net without
+  wires. They read hold misses of up to -0.66 ns at the memories' data inputs,
+  which sign-off never sees. Every scene now reads the extraction of its own
+  corner, which cut that repair from 1,108 to 544 cells on one build.
+* The layout tool's hold repair also pads endpoints that already meet the
+  margin. With its option to repair only the endpoints that miss, the last
+  repair of one build took 58 cells for 88 failing endpoints where it had taken
+  558, at the same worst slack.
+
+The others lay in the clock tree and the margins, and the clock tree stage now
+removes them (specification, *Clock tree and hold*):
+
+* Each single-port memory's clock pins move up the tree on a tap buffer until
+  hold into the memory meets the repair margin at both corners, and the SPI
+  output's launch flop is led the same way.
+* A flop fed straight from another flop on a later leaf of the same clock gate
+  joins that flop's leaf where there is room.
+* The scan chains are walked again after the tree, each hop within a leaf or to
+  a flop clocked no more than 5 ps later.
+* Each repair's margin is 0.10 ns plus what its timer reads above sign-off,
+  0.126 ns for the last repair where 1.1 used 0.13 ns.
+
+``make hold-classes`` counts the cells by the pins at the end of their chains,
+each chain once under the first class that it reaches:
+
+==================================  =============  =============
+Cells protecting                    1.1, chains    2.0, chains
+                                    and cells      and cells
+==================================  =============  =============
+scan input fed from a flop's Q      384, 399       9, 9
+scan input fed from other logic     7, 15          3, 6
+memory input                        291, 674       88, 157
+flop D straight from a flop's Q     51, 70         39, 56
+flop D from logic or a pad          29, 46         20, 36
+flop reset or scan enable           1, 2           0, 0
+gate input                          121, 185       30, 44
+all                                 884, 1,391     189, 308
+==================================  =============  =============
+
+By memory, the cells fall from 199 to 6 at SIG, 154 to 19 at L1, 94 to none at
+L2, 48 to 6 at L3 and 31 to 8 at the four strip buffers. The output memory
+keeps 118 of its 148, most of them on the read side's ``B`` pins, which stay
+as in 1.1.
+
+The tree stage led the memories and the SPI launch flop as below, with its
+placement estimate (``clock_taps.txt``, in ns):
+
+=====================  ======  ==========  ==========  ============  =============
+Cell                   Levels  Hold fast   Hold slow   Setup in,     Setup out,
+                                                       slow          slow
+=====================  ======  ==========  ==========  ============  =============
+L1                     8       -0.072      +0.202      3.07          1.53
+L2                     7       +0.150      +0.268      3.11          2.99
+L3                     4       +0.148      +0.404      3.81          2.73
+SB0                    2       +0.117      +0.326      3.68          0.80
+SB1                    0       +0.205      +0.433      3.54          0.76
+SB2                    3       +0.219      +0.484      3.89          0.73
+SB3                    2       +0.142      +0.432      3.99          1.08
+SIG                    6       +0.172      +0.288      5.25          2.93
+SPI launch flop        6       +0.339      +1.164      2.59          0.63
+=====================  ======  ==========  ==========  ============  =============
+
+L1's move stopped at an inverting stage of the tree, eight levels up, with hold
+at the fast corner still short, and the repairs cover the rest. SB1 met both
+targets on its own leaf. Of 45 flop pairs on two leaves, 25 needed no move,
+because the capturing flop was not clocked later or an earlier move had joined
+the two, 10 moved onto one leaf and 10 found no room. The new scan order has 32
+hops to a later arrival, where no flop within 5 ps was left.
+
+Decap by tile
+-------------
+
+Decap is placed tile by tile before the detailed route, at least ten times the
+capacitance that each 50 um tile switches per core cycle in the virus window,
+as far as the tile's free sites allow less a reserve for the last hold repair
+(*Power and IR drop*, *Decap*). The route stage placed 2,978 pF against a
+target of 923 pF. Of 522 tiles with power, 345 reached ten times and 177 were
+held back by room. ``make decap-tiles`` checks each tile on the routed layout
+with sign-off's power, and it fails 54 tiles of 1.1.
+
+Figures
+-------
+
+=================================  ======================  ======================  ==============
+Target                             1.2 (r12)               2.0 (r13)               Limit
+=================================  ======================  ======================  ==============
+setup, every mode and corner       +0.508 ns (SPI output)  +0.727 ns (transform)   0
+SPI output setup, slow             +0.508 ns               +1.27 ns                0
+hold, every mode and corner        +0.119 ns               +0.116 ns               0
+hold and delay cells               1,391                   308                     at most 695
+core utilization, functional       52.13%                  51.71%                  at most 52%
+decap                              2,498 pF                2,978 pF                reported
+=================================  ======================  ======================  ==============
+
+The utilization falls below the 52% that the outline was sized for, because
+the outline is 1.1's and the cells and taps fall from 25,805 to 24,874. The
+spares are the same 480 cells.
+
+Releases 1.1 and 1.2 stay buildable. ``make release-1v1-check`` and ``make
+release-1v2-check`` rebuild them in a worktree of commit 5551ba6 with that
+commit's make at four threads and compare their routed DEFs with the recorded
+checksums. ``make signoff`` runs the first, because 1.1's DEF is the start of
+the frozen check.
+
+Known limits
+------------
+
+* L1's clock reached an inverting stage of the tree before hold into it met
+  the margin, so its inputs still take delay cells.
+* The output memory's read side keeps its delay cells, the most of any memory.
+* The estimates of the first two repairs read hold up to 0.44 and 0.24 ns too
+  high at long memory data inputs. Only the last repair sees those endpoints.
+* The decap is placed from the activity after the clock tree with estimated
+  wires, while the check reads sign-off's power of the routed chip. No check
+  measures the dynamic supply noise.
+* The scan chains are 2.0's own, in order and in length per chain, so a test
+  program of 1.2 does not apply (integration notes, *Scan test*).
+* The limits of the README's open section that concern the function, the
+  benches and the memories' abstract views still hold.
+
 Release 1.2
 ===========
 

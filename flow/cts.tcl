@@ -143,22 +143,24 @@ proc move_clock_pins {iterms net} {
   }
 }
 
-# A tap higher up drives the cell through a buffer of its own beside the tap's driver,
-# so the trunk sees one buffer's input and not the cell's pins and the long wire to them.
+# A tap higher up drives the cell through a buffer of its own halfway between the tap's
+# driver and the cell, so the trunk sees one buffer's input and not the cell's pins and
+# the whole wire to them, and the slew at the cell stays within the clock limit.
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tap_count 0
 
-proc hang_on_tap {buffer tap} {
+proc hang_on_tap {buffer tap sink} {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $tap
-  lassign [[net_driver $tap] getLocation] x y
-  $buffer setLocation $x $y
+  lassign [[net_driver $tap] getLocation] x1 y1
+  lassign [$sink getLocation] x2 y2
+  $buffer setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
 }
 
 # One level at a time up the tree, while hold at the inputs or setup out of the cell
 # misses its target and setup into it keeps the floor.
-proc lead_clock {name clock_pins out_floor record} {
+proc lead_clock {name clock_pins out_floor record {max_lead ""}} {
   global hold_target setup_floor tap_master tap_count block
   set leaf [[lindex $clock_pins 0] getNet]
   foreach iterm $clock_pins {
@@ -190,17 +192,18 @@ proc lead_clock {name clock_pins out_floor record} {
       incr tap_count
       move_clock_pins $clock_pins $tap_net
     }
-    hang_on_tap $buffer $tap
+    hang_on_tap $buffer $tap [$block findInst $name]
     set next [macro_figures $name]
-    if {[lindex $next 2] < $setup_floor} {
-      puts $record "$name [llength $taps] [join $next { }] setup in below $setup_floor"
+    set lead [expr {$max_lead eq "" ? 0 : [mean_arrival] - [get_property [get_pins $name/[[[lindex $clock_pins 0] getMTerm] getName]] arrival_max_rise]}]
+    if {[lindex $next 2] < $setup_floor || ($max_lead ne "" && $lead > $max_lead)} {
+      puts $record "$name [llength $taps] [join $next { }] setup in below $setup_floor or lead $lead over the limit"
       if {[llength $taps] == 1} {
         move_clock_pins $clock_pins $leaf
         set tap_net [[$buffer findITerm X] getNet]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $tap_net
       } else {
-        hang_on_tap $buffer [lindex $taps end]
+        hang_on_tap $buffer [lindex $taps end] [$block findInst $name]
       }
       break
     }
@@ -219,7 +222,21 @@ foreach inst [$block getInsts] {
       $read_floor $tap_record
   }
 }
-lead_clock [$miso_driver getName] [list [$miso_driver findITerm CLK]] $read_floor $tap_record
+# The SPI output's launch flop is a port register, whose clock must stay within 0.5 ns
+# of the registers' mean arrival; it leads by 0.4 ns at most at the slow corner.
+proc mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e3 && $arrival < 1e3} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+lead_clock [$miso_driver getName] [list [$miso_driver findITerm CLK]] $read_floor $tap_record 0.4
 close $tap_record
 estimate_parasitics -placement
 
