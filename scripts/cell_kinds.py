@@ -89,7 +89,7 @@ def main():
                     power[kinds[name]] += float(fields[column])
             powers.append(power)
 
-    width = max(len(label) for label in labels) + 2
+    width = max(12, max(len(label) for label in labels) + 2)
     print("kind".ljust(26) + "".join(label.rjust(width) for label in labels))
     for kind in KINDS:
         print(kind.ljust(26) + "".join(f"{count[kind]:,}".rjust(width) for count in counts))

@@ -162,7 +162,7 @@ if {$corner eq "slow"} {
     -to [pins_of "strip read into encoder" {u_core.u_bpe.*/D}]]
 
   # setup into each single-port memory, whose clock comes early from a tap of the tree
-  foreach macro [lsort [get_full_name [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]]] {
+  foreach macro [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {get_full_name $cell}]] {
     regexp {\.(u_sram_[a-z0-9]+)\.} $macro -> label
     record "into $label" [list -to [get_pins -of_objects [get_cells $macro] -filter "direction == input"]]
   }
