@@ -199,7 +199,7 @@ been run at the commit named in the README.
        routed layout with sign-off's power.
      - ``make decap-tiles`` on 2.0, seen failing on 1.1 (54 tiles); sign-off
        hold and drc
-     - see run r13
+     - passed in r13: 355 of 531 tiles at ten times and 176 full to their reserve, none short with room; sign-off hold +0.121 ns and drc 0 markers
    * - H2
      - major
      - The tree builder ignores pin latencies, so an insertion delay given at
@@ -213,7 +213,7 @@ been run at the commit named in the README.
        never falls under 0.4 ns at the slow corner.
      - sign-off slack in every mode; ``make hold-classes``, 1.1 against 2.0;
        the named paths into each memory
-     - see run r13
+     - passed in r13: sign-off slack in every mode (setup +0.452, hold +0.121 ns); single-port memory cells 526 to 44; setup into the memories +1.83 ns or more
    * - H3
      - major
      - A tap on the two-port memory's ``B_CLK`` would lead its read side. In
@@ -221,7 +221,7 @@ been run at the commit named in the README.
        pointer synchronizer, 1.1's worst hold path, would break.
      - The read side stays as in 1.1, with delay cells on the ``B`` pins.
      - sign-off hold in ``func``, ``shift`` and ``bist`` at the fast corner
-     - see run r13
+     - passed in r13: hold +0.121 ns in func, shift and bist at the fast corner
    * - H4
      - major
      - Releases 1.1 and 1.2 must stay buildable to their checksums, but this
@@ -234,7 +234,7 @@ been run at the commit named in the README.
        target of its own.
      - ``make release-1v1-check`` and ``make release-1v2-check``; the README's
        release table
-     - see run r13
+     - passed in r13: both rebuilds gave the recorded checksums
    * - H5
      - major
      - 1.1's margin of the last repair (0.13 ns) was found by trial on the
@@ -246,4 +246,4 @@ been run at the commit named in the README.
        the earlier repairs take 0.10 ns plus the median of their estimates'
        difference.
      - sign-off hold; the margins and the table of hold cells in the run record
-     - see run r13
+     - passed in r13: margin 0.126 ns, sign-off hold +0.121 ns, 336 hold and delay cells

@@ -299,21 +299,22 @@ keeps that under VDD/11 (110 mV) before the quiet cells' own capacitance and
 the grid's share are counted. For example, a tile at 28 mW/mm2 draws 70 uW,
 switches 0.42 pF a cycle and asks for 4.2 pF.
 
-A whole tile has 1,352 sites, which would hold 6.9 pF of ``sg13g2_decap_8`` alone,
-but its cells take half of them or more. Hold repair runs once more after the
-detailed route (the ``eco`` stage) and needs free sites near the pins that it
-repairs. In release 1.1 it added 536 cells to 201 tiles, at most 108 sites in
-one tile and 52 at the 99th percentile, so each tile keeps a reserve of 120
-sites, room for 0.6 pF. Where the target needs more than the free sites less
-the reserve, the tile is filled up to its reserve and no further.
+A whole tile has 1,352 sites, which would hold 6.9 pF of ``sg13g2_decap_8``
+alone, but its cells take half of them or more, so a busy tile cannot reach its
+target. Hold repair runs once more after the detailed route (the ``eco``
+stage) and needs free sites near the pins that it repairs. In a build of 2.0
+before decap by tile, that repair took 161 cells and at most 36 sites of one
+tile, so each tile keeps a reserve of 60 sites, room for 0.3 pF. Every tile is
+filled but for its reserve. A hot tile thus gets at least ten times its
+``C_sw`` where it has the room, and a quiet tile keeps the decap that the drop
+map spread over the rows in 1.1, so the total does not fall.
 
 ============================  =====================================================
 Setting                       Value
 ============================  =====================================================
 tile                          50 um, from the core's south-west corner
 ratio                         decap at least 10 times ``C_sw``
-reserve                       120 free sites a tile
-aim of the route stage        1.2 times the target, plus 0.2 pF
+reserve                       60 free sites a tile
 cells                         ``sg13g2_decap_8`` (7 sites, 35.5 fF) and
                               ``sg13g2_decap_4`` (4 sites, 17.9 fF) at the typical
                               corner (``make decap-capacitance``)
@@ -342,12 +343,7 @@ For each tile, ``flow/decap.tcl`` sums the power of the cells and their centre
 of power, finds the free runs of sites (clear of memories, halos and the
 channel blockages) and fills them with ``sg13g2_decap_8``, and a
 ``sg13g2_decap_4`` where four to six sites remain, nearest the centre of power
-first. It stops at its aim or when only the reserve is left. The stage sees
-the activity after the clock tree with estimated wires, while the check reads
-sign-off's power of the routed chip. In release 1.1 the two differed by up to
-18% on a busy tile, and by up to twice the few microwatts of a quiet tile
-where later hold buffers went, which is why the stage aims at 1.2 times the
-target plus 0.2 pF. The cells are legal by construction and
+first, until only the reserve is left. The cells are legal by construction and
 ``check_placement`` confirms it. ``decap_tiles.tsv`` lists every tile with its
 power, ``C_sw``, target, placed decap, free sites left and reserve.
 
@@ -366,46 +362,25 @@ instances, which must fail.
 
 Release 1.1 fails the check. Its 2.50 nF followed the slow-corner drop map of
 VDD, worst spots first, and left 54 tiles under ten times with room to spare,
-46 of them in the 200 um of rows just north of SB2 and SB3. The tile with the
-most power beside SB2 (485 to 535 um, 483.5 to 533.5 um) has only 85 free
-sites and no decap, in 1.1 and under the new rule alike, because the cells at
-SB2's pins and the blockage of the channel between SB2 and L1 fill the tile.
+46 of them in the 200 um of rows just north of SB2 and SB3. Release 2.0 passes
+it (r13):
 
-The route stage was tried on release 1.1's clock-tree database, followed by
-the ``eco`` and ``finish`` stages. Sign-off was not run on that layout, so its
-column takes the power of its own virus run with the placement's wire
-estimate in place of sign-off's table. The release column is filled from the
-release run.
+======================================  ================  ================
+Figure                                  1.1 (r11)         2.0 (r13)
+======================================  ================  ================
+decap                                   2,498 pF          2,974 pF
+tiles with power                        517               531
+at ten times or more                    300               355
+under it, full to the reserve           163               176
+under it with room (fails)              54                0
+9 tiles beside SB2                      4.13 pF, 1.6x     37.8 pF, 14.3x
+======================================  ================  ================
 
-======================================  ================  ================  ============
-Figure                                  1.1 (r11)         trial             2.0
-======================================  ================  ================  ============
-decap                                   2,498 pF          690 pF            release run
-leakage of the decap                    56 uW             15 uW             release run
-tiles with power                        517               519               release run
-at ten times or more                    300               319               release run
-under it, full to the reserve           163               200               release run
-under it with room (fails)              54                0                 release run
-9 tiles beside SB2                      4.13 pF, 1.6x     11.43 pF, 4.5x    release run
-120 um square beside SB2                0.74 pF           5.38 pF           release run
-120 um square on the densest spot       17.4 pF           14.5 pF           release run
-router and antenna violations           0, 0              0, 0              release run
-cells of the last hold repair           536               1,698             release run
-======================================  ================  ================  ============
-
-The two squares are those of ``make decap-report``, which counts a cell by its
-centre.
-
-The new rule places far less than 1.1's 2.50 nF, because quiet tiles get only
-what they switch, and the rest of the rows take plain fill. In the trial the
-median tile with power had 560 free sites when the decap went in, 440 beyond
-its reserve, which hold 2.2 pF. The target passes that at 15 mW/mm2, and 137 of
-the 200 tiles held back by room lie above it. The densest spot, in the
-encoder, holds less than in 1.1, because its tiles keep their reserve where 1.1
-filled them. The last hold repair of the trial took up to 114 sites in one
-tile, within the reserve, but it inserted 1,698 cells where 1.1's took 536,
-most of them ``sg13g2_buf_1``. No check measures the dynamic supply noise
-itself.
+The tile with the most power beside SB2 (485 to 535 um, 483.5 to 533.5 um)
+switches 0.95 pF a cycle and still holds only 0.11 pF, with 62 free sites left,
+because the cells at SB2's pins and the blockage of the channel between SB2 and
+L1 fill it. Its neighbours hold 2.2 to 3.7 pF each. No check measures the
+dynamic supply noise itself.
 
 A grid this strong was kept because its cost is small. The 6 um top straps
 take 20% of the two top layers, which carry no signals. The Metal5 straps over

@@ -56,20 +56,20 @@ each chain once under the first class that it reaches:
 Cells protecting                    1.1, chains    2.0, chains
                                     and cells      and cells
 ==================================  =============  =============
-scan input fed from a flop's Q      384, 399       9, 9
-scan input fed from other logic     7, 15          3, 6
-memory input                        291, 674       88, 157
-flop D straight from a flop's Q     51, 70         39, 56
-flop D from logic or a pad          29, 46         20, 36
-flop reset or scan enable           1, 2           0, 0
-gate input                          121, 185       30, 44
-all                                 884, 1,391     189, 308
+scan input fed from a flop's Q      384, 399       18, 18
+scan input fed from other logic     7, 15          4, 8
+memory input                        291, 674       90, 155
+flop D straight from a flop's Q     51, 70         48, 72
+flop D from logic or a pad          29, 46         18, 34
+flop reset or scan enable           1, 2           1, 1
+gate input                          121, 185       29, 48
+all                                 884, 1,391     208, 336
 ==================================  =============  =============
 
-By memory, the cells fall from 199 to 6 at SIG, 154 to 19 at L1, 94 to none at
-L2, 48 to 6 at L3 and 31 to 8 at the four strip buffers. The output memory
-keeps 118 of its 148, most of them on the read side's ``B`` pins, which stay
-as in 1.1.
+By memory, the cells fall from 199 to 19 at SIG, 154 to 10 at L1, 94 to none
+at L2, 48 to 10 at L3 and 31 to 5 at the four strip buffers. The output memory
+keeps 111 of its 148, on its read side's ``B`` pins and its write side, which
+stay as in 1.1.
 
 The tree stage led the memories and the SPI launch flop as below, with its
 placement estimate (``clock_taps.txt``, in ns):
@@ -78,23 +78,24 @@ placement estimate (``clock_taps.txt``, in ns):
 Cell                   Levels  Hold fast   Hold slow   Setup in,     Setup out,
                                                        slow          slow
 =====================  ======  ==========  ==========  ============  =============
-L1                     8       -0.072      +0.202      3.07          1.53
-L2                     7       +0.150      +0.268      3.11          2.99
-L3                     4       +0.148      +0.404      3.81          2.73
-SB0                    2       +0.117      +0.326      3.68          0.80
-SB1                    0       +0.205      +0.433      3.54          0.76
-SB2                    3       +0.219      +0.484      3.89          0.73
-SB3                    2       +0.142      +0.432      3.99          1.08
-SIG                    6       +0.172      +0.288      5.25          2.93
-SPI launch flop        6       +0.339      +1.164      2.59          0.63
+L1                     7       +0.124      +0.320      2.98          1.64
+L2                     8       +0.175      +0.396      2.99          3.12
+L3                     4       +0.148      +0.401      3.79          2.72
+SB0                    2       +0.139      +0.349      3.68          0.84
+SB1                    0       +0.202      +0.431      3.54          0.79
+SB2                    2       +0.220      +0.391      3.90          0.67
+SB3                    3       +0.139      +0.485      3.93          1.15
+SIG                    6       +0.147      +0.251      5.29          2.89
+SPI launch flop        2       +0.304      +0.803      2.95          0.29
 =====================  ======  ==========  ==========  ============  =============
 
-L1's move stopped at an inverting stage of the tree, eight levels up, with hold
-at the fast corner still short, and the repairs cover the rest. SB1 met both
-targets on its own leaf. Of 45 flop pairs on two leaves, 25 needed no move,
-because the capturing flop was not clocked later or an earlier move had joined
-the two, 10 moved onto one leaf and 10 found no room. The new scan order has 32
-hops to a later arrival, where no flop within 5 ps was left.
+Every memory met both targets, SB1 on its own leaf. The SPI launch flop stops
+two levels up, because a third would lead the registers' mean arrival by
+0.44 ns at slow, and a port register may lead it by 0.5 ns; its output setup is
+judged by sign-off, not by this estimate. Of 45 flop pairs on two leaves, 24
+needed no move, because the capturing flop was not clocked later or an earlier
+move had joined the two, 11 moved onto one leaf and 10 found no room. The new
+scan order has 40 hops to a later arrival, where no flop within 5 ps was left.
 
 Decap by tile
 -------------
@@ -102,10 +103,11 @@ Decap by tile
 Decap is placed tile by tile before the detailed route, at least ten times the
 capacitance that each 50 um tile switches per core cycle in the virus window,
 as far as the tile's free sites allow less a reserve for the last hold repair
-(*Power and IR drop*, *Decap*). The route stage placed 2,978 pF against a
-target of 923 pF. Of 522 tiles with power, 345 reached ten times and 177 were
-held back by room. ``make decap-tiles`` checks each tile on the routed layout
-with sign-off's power, and it fails 54 tiles of 1.1.
+(*Power and IR drop*, *Decap*). The route stage placed 2,976 pF against a
+target of 923 pF. Of 527 tiles with power at that stage, 349 reached ten times
+and 178 were held back by room. ``make decap-tiles`` checks each tile on the
+routed layout with sign-off's power: on 2.0, 355 of 531 tiles reach ten times
+and the other 176 are full to their reserve, and on 1.1 it fails 54 tiles.
 
 Figures
 -------
@@ -113,17 +115,21 @@ Figures
 =================================  ======================  ======================  ==============
 Target                             1.2 (r12)               2.0 (r13)               Limit
 =================================  ======================  ======================  ==============
-setup, every mode and corner       +0.508 ns (SPI output)  +0.727 ns (transform)   0
-SPI output setup, slow             +0.508 ns               +1.27 ns                0
-hold, every mode and corner        +0.119 ns               +0.116 ns               0
-hold and delay cells               1,391                   308                     at most 695
-core utilization, functional       52.13%                  51.71%                  at most 52%
-decap                              2,498 pF                2,978 pF                reported
+setup, every mode and corner       +0.508 ns (SPI output)  +0.452 ns (transform)   at least +0.43
+hold, every mode and corner        +0.119 ns               +0.121 ns               at least +0.10
+hold and delay cells               1,391                   336                     at most 695
+core utilization, functional       52.13%                  51.74%                  at most 52%
+decap                              2,498 pF                2,974 pF                reported
+IR, VDD                            0.137%                  0.106%                  1.6%
+power in the virus window          36.86 mW                37.33 mW                reported
 =================================  ======================  ======================  ==============
 
-The utilization falls below the 52% that the outline was sized for, because
-the outline is 1.1's and the cells and taps fall from 25,805 to 24,874. The
-spares are the same 480 cells.
+The utilization falls 0.26 points below the 52% that the outline was sized
+for, because the outline is 1.1's and the cells and taps fall from 25,805 to
+25,021. The spares are the same 480 cells. Power rises by 0.47 mW although the
+hold cells' share falls from 0.121 to 0.031 mW: the scan links walked by clock
+arrival are longer and toggle with their flops in the functional modes, and the
+tap buffers add to the clock tree (run r13, *Cells and power by kind*).
 
 Releases 1.1 and 1.2 stay buildable. ``make release-1v1-check`` and ``make
 release-1v2-check`` rebuild them in a worktree of commit 5551ba6 with that
@@ -134,14 +140,16 @@ the frozen check.
 Known limits
 ------------
 
-* L1's clock reached an inverting stage of the tree before hold into it met
-  the margin, so its inputs still take delay cells.
 * The output memory's read side keeps its delay cells, the most of any memory.
 * The estimates of the first two repairs read hold up to 0.44 and 0.24 ns too
   high at long memory data inputs. Only the last repair sees those endpoints.
 * The decap is placed from the activity after the clock tree with estimated
   wires, while the check reads sign-off's power of the routed chip. No check
   measures the dynamic supply noise.
+* Worst setup is +0.452 ns, 0.022 ns over the target, on a transform path
+  whose launch clock arrives 0.25 ns after its capture clock.
+* Power in the virus window is 0.47 mW above 1.2's, from the longer scan
+  links and the clock taps.
 * The scan chains are 2.0's own, in order and in length per chain, so a test
   program of 1.2 does not apply (integration notes, *Scan test*).
 * The limits of the README's open section that concern the function, the

@@ -140,3 +140,13 @@ standard-cell area without the macros and pads.
      - 0
      - 26,285 (14 spares used)
      - 0.474
+   * - `r13 <r13_release_2_0.rst>`_
+     - 113ead8
+     - release 2.0: whole sign-off of a new layout from a clean checkout
+     - +0.452
+     - 0.00
+     - +0.121
+     - 0 after detailed route
+     - 0
+     - 25,021 and 480 spares
+     - 0.462

@@ -5,7 +5,7 @@ the 12-bit pixels of a 512 x 512 staring detector, runs a three-level integer
 9/7 wavelet transform on strips of eight rows, codes each strip bit plane by
 bit plane and sends the coded segments to the payload's mass memory over a
 16-bit port at 40 MHz. The core runs at 116 MHz. The chip has 64 pads, nine
-SRAM macros and about 25,800 standard cells after layout, on a 2,301 um die,
+SRAM macros and about 25,000 standard cells after layout, on a 2,301 um die,
 and is signed off flat as one level, `idc`.
 
 ![Layout](doc/images/layout.png)
@@ -18,42 +18,40 @@ shows the straps of the north VDD and VSS pads to the core ring.
 
 ## Status
 
-**Release 1.2.** Release 1.2 adds `STATUS[2]` (TRUNCATED) and `IRQ_EN[2]`
-(doc/interface.rst) as a change in metal alone on the layout of release 1.1,
-with 14 of its spare cells and no new cell. `make signoff` on a clean checkout
-of commit 0271cf7 rebuilt 1.1's base with r11's netlist and DEF checksums, ran
-the ECO and gave SIGNOFF PASS on `signoff/idc_1v2.toml` with its `[frozen]`
-table kept (base layers, pins, pin order, outline, ports, clock tree but the two
-flops), 30 checks passed, and `signoff run --release` on the records commit
-29758e8 gave SIGNOFF PASS with 31 ([r12](runs/r12_release_1_2.rst)). The masks that 1.2
-changes are Metal2, Via1, Via2, Metal3, Via3, Metal4 and Via4; every front-end
-layer, Metal1, Metal5 and the top metals are 1.1's (`make gds-xor-1v2`). The
-release notes are in [doc/release.rst](doc/release.rst). Release 1.1 stays
-signed off by `make signoff-1v1` and buildable by the same tree.
+**Release 2.0.** Release 2.0 is a new mask set with 1.2's function, on 1.1's
+die, pad ring, pins, pin order and ports, so it drops into 1.1's package and
+board (sign-off's `[frozen]` against 1.1's rebuilt DEF). It takes back the
+cells that 1.1 spent on hold repair by removing their causes, and puts the
+room into decap where the power virus switches most. The routed DEF holds 336
+hold and delay cells, against 1,391 in release 1.1. `make signoff` on a clean
+checkout of commit 113ead8 rebuilt 1.1 to r11's checksums and gave SIGNOFF PASS with every
+own check passing, and `signoff run --release` ran on the records commit
+([r13](runs/r13_release_2_0.rst)). The release notes are in
+[doc/release.rst](doc/release.rst). Releases 1.1 and 1.2 are rebuilt from
+their release commit (*Releases*, below).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| setup, every mode and corner | not negative, 5% OCV, 3% uncertainty | +0.508 ns (SPI output, func, slow); 1.1: +0.508 | sign-off slack |
-| hold, every mode and corner | not negative | +0.119 ns (FIFO pointer synchronizer, bist, fast); 1.1: +0.119 | sign-off slack |
-| new paths of 1.2 | not negative | setup +6.10 ns or more; hold +0.215 ns or more in every mode at the fast corner | `make timing-paths-1v2` |
+| setup, every mode and corner | at least +0.43 ns (5% of the period), 5% OCV, 3% uncertainty | +0.452 ns (transform, func and bist, slow); 1.1: +0.508 | sign-off slack |
+| hold, every mode and corner | not negative, worst at least +0.10 ns | +0.121 ns (func and shift, fast); 1.1: +0.119 | sign-off slack |
+| hold and delay cells | at most 695 (half of 1.1's 1,391) | 336 | `make hold-classes` |
 | segment time | at most 16,384 core cycles | 10,622 | bench `workload` |
 | workload run | under 50,000 core cycles | 43,761 | bench `workload` |
-| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.137% | sign-off ir, `make ir-check` |
-| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.210% at 1.25x, worst buffer | `make ir-check` |
-| clk_mm insertion from its pad | at most 3.5 ns | 1.25 to 2.10 ns slow, 0.56 to 0.92 ns fast | `make clk-mm-insertion` |
-| core utilization | 52%, fixing the outline | 52.13% functional | `make utilization` |
+| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.106%, VSS 0.074% | sign-off ir, `make ir-check` |
+| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.202% at 1.25x, worst buffer | `make ir-check` |
+| clk_mm insertion from its pad | at most 3.5 ns | 1.25 to 2.03 ns slow, 0.55 to 0.89 ns fast | `make clk-mm-insertion` |
+| core utilization | at most 52% with 1.1's outline | 51.74% (0.26 points below) functional | `make utilization` |
 | die area | at most 5,294,601 um2 | 5,294,601 um2 | sign-off goals |
-| cells | planned 31,000, ceiling 62,000 | 26,285 placed, none added; 14 of 480 spares used | sign-off frozen, `make spares-1v2` |
+| cells | planned 31,000, ceiling 62,000 | 25,501 placed with the pads, 25,021 cells and taps and 480 spares in the core | sign-off size, `make utilization` |
+| decap by tile | ten times the switched capacitance where room allows | 355 of 531 tiles at ten times, none short with room; 2,974 pF | `make decap-tiles` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | passed | sign-off mutants, coverage |
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
-| power in the virus window | reported | 36.86 mW (1.1: 36.85) | sign-off power |
-| base layers against 1.1 | unchanged | no difference on any front-end layer | `make gds-xor-1v2` |
+| power in the virus window | reported | 37.33 mW (1.1: 36.85) | sign-off power |
 
-The figures come from r12, the clean checkout of 0271cf7. The later commits
-add the records, the sign-off figures of `idc-1v2` in `runs/signoff.csv` and
-own-checks-1v2's wait for 1.2's database. Power, IR and the memories' timing
-rest on the SRAMs' abstract views, and their power on typical-only data, so
-those figures are estimates.
+The figures come from r13, the clean checkout of 113ead8; the later commit adds the
+records and the sign-off figures in `runs/signoff.csv`. Power, IR and the
+memories' timing rest on the SRAMs' abstract views, and their power on
+typical-only data, so those figures are estimates.
 
 ### Closed
 
@@ -86,10 +84,9 @@ those figures are estimates.
   (*Spare cells and decap*). They stay off the scan chains. Their names
   (`spare_*`) are set once in `flow/spare_names.tcl`, which the spares stage
   and the checks read.
-* Decap: 2.5 nF between VDD and VSS in releases 1.1 and 1.2, placed before the
-  detailed route with DRC clean; where it sits is in `doc/power.rst` (*Decap*).
-  The flow now places it tile by tile from the virus activity after the clock
-  tree (`make cts-activity`), which no release has used yet.
+* Decap between VDD and VSS, placed before the detailed route with DRC clean:
+  2.5 nF by the static drop map in releases 1.1 and 1.2, 2,974 pF tile by tile
+  in 2.0; where it sits is in `doc/power.rst` (*Decap*).
 * A strap from each of the twelve core supply pads to the core ring; the
   current of each pad before and after is in `doc/power.rst` (*Supply pads*).
 * Timing records of the named register-to-register paths and the `mm_ready`
@@ -106,31 +103,48 @@ those figures are estimates.
   floorplan (with the spares) and placed-database checks
   of CI.
 
-* Release 1.2: the RTL and bench change as `eco/status_truncated.patch` on a
-  copy (`build/eco/source`), the ECO script and its scratch route
-  (`flow/status_truncated.tcl`, `patch_route.tcl`, `patch_splice.py`,
-  `patch_finish.tcl`), the sign-off configuration `signoff/idc_1v2.toml`, and
-  own checks on 1.2 (`make own-checks-1v2`): base checksums, GDS XOR by layer,
-  spares used and left, scan flush with 1.2's chains, four-state check, timed
-  BIST, virus activity, IR maps, clk_mm insertion, pad currents and the named
-  paths with the new ones.
+* Release 1.2's change (`STATUS[2]`, `IRQ_EN[2]`) in `rtl/` and `tb/`; the
+  bench is the locked one. `rtl/idc_sram_1p.v` writes its memory's port list
+  once. `make equivalence-1v2` proves the synthesized netlist equal to 1.2's
+  golden (its release commit with its patch).
+* Release 2.0's hold recovery (`doc/plan.rst`, *Clock tree and hold*): every
+  scene of the last repair reads its corner's extraction, hold repair pads
+  only the ends that miss the margin (a hook of the layout tool in `tools/`),
+  the single-port memories and the SPI launch flop take their clock from taps
+  up the tree, flop pairs join one leaf where there is room, the scan chains are
+  walked again by clock arrival after the tree (`pnr/scan_chains.txt`), and
+  the three repairs' margins come from `make hold-difference`. `make
+  hold-classes` counts the hold cells by the pins they protect, 1.1 against 2.0.
+* Decap by switching current, tile by tile, from the virus run of the netlist
+  after the clock tree (`make cts-activity`), checked on the routed layout by
+  `make decap-tiles`.
+* Releases 1.1 and 1.2 rebuilt from their release commit and compared with
+  their checksums (`make release-1v1-check`, `make release-1v2-check`); the
+  general ECO rules (scratch route and splice, GDS XOR by layer, spares
+  report) stay for 2.0's own metal changes.
 
 ### Open
 
-Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
+Nothing is on the open list (`tb/pending` is empty). Known weaknesses:
 
-* Release 1.2's ECO takes the decoded register accesses of the base netlist by
-  name, with a check of each driver's kind and inputs. Its fill is rerun over
-  the whole die; that it changes only near the changed wires was seen in the
-  XOR, not enforced. Its bench sees the bit's cycle only through `irq` and
-  `SEGS` at the pins, with one strip type, period and seed.
-* A transaction whose `spi_cs_n` falls before the third clk_core edge after
-  `rst_n` is ignored (doc/interface.rst), a rule of 1.1's RTL that the 1.2
-  bench found and that a metal-only release does not change.
-* From 1.1, and not part of a metal-only release: decap is placed by the
-  static drop map, with 0.74 pF and plain fill left at the SB2 hot spot, and
-  1.1's hold ECO inserts about 540 buffers for a 0.13 ns margin.
-
+* Power in the virus window rose from 36.85 to 37.33 mW. The hold cells' share
+  fell from 0.121 to 0.031 mW, but the scan links walked by clock arrival are
+  longer and toggle with their flops' outputs in the functional modes, and
+  the tap buffers and their wires add to the clock tree (doc/release.rst).
+* Worst setup is +0.452 ns against +0.508 ns in 1.1 and the 0.43 ns target,
+  on a transform path in func and bist at the slow corner.
+* The scan walk allows a hop to a flop clocked up to 5 ps later, about a
+  leaf's own spread, and 40 hops went to a later arrival where no flop of the
+  chain was left that met the rule.
+* The two-port output memory keeps delay cells on its read side as in 1.1
+  (111 of the 336 cells), because a tap there would take hold from the
+  output FIFO's pointer synchronizer in `bist`.
+* The last repair's margin (0.126 ns) was set from one build's difference
+  between its extraction and sign-off (+0.026 ns); the release build measured
+  +0.029 ns. Sign-off hold reads +0.121 ns.
+* The SB2 tile with the most power holds only 0.11 pF of decap (ratio 0.1),
+  because the cells at SB2's pins and the channel's blockage fill it; its
+  neighbours hold 2.2 to 3.7 pF. No check measures dynamic supply noise.
 * The three mutant survivors (in `idc_reset_sync`, `idc_bpe` and
   `idc_dwt_col3`) are proved equivalent at the ports under assumptions that
   `tb/README.rst` lists: a reset release is taken at a clock edge, the output
@@ -139,20 +153,14 @@ Nothing is on the open list (`signoff/pending` is empty). Known weaknesses:
 * The scan flush checks one bit per falling-edge tail flop per capture. It runs
   without delays, and no ATPG patterns exist.
 * The timed BIST run scales one extraction by 1.12 and 0.88 for its corners, as
-  sign-off does, and times the memories only at their pins. Its SDF step reads
-  setup about 0.1 ns below sign-off's at the slow corner, because the router's
-  extraction has 3% more wire capacitance and its timer takes the SPI budget
-  from the reference register's early clock arrival (`tb/netlist.mk`).
-* The released layouts' decap follows the slow-corner static drop map of VDD,
-  not the power density, and fails `make decap-tiles`. No check measures
-  dynamic supply noise.
+  sign-off does, and times the memories only at their pins.
+* A transaction whose `spi_cs_n` falls before the third clk_core edge after
+  `rst_n` is ignored (doc/interface.rst), a rule of the RTL since 1.1.
 * The pad currents come from sign-off's wire currents, which have no sense. A
   strap's sense is assumed, so the VSS pads' sum reads a few percent over the
   load.
-* The SPI output's setup rests on its launch flop taking the clock one tree
-  level early, a change by hand after the tree is built.
-* Metal2 fill reaches 35.9% against the 35% minimum, and Metal1 fill also sits
-  over the standard-cell rows, 0.42 um clear of the cells' metal.
+* Metal2 fill reaches about 36% against the 35% minimum, and Metal1 fill also
+  sits over the standard-cell rows, 0.42 um clear of the cells' metal.
 * The hand-off Liberty models leave out the 5% OCV on clock-to-output, which
   the integrator applies with `set_timing_derate`.
 * `tb/idc_tb.sv` keeps its own, fuller SPI task, and the dual-port memory
@@ -164,23 +172,26 @@ Releases 1.1 and 1.2 are rebuilt from commit 5551ba6 by that commit's own make,
 in a worktree and build folder of their own under `build/release/`. The table
 gives each synthesized netlist's SHA-256 and each routed DEF's MD5, which
 `eco/base_1v1.sha256` and `eco/release.md5` hold for the rebuild checks. The
-netlist of 1.2 is the golden of its ECO. It is rebuilt but not compared.
+netlist of 1.2 is the golden of its ECO. It is rebuilt but not compared. 2.0's
+synthesized netlist is byte for byte 1.2's golden netlist, and its routed DEF
+repeated in three builds at four threads (r13).
 
 | Release | Commit | Sign-off configuration | Synthesized netlist (SHA-256) | Routed DEF (MD5) | Rebuild |
 |---|---|---|---|---|---|
 | 1.0 | 87b5d1c | `signoff/idc.toml` at 87b5d1c | | | none, superseded by 1.1 on the same RTL |
 | 1.1 | f3dc8d1 | `signoff/idc.toml` at 5551ba6 | e210bec4644b8aad4724511e7ffd8a0feff079ceeddd1babc798413d0c01babd | ecafecd710e3bb879af24aee4d836689 | `make release-1v1-check` |
 | 1.2 | 5551ba6 | `signoff/idc_1v2.toml` at 5551ba6 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | b82e27a74ca2f5b8fac70274a8c2947a | `make release-1v2-check` |
-| 2.0 | in progress | `signoff/idc.toml` | | | `make gds`, `make signoff` |
+| 2.0 | 113ead8 | `signoff/idc.toml` | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | 99a9befb5683a631dd513019ef0fd4be | `make gds`, `make signoff` |
 
 ## Building and testing
 
 The tests are run by `bash .ci/run` (also `make test`), which installs what it
 needs, runs the model's unit tests, sign-off's lock, design, bench, coverage
-and mutant checks of release 1.2, synthesis, the layout through scan stitching and spares, the
+and mutant checks, synthesis, the layout through scan stitching and spares, the
 placed-database check in every mode and the floorplan and scan check, each
 with its self-test, equivalence of the stitched netlist and its spares with the
-RTL and early sign-off.
+RTL, equivalence of the synthesized netlist with release 1.2's golden and its
+self-test, and early sign-off.
 It ends with a line `ci: N passed, N failed`.
 
 | Command | Result |
@@ -195,11 +206,11 @@ It ends with a line `ci: N passed, N failed`.
 | `make equivalence` | proves the stitched netlist with its spares equal to the RTL |
 | `make equivalence-1v2` | proves the synthesized netlist of `rtl/` equal to release 1.2's RTL (its release commit with its patch) |
 | `make signoff-function`, `make signoff-early` | the sign-off checks that CI runs |
-| `make signoff` | 1.1's base, the ECO of 1.2, the sign-off of 1.2 and `make own-checks-1v2`; fails if either does |
-| `make signoff-1v1` | release 1.1's sign-off and own checks on the base |
-| `make eco-layout`, `make eco-gds` | 1.2's patched database and GDS in `build/eco/` |
-| `make signoff-function-1v2` | sign-off's function checks of 1.2, as CI runs them |
-| `make handoff`, `make handoff-1v1` | the hand-off views of 1.2 (`build/eco/handoff/`) or 1.1 (`build/handoff/`) |
+| `make signoff` | the rebuild of 1.1 (the `[frozen]` start), sign-off of 2.0 and `make own-checks`; fails if any part does |
+| `make handoff` | the hand-off views of 2.0 (`build/handoff/`) |
+| `make release-1v1-check`, `make release-1v2-check` | rebuild releases 1.1 and 1.2 from 5551ba6 and compare their checksums |
+| `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`) |
+| `make hold-difference` | each stage's hold of every endpoint against sign-off's, which sets the repair margins |
 | `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast |
 | `make virus-activity`, `make virus-power` | SAIF of the power-virus window from the routed netlist, and its power |
 | `make cts-activity` | the same window on the clock-tree netlist and the power of each instance, which the route stage places decap by |
