@@ -305,6 +305,19 @@ What failed on the way
   hold cells, because the repair padded ends that met the margin; with the
   tool hook the next build had 308.
 
+Release run
+===========
+
+``signoff run signoff/idc.toml --release`` on the records commit a352739, on
+the same build, compared the figures that this run wrote to
+``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS idc: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``.ci/run``) passed 13 of 13 on clean clones of 113ead8 and a352739.
+
 Hand-off views
 ==============
 

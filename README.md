@@ -25,8 +25,8 @@ cells that 1.1 spent on hold repair by removing their causes, and puts the
 room into decap where the power virus switches most. The routed DEF holds 336
 hold and delay cells, against 1,391 in release 1.1. `make signoff` on a clean
 checkout of commit 113ead8 rebuilt 1.1 to r11's checksums and gave SIGNOFF PASS with every
-own check passing, and `signoff run --release` ran on the records commit
-([r13](runs/r13_release_2_0.rst)). The release notes are in
+own check passing, and `signoff run --release` on the records commit a352739 gave SIGNOFF PASS
+with 31 checks passed ([r13](runs/r13_release_2_0.rst)). The release notes are in
 [doc/release.rst](doc/release.rst). Releases 1.1 and 1.2 are rebuilt from
 their release commit (*Releases*, below).
 
@@ -48,8 +48,9 @@ their release commit (*Releases*, below).
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
 | power in the virus window | reported | 37.33 mW (1.1: 36.85) | sign-off power |
 
-The figures come from r13, the clean checkout of 113ead8; the later commit adds the
-records and the sign-off figures in `runs/signoff.csv`. Power, IR and the
+The figures come from r13, the clean checkout of 113ead8; the later commits add
+the records, the sign-off figures in `runs/signoff.csv`, the result of the
+release run and a note on the layout hook in `tools/README.rst`. Power, IR and the
 memories' timing rest on the SRAMs' abstract views, and their power on
 typical-only data, so those figures are estimates.
 
