@@ -254,7 +254,8 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # the capturing flop is clocked later, the capturing flop moves to the launching flop's
 # leaf, or the other way round, if that leaf has room under the fanout limit of 8 and
 # its driver is within 60 um. Both leaves must hang below the same clock gate.
-proc clock_source {net} {
+# first driver above a net that is not a buffer
+proc driver_past_buffers {net} {
   set driver [net_driver $net]
   while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     set driver [net_driver [[$driver findITerm A] getNet]]
@@ -290,17 +291,14 @@ foreach capture [$block getInsts] {
   if {$data eq "NULL"} {
     continue
   }
-  set launch [net_driver $data]
-  while {$launch ne "NULL" && [string match sg13g2_buf_* [[$launch getMaster] getName]]} {
-    set launch [net_driver [[$launch findITerm A] getNet]]
-  }
+  set launch [driver_past_buffers $data]
   if {$launch eq "NULL" || ![string match sg13g2_sdf* [[$launch getMaster] getName]]} {
     continue
   }
   set capture_leaf [[$capture findITerm CLK] getNet]
   set launch_leaf [[$launch findITerm CLK] getNet]
   if {$capture_leaf eq $launch_leaf || [llength [net_clocks $capture_leaf]] == 0
-      || [clock_source $capture_leaf] ne [clock_source $launch_leaf]} {
+      || [driver_past_buffers $capture_leaf] ne [driver_past_buffers $launch_leaf]} {
     continue
   }
   set paired($capture) 1

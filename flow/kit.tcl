@@ -95,11 +95,16 @@ proc extract_corner_wires {spef_dir} {
   file delete $spef_dir/nominal.spef
   foreach scene [sta::scenes] {
     set name [$scene name]
-    if {![regexp {(^|_)(slow|fast)$} $name -> _ corner]} {
-      error "scene $name has no corner of the extraction"
-    }
-    read_spef -corner $name $spef_dir/$corner.spef
+    read_spef -corner $name $spef_dir/[scene_corner $name].spef
   }
+}
+
+# corner of a scene: slow and fast in func, MODE_slow and MODE_fast in the test modes
+proc scene_corner {name} {
+  if {![regexp {(^|_)(slow|fast)$} $name -> _ corner]} {
+    error "scene $name has no corner of the extraction"
+  }
+  return $corner
 }
 
 # The shift and bist modes beside func, each at both corners, for hold repair

@@ -46,7 +46,7 @@ if {$::env(HOLD_STAGE) eq "final"} {
   write_slacks [endpoint_slacks] $out_dir/final_extraction.txt
   foreach scene [sta::scenes] {
     set name [$scene name]
-    regexp {(slow|fast)$} $name corner
+    set corner [scene_corner $name]
     set spef [glob -nocomplain $::env(SIGNOFF_PARASITICS)/${corner}_*.spef]
     if {[llength $spef] != 1} {
       error "no single sign-off SPEF for $corner in $::env(SIGNOFF_PARASITICS)"
