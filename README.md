@@ -50,7 +50,9 @@ their release commit (*Releases*, below).
 
 The figures come from r13, the clean checkout of 113ead8; the later commits add
 the records, the sign-off figures in `runs/signoff.csv`, the result of the
-release run and a note on the layout hook in `tools/README.rst`. Power, IR and the
+release run, a note on the layout hook in `tools/README.rst`, and 968c827, which
+merges two copies of a buffer walk and of the scene-to-corner rule in the layout
+scripts; a rebuild after it gave the same routed DEF (MD5 99a9befb). Power, IR and the
 memories' timing rest on the SRAMs' abstract views, and their power on
 typical-only data, so those figures are estimates.
 
