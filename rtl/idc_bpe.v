@@ -341,6 +341,7 @@ module idc_bpe #(
   ) u_sram_sig (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .men(sig_read | size_write),
     .wen(size_write),
     .ren(sig_read),

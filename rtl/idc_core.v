@@ -177,6 +177,7 @@ module idc_core (
   idc_spi u_spi (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .spi_cs_n(spi_cs_n),
     .spi_sck(spi_sck),
     .spi_mosi(spi_mosi),
@@ -343,6 +344,7 @@ module idc_core (
   idc_strip_store u_strip_store (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .sb_wr_en(sb_wr_en),
     .sb_wr_buf(sb_wr_buf),
     .sb_wr_addr(sb_wr_addr),
@@ -450,6 +452,7 @@ module idc_core (
   idc_out_fifo u_out_fifo (
     .clk_core(clk_core),
     .rst_outwr_n(rst_outwr_n),
+    .scan_en(scan_en),
     .fifo_wr_en(fifo_wr_en),
     .fifo_wr_data(fifo_wr_data),
     .fifo_full(fifo_full),
@@ -472,6 +475,7 @@ module idc_core (
   idc_mm_if u_mm_if (
     .clk(clk_mm),
     .rst_n(rst_mm_n),
+    .scan_en(scan_en),
     .word_valid(out_valid),
     .word_data(out_data),
     .word_take(out_take),

@@ -270,6 +270,7 @@ module idc_dwt (
   idc_dwt_col3 u_col3 (
     .clk(clk_core),
     .rst_n(rst_pipe_n),
+    .scan_en(scan_en),
     .kill(kill),
     .in_valid(ll2_valid),
     .in_row(ll2_row),
@@ -370,6 +371,7 @@ module idc_dwt (
   ) u_sram_l1 (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .men(l1_en),
     .wen(l1_write),
     .ren(~l1_write),
@@ -394,6 +396,7 @@ module idc_dwt (
   ) u_sram_l2 (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .men(l2_en),
     .wen(l2_write),
     .ren(~l2_write),
@@ -418,6 +421,7 @@ module idc_dwt (
   ) u_sram_l3 (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .men(l3_en),
     .wen(l3_write),
     .ren(~l3_write),

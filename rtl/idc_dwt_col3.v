@@ -3,6 +3,7 @@
 module idc_dwt_col3 (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             kill,
   input             in_valid,
   input             in_row,

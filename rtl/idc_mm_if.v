@@ -4,6 +4,7 @@
 module idc_mm_if (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             word_valid,
   input      [31:0] word_data,
   output            word_take,

@@ -5,6 +5,7 @@
 module idc_out_fifo (
   input         clk_core,
   input         rst_outwr_n,
+  input         scan_en,
   input         fifo_wr_en,
   input  [31:0] fifo_wr_data,
   output reg    fifo_full,
@@ -135,6 +136,7 @@ module idc_out_fifo (
     .wr_data(fifo_wr_data),
     .clk_rd(clk_out_rd),
     .rst_rd_n(rst_out_ram_n),
+    .scan_en(scan_en),
     .rd_en(read),
     .rd_addr(rd_bin[8:0]),
     .rd_data(ram_data),

@@ -5,6 +5,7 @@
 module idc_spi (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             spi_cs_n,
   input             spi_sck,
   input             spi_mosi,

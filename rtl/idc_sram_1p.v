@@ -6,6 +6,7 @@ module idc_sram_1p #(
 ) (
   input                  clk,
   input                  rst_n,
+  input                  scan_en,
   input                  men,
   input                  wen,
   input                  ren,

@@ -6,6 +6,7 @@ module idc_sram_2p (
   input      [31:0] wr_data,
   input             clk_rd,
   input             rst_rd_n,
+  input             scan_en,
   input             rd_en,
   input      [8:0]  rd_addr,
   output reg [31:0] rd_data,

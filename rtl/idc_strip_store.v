@@ -5,6 +5,7 @@
 module idc_strip_store (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          sb_wr_en,
   input          sb_wr_buf,
   input  [8:0]   sb_wr_addr,
@@ -65,6 +66,7 @@ module idc_strip_store (
   ) u_sram_sb0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(macro_men[0]),
     .wen(macro_wen[0]),
     .ren(read_hit[0]),
@@ -89,6 +91,7 @@ module idc_strip_store (
   ) u_sram_sb1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(macro_men[1]),
     .wen(macro_wen[1]),
     .ren(read_hit[1]),
@@ -113,6 +116,7 @@ module idc_strip_store (
   ) u_sram_sb2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(macro_men[2]),
     .wen(macro_wen[2]),
     .ren(read_hit[2]),
@@ -137,6 +141,7 @@ module idc_strip_store (
   ) u_sram_sb3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(macro_men[3]),
     .wen(macro_wen[3]),
     .ren(read_hit[3]),
