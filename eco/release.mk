@@ -1,4 +1,4 @@
-# Rebuilds of releases 1.1 and 1.2 from 1.2's release commit
+# Rebuilds of releases 1.1 and 1.2 from 1.2's release commit, and of release 2.0 from its own
 
 # Both releases are built by that commit's own make in a worktree of it, with a build
 # folder of their own, so that no stage stamp is shared with this tree's build. THREADS
@@ -75,3 +75,42 @@ release-1v2-check-selftest: release-1v2
 	@grep -qx 'eco/pnr/final.def: FAILED' $(RELEASE_SELFTEST)/1v2.log \
 	  || { echo 'release-1v2-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
 	@echo 'release-1v2-check-selftest: PASS, the moved cell was caught'
+
+# release 2.0
+# Its routed DEF is the start of [frozen] for this tree. It is built by its release commit's
+# own make in a worktree and build folder of its own, at THREADS=4 as recorded.
+RELEASE_2V0_COMMIT := a35273920dcadba65efe34bfdf540cbf030e4c10
+RELEASE_2V0 := $(abspath $(BUILD))/release20
+RELEASE_2V0_SOURCE := $(RELEASE_2V0)/source
+RELEASE_2V0_BUILD := $(RELEASE_2V0)/build
+RELEASE_2V0_SUMS := $(CURDIR)/eco/release_2v0.md5
+
+.PHONY: release-2v0-source release-2v0 release-2v0-check release-2v0-check-selftest
+
+release-2v0-source:
+	@if [ ! -e $(RELEASE_2V0_SOURCE)/.git ]; then \
+	  git worktree prune && git worktree add --detach $(RELEASE_2V0_SOURCE) $(RELEASE_2V0_COMMIT) > /dev/null \
+	    || { echo 'release-2v0-source: FAIL, no worktree of $(RELEASE_2V0_COMMIT)'; exit 1; }; \
+	fi
+	@[ "$$(git -C $(RELEASE_2V0_SOURCE) rev-parse HEAD)" = $(RELEASE_2V0_COMMIT) ] \
+	  || { echo 'release-2v0-source: FAIL, $(RELEASE_2V0_SOURCE) is not at $(RELEASE_2V0_COMMIT)'; exit 1; }
+	@[ -z "$$(git -C $(RELEASE_2V0_SOURCE) status --porcelain)" ] \
+	  || { echo 'release-2v0-source: FAIL, $(RELEASE_2V0_SOURCE) has changes'; git -C $(RELEASE_2V0_SOURCE) status --short; exit 1; }
+
+release-2v0: release-2v0-source
+	@$(MAKE) -C $(RELEASE_2V0_SOURCE) --no-print-directory BUILD=$(RELEASE_2V0_BUILD) THREADS=4 synth finish
+
+release_2v0_compare = grep -E '^[0-9a-f]{32}  pnr/final.def$$' $(RELEASE_2V0_SUMS) | (cd $(1) && md5sum --check --strict -)
+
+release-2v0-check: release-2v0
+	@$(call release_2v0_compare,$(RELEASE_2V0_BUILD))
+
+release-2v0-check-selftest: release-2v0
+	@mkdir -p $(RELEASE_SELFTEST)/2v0/pnr
+	@$(move_placement) $(RELEASE_2V0_BUILD)/pnr/final.def > $(RELEASE_SELFTEST)/2v0/pnr/final.def
+	@if ( $(call release_2v0_compare,$(RELEASE_SELFTEST)/2v0) ) > $(RELEASE_SELFTEST)/2v0.log 2>&1; then \
+	  echo 'release-2v0-check-selftest: FAIL, a moved cell passed'; exit 1; fi
+	@cat $(RELEASE_SELFTEST)/2v0.log
+	@grep -qx 'pnr/final.def: FAILED' $(RELEASE_SELFTEST)/2v0.log \
+	  || { echo 'release-2v0-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
+	@echo 'release-2v0-check-selftest: PASS, the moved cell was caught'

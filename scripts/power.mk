@@ -89,3 +89,18 @@ $(PNR)/cts_power.tsv: $(PNR)/cts.v $(PNR)/cts.def scripts/virus_power.tcl script
 	  || { rm -f $@.new; echo 'cts-activity: FAIL, see $(CTS_POWER)/power.log'; exit 1; }
 	@mv $@.new $@
 	@echo 'cts-activity: PASS, $@'
+
+# Clock-gating budget by register group, from release 2.0's tree-stage virus power table
+# (make release-2v0 builds it). The table is kept in runs/ beside the record that used it.
+GATING_BUDGET_SOURCE = $(RELEASE_2V0_BUILD)
+
+.PHONY: gating-budget
+gating-budget:
+	@for file in pnr/cts.v pnr/cts_power.tsv power/cts/virus_nets.saif; do \
+	  [ -e $(GATING_BUDGET_SOURCE)/$$file ] || { echo "gating-budget: FAIL, no $(GATING_BUDGET_SOURCE)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(POWER)
+	@$(PYTHON) scripts/gating_budget.py --netlist $(GATING_BUDGET_SOURCE)/pnr/cts.v \
+	  --power $(GATING_BUDGET_SOURCE)/pnr/cts_power.tsv --saif $(GATING_BUDGET_SOURCE)/power/cts/virus_nets.saif \
+	  --out $(POWER)/gating_budget.tsv --gates $(POWER)/gating_groups.txt
+	@echo 'gating-budget: $(POWER)/gating_budget.tsv'
