@@ -531,5 +531,9 @@ report_tns -min
 report_clock_latency
 report_design_area
 
+# clock gates
+source [file join [file dirname [info script]] gating_report.tcl]
+gating_report $::env(PNR_DIR)/cts_gating.rpt {slow shift_slow bist_slow} 3000
+
 write_db $::env(PNR_DIR)/cts.odb
 write_def $::env(PNR_DIR)/cts.def

@@ -19,7 +19,7 @@ place_inputs = flow/place.tcl flow/kit.tcl flow/memories.tcl $(PNR)/pdn.odb \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 stitch_inputs = flow/stitch.tcl flow/scan_chains.tcl flow/kit.tcl $(PNR)/place.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 spares_inputs = flow/spares.tcl flow/spare_names.tcl flow/kit.tcl flow/memories.tcl $(PNR)/stitch.odb
-cts_inputs = flow/cts.tcl flow/scan_chains.tcl flow/kit.tcl $(LAYOUT_HOOKS) $(PNR)/spares.odb $(PNR)/chains.txt $(sort $(PNR_SDC) $(PNR_SDC_FILES))
+cts_inputs = flow/cts.tcl flow/scan_chains.tcl flow/gating_report.tcl flow/kit.tcl $(LAYOUT_HOOKS) $(PNR)/spares.odb $(PNR)/chains.txt $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 route_inputs = flow/route.tcl flow/decap.tcl flow/decap_settings.tcl flow/kit.tcl $(LAYOUT_HOOKS) $(PNR)/cts.odb $(PNR)/cts_power.tsv \
   $(sort $(PNR_SDC) $(PNR_SDC_FILES))
 eco_inputs = flow/eco.tcl flow/kit.tcl $(LAYOUT_HOOKS) $(PNR)/route.odb $(sort $(PNR_SDC) $(PNR_SDC_FILES))
