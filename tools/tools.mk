@@ -50,7 +50,9 @@ $(BUILD)/pnr/%.v: $(BUILD)/pnr/%.odb
 	@$(PNR_RUN) $(BUILD)/pnr/$*_netlist.tcl > $(BUILD)/pnr/$*_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/pnr/$*_netlist.log; exit 1; }
 
-# The job in folder $(1) proves netlist $(3) equal to the RTL files $(2).
+# The job in folder $(1) proves netlist $(3) equal to the RTL files $(2). With $(4) set to
+# as_enables, a library clock gate of the netlist may stand for an enable of the golden;
+# else gates are compared as cells.
 define eq_job
 	@rm -rf $(1)
 	@mkdir -p $(1)/in
@@ -61,6 +63,7 @@ define eq_job
 	@cp -r $(SYNTH)/stages $(1)/in/stages
 	@golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && golden_x=dont_care; \
 	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@CLOCK_GATES@|$(if $(4),$(4),as_cells)|" \
 	  tools/eqcheck.yaml > $(1)/job.yaml
 endef
 
@@ -76,7 +79,7 @@ equivalence: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_
 EQ_1V2_DIR = $(BUILD)/eqcheck_1v2
 
 equivalence-1v2: $(SYNTH)/idc_chip.v $(GOLDEN_1V2)/patched tools/eqcheck.yaml tools/eqcheck_pads.lib
-	$(call eq_job,$(EQ_1V2_DIR),$(GOLDEN_1V2)/rtl/*.v,$(SYNTH)/idc_chip.v)
+	$(call eq_job,$(EQ_1V2_DIR),$(GOLDEN_1V2)/rtl/*.v,$(SYNTH)/idc_chip.v,as_enables)
 	@echo 'equivalence: $(SYNTH)/idc_chip.v against release 1.2 ($(RELEASE_1V2_COMMIT) with its patch)'
 	@$(call eq_run,$(EQ_1V2_DIR)); status=$$?; \
 	  grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
@@ -92,7 +95,7 @@ equivalence-1v2-selftest: $(SYNTH)/idc_chip.v $(GOLDEN_1V2)/patched tools/eqchec
 	@sed -i "s/limit <= 16'h2000;/limit <= 16'h2001;/" $(EQ_1V2_SELFTEST)/golden/idc_regs.v
 	@[ $$(diff $(GOLDEN_1V2)/rtl/idc_regs.v $(EQ_1V2_SELFTEST)/golden/idc_regs.v | grep -c '^>') -eq 1 ] \
 	  || { echo 'equivalence-1v2-selftest: FAIL, the reset value of LIMIT was not changed once'; exit 1; }
-	$(call eq_job,$(EQ_1V2_SELFTEST)/job,$(EQ_1V2_SELFTEST)/golden/*.v,$(SYNTH)/idc_chip.v)
+	$(call eq_job,$(EQ_1V2_SELFTEST)/job,$(EQ_1V2_SELFTEST)/golden/*.v,$(SYNTH)/idc_chip.v,as_enables)
 	@$(call eq_run,$(EQ_1V2_SELFTEST)/job); status=$$?; \
 	  grep -E 'Verdict|Found difference' eqcheck.out || tail -20 eqcheck.out; \
 	  [ $$status -eq 1 ] || { echo "equivalence-1v2-selftest: FAIL, exit $$status on a golden with LIMIT reset to 0x2001"; exit 1; }
