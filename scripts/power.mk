@@ -102,5 +102,13 @@ gating-budget:
 	@mkdir -p $(POWER)
 	@$(PYTHON) scripts/gating_budget.py --netlist $(GATING_BUDGET_SOURCE)/pnr/cts.v \
 	  --power $(GATING_BUDGET_SOURCE)/pnr/cts_power.tsv --saif $(GATING_BUDGET_SOURCE)/power/cts/virus_nets.saif \
-	  --out $(POWER)/gating_budget.tsv --gates $(POWER)/gating_groups.txt
+	  --out $(POWER)/gating_budget.tsv --gates $(POWER)/gating_groups.txt --units $(POWER)/gating_units_2v0.tsv
 	@echo 'gating-budget: $(POWER)/gating_budget.tsv'
+
+# The same table on this tree's layout after the tree stage, with the coverage by unit,
+# to set the budget against the measured power group by group.
+.PHONY: gating-measured
+gating-measured: $(PNR)/cts_power.tsv
+	@$(PYTHON) scripts/gating_budget.py --netlist $(PNR)/cts.v --power $(PNR)/cts_power.tsv \
+	  --saif $(CTS_POWER)/virus_nets.saif --out $(POWER)/gating_measured.tsv --units $(POWER)/gating_units.tsv
+	@echo 'gating-measured: $(POWER)/gating_measured.tsv, $(POWER)/gating_units.tsv'
