@@ -354,11 +354,10 @@ estimate_parasitics -placement
 # The chains were stitched by placement before the tree existed, so a hop could run
 # from a flop to one that is clocked later, with up to the skew bound against its
 # hold. Each chain keeps its flops, its clock and its falling tail, and is walked
-# again from its latest clock arrival: every hop goes to the nearest flop of the same
-# leaf or one clocked no later, within 5 ps, which is about the spread inside a leaf
-# (95% of leaves within 2.7 ps). The rising tail is the earliest flop that can end
-# the chain, but for the SPI output's launch flop, whose load is on the port budget.
-set arrival_tolerance 0.005
+# again from the flop nearest its scan input pad. Every hop goes to the nearest flop
+# whose link holds by the tree stage's margin in shift at the fast corner, whether it
+# is clocked earlier or later. The rising tail is the earliest flop that can end the
+# chain, but for the SPI output's launch flop, whose load is on the port budget.
 set chain_file [open $::env(PNR_DIR)/chains.txt]
 set chain_lines [split [string trim [read $chain_file]] "\n"]
 close $chain_file
@@ -388,7 +387,6 @@ proc clock_arrival {flop} {
   return [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]
 }
 
-
 proc by_arrival {flops} {
   global arrival
   return [lmap entry [lsort -real -index 1 [lmap flop $flops {list $flop $arrival($flop)}]] {
@@ -396,56 +394,280 @@ proc by_arrival {flops} {
   }]
 }
 
-proc walk_chain {members tail} {
-  global arrival leaf arrival_tolerance
-  set left {}
-  foreach flop $members {
-    if {$flop ne $tail} {
-      lappend left $flop
+# hold of a link in shift at fast
+# Pin properties give the worst over all scenes, so the figures are read from the timer's
+# paths of scene shift_fast. A link from A to B holds by A's early arrival at Q less B's
+# required time at SCD, plus the clock pessimism that the two clock paths share. The
+# required time is taken without the pessimism of the stitched link, and the shared part
+# is the late less the early arrival at the last output pin that both clock paths pass,
+# as the timer takes it. The new link's wire is left out, which is conservative, because
+# it only delays the data.
+set link_scene shift_fast
+
+# early or late arrivals by the rising clock edge, by transition
+proc scene_arrivals {pin min_max} {
+  global link_scene
+  set arrivals {}
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $min_max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        # a tag reads: index, scene, transition with min or max, clock, clock edge
+        set tag [$path tag]
+        if {[lindex $tag 1] ne $link_scene || [lindex $tag 4] ne "^"} {
+          continue
+        }
+        set time [expr {[$path arrival] * 1e9}]
+        if {[dict exists $arrivals $edge]} {
+          set time [expr {$min_max eq "min" ? min($time, [dict get $arrivals $edge])
+            : max($time, [dict get $arrivals $edge])}]
+        }
+        dict set arrivals $edge $time
+      }
+      $paths finish
     }
   }
-  set current [lindex [by_arrival $left] end]
-  set order [list $current]
-  set left [lsearch -all -inline -not -exact $left $current]
-  set uphill 0
-  while {[llength $left] > 0} {
-    set best NULL
-    set best_distance 0
-    set latest NULL
-    foreach flop $left {
-      if {$latest eq "NULL" || $arrival($flop) > $arrival($latest)} {
-        set latest $flop
-      }
-      if {$leaf($flop) ne $leaf($current)
-          && $arrival($flop) > $arrival($current) + $arrival_tolerance} {
-        continue
-      }
-      set gap [distance $current $flop]
-      if {$best eq "NULL" || $gap < $best_distance} {
-        set best $flop
-        set best_distance $gap
-      }
-    }
-    if {$best eq "NULL"} {
-      set best $latest
-      incr uphill
-    }
-    lappend order $best
-    set left [lsearch -all -inline -not -exact $left $best]
-    set current $best
-  }
-  return [list [concat $order [list $tail]] $uphill]
+  return $arrivals
 }
+
+proc clock_credit {pin} {
+  set early [scene_arrivals $pin min]
+  set late [scene_arrivals $pin max]
+  set credit ""
+  dict for {edge time} $early {
+    if {[dict exists $late $edge]} {
+      set spread [expr {[dict get $late $edge] - $time}]
+      set credit [expr {$credit eq "" ? $spread : min($credit, $spread)}]
+    }
+  }
+  return [expr {$credit eq "" ? 0.0 : $credit}]
+}
+
 foreach index [lsort -integer [array names chain_flops]] {
   foreach flop $chain_flops($index) {
     set name [$flop getName]
     set arrival($flop) [clock_arrival $flop]
     set leaf($flop) [[[$flop findITerm CLK] getNet] getName]
+    lassign [$flop getLocation] flop_x($flop) flop_y($flop)
+    set q_arrival($flop) [scene_arrivals [get_pins $name/Q] min]
+    set scd_required($flop) {}
+    set clock_nodes($flop) {}
+    set on_clock_path($flop) {}
+    foreach end [find_timing_paths -to [get_pins $name/SCD] -path_delay min -scenes $link_scene \
+        -endpoint_path_count 2] {
+      set edge [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
+      dict set scd_required($flop) $edge [expr {([$end data_required_time] - [$end crpr]) * 1e9}]
+      if {[llength $clock_nodes($flop)] > 0} {
+        continue
+      }
+      foreach pin [[$end target_clk_path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set node [get_full_name $pin]
+        if {![info exists credit($node)]} {
+          set credit($node) [clock_credit $pin]
+        }
+        lappend clock_nodes($flop) $node
+        dict set on_clock_path($flop) $node 1
+      }
+    }
+    if {[dict size $scd_required($flop)] != 2} {
+      error "$name/SCD has no hold check of both edges in $link_scene"
+    }
   }
 }
 
+proc link_slack {from to} {
+  global q_arrival scd_required clock_nodes on_clock_path credit
+  set shared 0.0
+  foreach node $clock_nodes($from) {
+    if {[dict exists $on_clock_path($to) $node]} {
+      set shared $credit($node)
+      break
+    }
+  }
+  set slack 1e3
+  dict for {edge required} $scd_required($to) {
+    set slack [expr {min($slack, [dict get $q_arrival($from) $edge] - $required)}]
+  }
+  return [expr {$slack + $shared}]
+}
+
+proc hop_length {first second} {
+  global flop_x flop_y
+  return [expr {abs($flop_x($first) - $flop_x($second)) + abs($flop_y($first) - $flop_y($second))}]
+}
+
+# Where the nearest flop that holds lies beyond reach (100 um), the hop takes the flop
+# within reach whose link has the most slack and leaves its deficit to hold repair,
+# because a hold cell costs far less wire than a long hop. Only with no flop left within
+# reach does the walk go further, to the nearest flop that holds or else to the one with
+# the most slack.
+set scan_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+
+proc walk_chain {members head tail} {
+  global cts_hold_margin scan_reach
+  set left {}
+  foreach flop $members {
+    if {$flop ne $tail && $flop ne $head} {
+      lappend left $flop
+    }
+  }
+  set current $head
+  set order [list $head]
+  while {[llength $left] > 0} {
+    set by_gap [lsort -integer -index 1 [lmap flop $left {list $flop [hop_length $current $flop]}]]
+    set best NULL
+    set best_gap 0
+    foreach entry $by_gap {
+      lassign $entry flop best_gap
+      if {[link_slack $current $flop] >= $cts_hold_margin} {
+        set best $flop
+        break
+      }
+    }
+    if {$best eq "NULL" || $best_gap > $scan_reach} {
+      set near NULL
+      set near_slack 0
+      foreach entry $by_gap {
+        lassign $entry flop flop_gap
+        if {$flop_gap > $scan_reach} {
+          break
+        }
+        set slack [link_slack $current $flop]
+        if {$near eq "NULL" || $slack > $near_slack} {
+          set near $flop
+          set near_slack $slack
+        }
+      }
+      if {$near ne "NULL"} {
+        set best $near
+      } elseif {$best eq "NULL"} {
+        foreach flop $left {
+          set slack [link_slack $current $flop]
+          if {$best eq "NULL" || $slack > $near_slack} {
+            set best $flop
+            set near_slack $slack
+          }
+        }
+      }
+    }
+    lappend order $best
+    set left [lsearch -all -inline -not -exact $left $best]
+    set current $best
+  }
+  return [concat $order [list $tail]]
+}
+
+# runs moved
+# The walk leaves stragglers that it reaches at last by long hops. A run of one to three
+# flops moves, either way round, next to one of the eight flops nearest either of its
+# ends, where that shortens the chain and every new link holds by the margin.
+proc holds {from to} {
+  global falling cts_hold_margin
+  return [expr {$falling([$to getName]) || [link_slack $from $to] >= $cts_hold_margin}]
+}
+
+proc shorten_chain {order} {
+  foreach flop $order {
+    set by_gap [lsort -integer -index 1 [lmap other $order {
+      if {$other eq $flop} continue
+      list $other [hop_length $flop $other]
+    }]]
+    set near($flop) [lmap entry [lrange $by_gap 0 7] {lindex $entry 0}]
+  }
+  set last [expr {[llength $order] - 1}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach length {1 2 3} {
+      set first 1
+      while {$first + $length <= $last} {
+        set position 0
+        foreach flop $order {
+          set index($flop) $position
+          incr position
+        }
+        set end [expr {$first + $length - 1}]
+        set run [lrange $order $first $end]
+        set before [lindex $order [expr {$first - 1}]]
+        set after [lindex $order [expr {$end + 1}]]
+        set saved [expr {[hop_length $before [lindex $run 0]]
+          + [hop_length [lindex $run end] $after] - [hop_length $before $after]}]
+        set best ""
+        set best_gain 0
+        if {$saved > 0 && [holds $before $after]} {
+          foreach tip [lsort -unique [list [lindex $run 0] [lindex $run end]]] {
+            foreach other $near($tip) {
+              foreach left [list [expr {$index($other) - 1}] $index($other)] {
+                if {$left < 0 || $left >= $last || ($left >= $first - 1 && $left <= $end)} {
+                  continue
+                }
+                set a [lindex $order $left]
+                set b [lindex $order [expr {$left + 1}]]
+                foreach way [list $run [lreverse $run]] {
+                  set gain [expr {$saved - [hop_length $a [lindex $way 0]]
+                    - [hop_length [lindex $way end] $b] + [hop_length $a $b]}]
+                  if {$gain <= $best_gain || ![holds $a [lindex $way 0]]
+                      || ![holds [lindex $way end] $b]} {
+                    continue
+                  }
+                  if {$way ne $run && $length > 1} {
+                    set inner 1
+                    foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+                      if {![holds $from $to]} {
+                        set inner 0
+                        break
+                      }
+                    }
+                    if {!$inner} {
+                      continue
+                    }
+                  }
+                  set best [list $a $way]
+                  set best_gain $gain
+                }
+              }
+            }
+          }
+        }
+        if {$best eq ""} {
+          incr first
+          continue
+        }
+        lassign $best a way
+        set order [lreplace $order $first $end]
+        set order [linsert $order [expr {[lsearch -exact $order $a] + 1}] {*}$way]
+        set moved 1
+      }
+    }
+  }
+  return $order
+}
+
+# scan input pads
+proc pad_location {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm p2c]
+      lassign [$output getAvgXY] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+  }
+  error "no pad on port $port"
+}
+
 set chain_record [open $::env(PNR_DIR)/scan_chains.txt w]
-set total_uphill 0
+# A hop counts as later when it goes to another leaf clocked over 5 ps later, about the
+# spread inside a leaf.
+set arrival_tolerance 0.005
+set long_hop [expr {200 * [$block getDbUnitsPerMicron]}]
+set totals {flops 0 later 0 short 0 long 0 length 0}
 foreach index [lsort -integer [array names chain_flops]] {
   set members $chain_flops($index)
   set tail [lindex $members end]
@@ -461,8 +683,36 @@ foreach index [lsort -integer [array names chain_flops]] {
       error "chain $index: no flop can end it"
     }
   }
-  lassign [walk_chain $members $tail] order uphill
-  incr total_uphill $uphill
+  lassign [pad_location [lindex [lindex $chain_heads $index] 5]] pad_x pad_y
+  set head NULL
+  set head_gap 0
+  foreach flop $members {
+    set pad_gap [expr {abs($flop_x($flop) - $pad_x) + abs($flop_y($flop) - $pad_y)}]
+    if {$flop ne $tail && ($head eq "NULL" || $pad_gap < $head_gap)} {
+      set head $flop
+      set head_gap $pad_gap
+    }
+  }
+  set order [shorten_chain [walk_chain $members $head $tail]]
+
+  # hops to a later arrival, under the hold margin and over 200 um, and link length
+  set figures [list flops [llength $order] later 0 short 0 long 0 length 0]
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {$leaf($to) ne $leaf($from) && $arrival($to) > $arrival($from) + $arrival_tolerance} {
+      dict incr figures later
+    }
+    if {!$falling([$to getName]) && [link_slack $from $to] < $cts_hold_margin} {
+      dict incr figures short
+    }
+    set hop [hop_length $from $to]
+    if {$hop > $long_hop} {
+      dict incr figures long
+    }
+    dict incr figures length $hop
+  }
+  dict for {key value} $figures {
+    dict incr totals $key $value
+  }
 
   # new links
   # Buffers that the stitching put on the old links lose their loads and go.
@@ -488,8 +738,10 @@ foreach index [lsort -integer [array names chain_flops]] {
   lassign [[lindex $order 0] getLocation] x y
   $gate setLocation $x $y
 
-  puts "chain $index: [llength $order] flops, head [[lindex $order 0] getName],\
-    tail [[lindex $order end] getName], $uphill hops to a later arrival"
+  puts "chain $index: [dict get $figures flops] flops, head [[lindex $order 0] getName],\
+    tail [[lindex $order end] getName], [dict get $figures later] hops to a later arrival,\
+    [dict get $figures short] under the hold margin, [dict get $figures long] over 200 um,\
+    links [format %.1f [expr {[dict get $figures length] / 1e3 / [$block getDbUnitsPerMicron]}]] mm"
   puts $chain_record [lindex $chain_heads $index]
   set position 0
   foreach flop $order {
@@ -499,13 +751,29 @@ foreach index [lsort -integer [array names chain_flops]] {
   }
 }
 close $chain_record
-puts "scan order: $total_uphill hops to a later arrival"
+puts "scan order: [dict get $totals flops] flops, [dict get $totals later] hops to a later arrival,\
+  [dict get $totals short] under the hold margin, [dict get $totals long] over 200 um,\
+  links [format %.1f [expr {[dict get $totals length] / 1e3 / [$block getDbUnitsPerMicron]}]] mm"
 
 # The new links are wired by repair like any other net.
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+
+# The timer's own count of the new links under the margin, against the walk's estimate
+set scan_data_pins {}
+foreach index [array names chain_flops] {
+  foreach flop $chain_flops($index) {
+    if {!$falling([$flop getName])} {
+      lappend scan_data_pins [get_pins [$flop getName]/SCD]
+    }
+  }
+}
+set short_links [find_timing_paths -to $scan_data_pins -path_delay min -scenes $link_scene \
+  -slack_max $cts_hold_margin -group_path_count [llength $scan_data_pins] -endpoint_path_count 1]
+puts "scan links under the hold margin in $link_scene: [dict get $totals short] by the walk,\
+  [llength $short_links] by the timer"
 
 # timing repair
 # Setup keeps 0.4 ns in hand, because the placement estimate reads about 0.3 ns better
