@@ -107,80 +107,117 @@ module idc_bpe #(
   reg [3:0]  tag2_plane;
 
   wire drain_busy = sb_rd_en | tag1_valid | tag2_valid | size_busy;
+  wire drained = (state == S_DRAIN) & ~drain_busy;
+  wire counting = (state == S_COUNT);
+  wire priming = (state == S_PRIME);
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  // Segment state
+  wire state_load = seg_end | ((state == S_IDLE) & seg_valid) | ((state == S_SIZE) & plane_end) | drained |
+                    counting | priming | code_final;
+  wire state_clock;
+
+  idc_clock_gate u_state_gate (
+    .clk(clk_core),
+    .enable(state_load),
+    .scan_en(scan_en),
+    .gclk(state_clock)
+  );
+
+  // The clock stops in S_END until seg_end, and in S_CODE it only runs on code_final.
+  always @(posedge state_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       state <= S_IDLE;
-      trunc_latched <= 1'b0;
-      limit_latched <= 16'd0;
     end else if (seg_end) begin
       state <= S_IDLE;
     end else begin
       case (state)
-        S_IDLE: begin
-          if (seg_valid)
-            state <= S_SIZE;
-        end
-        S_SIZE: begin
-          if (plane_end)
-            state <= S_DRAIN;
-        end
-        S_DRAIN: begin
-          if (!drain_busy) begin
-            trunc_latched <= ctrl_trunc;
-            limit_latched <= ctrl_limit;
-            state <= S_COUNT;
-          end
-        end
-        S_COUNT: begin
-          if (header_depth == 4'd0)
-            state <= S_END;
-          else
-            state <= S_PRIME;
-        end
+        S_IDLE: state <= S_SIZE;
+        S_SIZE: state <= S_DRAIN;
+        S_DRAIN: state <= S_COUNT;
+        S_COUNT: state <= (header_depth == 4'd0) ? S_END : S_PRIME;
         S_PRIME: state <= S_CODE;
-        S_CODE: begin
-          if (code_final)
-            state <= S_END;
-        end
-        default: state <= state;
+        default: state <= S_END;
       endcase
     end
   end
 
+  // Truncation settings, sampled once the sizing pass has drained
+  wire limit_clock;
+
+  idc_clock_gate u_limit_gate (
+    .clk(clk_core),
+    .enable(drained & ~seg_end),
+    .scan_en(scan_en),
+    .gclk(limit_clock)
+  );
+
+  always @(posedge limit_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      trunc_latched <= 1'b0;
+      limit_latched <= 16'd0;
+    end else begin
+      trunc_latched <= ctrl_trunc;
+      limit_latched <= ctrl_limit;
+    end
+  end
+
+  // Read issue
   always @(posedge clk_core or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       sb_rd_en <= 1'b0;
-      sb_rd_buf <= 1'b0;
       sb_rd_addr <= 9'd0;
-      read_code <= 1'b0;
-      read_last <= 1'b0;
-      read_final <= 1'b0;
-      read_plane <= 4'd0;
       next_addr <= 9'd0;
-      next_plane <= 4'd0;
     end else begin
       sb_rd_en <= issue & ~seg_end;
-      if (take)
-        sb_rd_buf <= seg_buf;
-      if (issue) begin
+      if (issue)
         sb_rd_addr <= next_addr;
-        read_code <= issue_code;
-        read_last <= code_final;
-        read_final <= code_final | size_final;
-        read_plane <= next_plane;
-      end
 
       if (take)
         next_addr <= 9'd0;
       else if (issue)
         next_addr <= next_addr + 9'd1;
-
-      if (state == S_COUNT)
-        next_plane <= header_depth - 4'd1;
-      else if (issue_code & plane_end)
-        next_plane <= next_plane - 4'd1;
     end
+  end
+
+  wire read_clock;
+
+  idc_clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gclk(read_clock)
+  );
+
+  always @(posedge read_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      read_code <= 1'b0;
+      read_last <= 1'b0;
+      read_final <= 1'b0;
+      read_plane <= 4'd0;
+    end else begin
+      read_code <= issue_code;
+      read_last <= code_final;
+      read_final <= code_final | size_final;
+      read_plane <= next_plane;
+    end
+  end
+
+  wire plane_clock;
+
+  idc_clock_gate u_plane_gate (
+    .clk(clk_core),
+    .enable(counting | (issue_code & plane_end)),
+    .scan_en(scan_en),
+    .gclk(plane_clock)
+  );
+
+  always @(posedge plane_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      next_plane <= 4'd0;
+    else if (counting)
+      next_plane <= header_depth - 4'd1;
+    else
+      next_plane <= next_plane - 4'd1;
   end
 
   always @(posedge clk_core or negedge rst_pipe_n) begin
@@ -210,12 +247,21 @@ module idc_bpe #(
   end
 
   // Buffer ownership ends once the last read is sampled
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  wire buffer_clock;
+
+  idc_clock_gate u_buffer_gate (
+    .clk(clk_core),
+    .enable(take | (sb_rd_en & read_final) | seg_end),
+    .scan_en(scan_en),
+    .gclk(buffer_clock)
+  );
+
+  always @(posedge buffer_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n)
       buf_busy <= 2'b00;
     else if (take)
       buf_busy <= seg_buf ? 2'b10 : 2'b01;
-    else if ((sb_rd_en & read_final) | seg_end)
+    else
       buf_busy <= 2'b00;
   end
 
@@ -230,41 +276,72 @@ module idc_bpe #(
       credits <= credits + {3'd0, issue_code} - {3'd0, code_pop};
   end
 
-  // Header
-  wire [15:0] coded = {2'b00, size_bits[16:3]} + {15'd0, |size_bits[2:0]};
-  wire        cut = trunc_latched & (coded > limit_latched);
+  // Segment fields, taken with the segment
+  wire take_clock;
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  idc_clock_gate u_take_gate (
+    .clk(clk_core),
+    .enable(take),
+    .scan_en(scan_en),
+    .gclk(take_clock)
+  );
+
+  always @(posedge take_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
-      header_valid <= 1'b0;
+      sb_rd_buf <= 1'b0;
       header_frame <= 8'd0;
       header_strip <= 6'd0;
       header_first <= 1'b0;
       header_last <= 1'b0;
       header_skip <= 1'b0;
       header_depth <= 4'd0;
+    end else begin
+      sb_rd_buf <= seg_buf;
+      header_frame <= seg_frame;
+      header_strip <= seg_strip;
+      header_first <= seg_first;
+      header_last <= seg_last;
+      header_skip <= seg_skip;
+      header_depth <= seg_depth;
+    end
+  end
+
+  // Header count
+  wire [15:0] coded = {2'b00, size_bits[16:3]} + {15'd0, |size_bits[2:0]};
+  wire        cut = trunc_latched & (coded > limit_latched);
+  wire        count_clock;
+
+  idc_clock_gate u_count_gate (
+    .clk(clk_core),
+    .enable(counting),
+    .scan_en(scan_en),
+    .gclk(count_clock)
+  );
+
+  always @(posedge count_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
       header_truncated <= 1'b0;
       header_count <= 16'd0;
     end else begin
-      if (seg_end)
-        header_valid <= 1'b0;
-      else if (state == S_COUNT)
-        header_valid <= 1'b1;
-
-      if (take) begin
-        header_frame <= seg_frame;
-        header_strip <= seg_strip;
-        header_first <= seg_first;
-        header_last <= seg_last;
-        header_skip <= seg_skip;
-        header_depth <= seg_depth;
-      end
-
-      if (state == S_COUNT) begin
-        header_truncated <= cut;
-        header_count <= cut ? limit_latched : coded;
-      end
+      header_truncated <= cut;
+      header_count <= cut ? limit_latched : coded;
     end
+  end
+
+  wire header_clock;
+
+  idc_clock_gate u_header_gate (
+    .clk(clk_core),
+    .enable(seg_end | counting),
+    .scan_en(scan_en),
+    .gclk(header_clock)
+  );
+
+  always @(posedge header_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      header_valid <= 1'b0;
+    else
+      header_valid <= ~seg_end;
   end
 
   // Sizing pass
@@ -310,25 +387,38 @@ module idc_bpe #(
   always @(posedge clk_core or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       sig_read <= 1'b0;
-      sig_read_block <= 6'd0;
-      sig_read_plane <= 4'd0;
       sig_tag1_valid <= 1'b0;
       sig_tag1_plane <= 4'd0;
       sig_tag2_valid <= 1'b0;
       sig_tag2_plane <= 4'd0;
     end else begin
-      sig_read <= ((state == S_PRIME) | (issue_code & block_end & ~code_final)) & ~seg_end;
-      if (state == S_PRIME) begin
-        sig_read_block <= 6'd0;
-        sig_read_plane <= next_plane;
-      end else if (issue_code & block_end) begin
-        sig_read_block <= next_addr[8:3] + 6'd1;
-        sig_read_plane <= plane_end ? next_plane - 4'd1 : next_plane;
-      end
+      sig_read <= (priming | (issue_code & block_end & ~code_final)) & ~seg_end;
       sig_tag1_valid <= sig_read & ~seg_end;
       sig_tag1_plane <= sig_read_plane;
       sig_tag2_valid <= sig_tag1_valid & ~seg_end;
       sig_tag2_plane <= sig_tag1_plane;
+    end
+  end
+
+  wire sig_read_clock;
+
+  idc_clock_gate u_sig_read_gate (
+    .clk(clk_core),
+    .enable(priming | (issue_code & block_end)),
+    .scan_en(scan_en),
+    .gclk(sig_read_clock)
+  );
+
+  always @(posedge sig_read_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      sig_read_block <= 6'd0;
+      sig_read_plane <= 4'd0;
+    end else if (priming) begin
+      sig_read_block <= 6'd0;
+      sig_read_plane <= next_plane;
+    end else begin
+      sig_read_block <= next_addr[8:3] + 6'd1;
+      sig_read_plane <= plane_end ? next_plane - 4'd1 : next_plane;
     end
   end
 

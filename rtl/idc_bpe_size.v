@@ -76,20 +76,10 @@ module idc_bpe_size (
   always @(posedge clk_core or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       sized_valid <= 1'b0;
-      sized_word <= 3'd0;
-      sized_low_count <= 3'd0;
-      sized_high_count <= 3'd0;
       sig_write <= 1'b0;
-      sig_block <= 6'd0;
     end else begin
       sized_valid <= word_valid;
       sig_write <= word_valid & (word_addr[2:0] == 3'd7);
-      if (word_valid) begin
-        sized_word <= word_addr[2:0];
-        sized_low_count <= low_count;
-        sized_high_count <= high_count;
-        sig_block <= word_addr[8:3];
-      end
     end
   end
 
@@ -104,10 +94,19 @@ module idc_bpe_size (
   );
 
   always @(posedge sig_clock or negedge rst_pipe_n) begin
-    if (!rst_pipe_n)
+    if (!rst_pipe_n) begin
+      sized_word <= 3'd0;
+      sized_low_count <= 3'd0;
+      sized_high_count <= 3'd0;
+      sig_block <= 6'd0;
       sig_lengths <= 64'd0;
-    else
+    end else begin
+      sized_word <= word_addr[2:0];
+      sized_low_count <= low_count;
+      sized_high_count <= high_count;
+      sig_block <= word_addr[8:3];
       sig_lengths <= {high_length, low_length, sig_lengths[63:8]};
+    end
   end
 
   wire [3:0] sized_low_length = sig_lengths[59:56];
@@ -122,23 +121,57 @@ module idc_bpe_size (
   wire [3:0] family1_max = max2(family1, word_max);
   wire [3:0] family2_max = max2(family2, word_max);
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
-    if (!rst_pipe_n) begin
+  // One gate a family, each loading at its own words
+  wire family0_clock;
+  wire family1_clock;
+  wire family2_clock;
+
+  idc_clock_gate u_family0_gate (
+    .clk(clk_core),
+    .enable(sized_valid & ((sized_word == 3'd0) | (sized_word == 3'd2) | (sized_word == 3'd3))),
+    .scan_en(scan_en),
+    .gclk(family0_clock)
+  );
+
+  idc_clock_gate u_family1_gate (
+    .clk(clk_core),
+    .enable(sized_valid & ((sized_word == 3'd1) | (sized_word == 3'd4) | (sized_word == 3'd5))),
+    .scan_en(scan_en),
+    .gclk(family1_clock)
+  );
+
+  idc_clock_gate u_family2_gate (
+    .clk(clk_core),
+    .enable(sized_valid & ((sized_word == 3'd1) | (sized_word == 3'd6) | (sized_word == 3'd7))),
+    .scan_en(scan_en),
+    .gclk(family2_clock)
+  );
+
+  always @(posedge family0_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
       family0 <= 4'd0;
+    else if (sized_word == 3'd0)
+      family0 <= sized_high_length;
+    else
+      family0 <= family0_max;
+  end
+
+  always @(posedge family1_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
       family1 <= 4'd0;
+    else if (sized_word == 3'd1)
+      family1 <= sized_low_length;
+    else
+      family1 <= family1_max;
+  end
+
+  always @(posedge family2_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
       family2 <= 4'd0;
-    end else if (sized_valid) begin
-      case (sized_word)
-        3'd0: family0 <= sized_high_length;
-        3'd1: begin
-          family1 <= sized_low_length;
-          family2 <= sized_high_length;
-        end
-        3'd2, 3'd3: family0 <= family0_max;
-        3'd4, 3'd5: family1 <= family1_max;
-        default: family2 <= family2_max;
-      endcase
-    end
+    else if (sized_word == 3'd1)
+      family2 <= sized_high_length;
+    else
+      family2 <= family2_max;
   end
 
   // Group terms of the word
@@ -178,12 +211,21 @@ module idc_bpe_size (
 
   wire [5:0] family_term = {family_length, 2'b00} + {5'd0, |family_length};
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  wire bits_clock;
+
+  idc_clock_gate u_bits_gate (
+    .clk(clk_core),
+    .enable(start | sum_valid),
+    .scan_en(scan_en),
+    .gclk(bits_clock)
+  );
+
+  always @(posedge bits_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n)
       bits <= 17'd0;
     else if (start)
       bits <= {5'd0, depth, 8'd0};
-    else if (sum_valid)
+    else
       bits <= bits + {10'd0, sum_groups} + {11'd0, family_term};
   end
 

@@ -78,31 +78,64 @@ module idc_dwt (
   wire kill = claimed & (strip_abort | pix_clear) & ~strip_end;
   wire claim = accept & (in_row == 3'd4) & (in_column == 9'd0);
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  wire clk_claim;
+  wire clk_claimed;
+  wire clk_end;
+
+  idc_clock_gate u_gate_claim (
+    .clk(clk_core),
+    .enable(claim),
+    .scan_en(scan_en),
+    .gclk(clk_claim)
+  );
+
+  idc_clock_gate u_gate_claimed (
+    .clk(clk_core),
+    .enable(claim | kill | strip_end),
+    .scan_en(scan_en),
+    .gclk(clk_claimed)
+  );
+
+  always @(posedge clk_claim or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
-      claimed <= 1'b0;
-      end_seen <= 1'b0;
-      strip_begin <= 1'b0;
       strip_index <= 6'd0;
       strip_last <= 1'b0;
+    end else begin
+      strip_index <= in_strip;
+      strip_last <= in_last;
+    end
+  end
+
+  always @(posedge clk_claimed or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      claimed <= 1'b0;
+    else
+      claimed <= claim;
+  end
+
+  idc_clock_gate u_gate_end (
+    .clk(clk_core),
+    .enable(strip_end & claimed | ~busy),
+    .scan_en(scan_en),
+    .gclk(clk_end)
+  );
+
+  always @(posedge clk_end or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      end_seen <= 1'b0;
+    else
+      end_seen <= strip_end & claimed;
+  end
+
+  always @(posedge clk_core or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      strip_begin <= 1'b0;
       strip_done <= 1'b0;
       strip_drop <= 1'b0;
     end else begin
       strip_begin <= claim;
       strip_drop <= kill;
       strip_done <= end_seen & ~busy;
-      if (claim) begin
-        strip_index <= in_strip;
-        strip_last <= in_last;
-      end
-      if (claim)
-        claimed <= 1'b1;
-      else if (kill | strip_end)
-        claimed <= 1'b0;
-      if (strip_end & claimed)
-        end_seen <= 1'b1;
-      else if (~busy)
-        end_seen <= 1'b0;
     end
   end
 
@@ -153,12 +186,20 @@ module idc_dwt (
   );
 
   // level-1 rows: contexts A to F are L0/L1, H0/H1, L2, H2, L3, H3
-  reg ab_second;
+  reg  ab_second;
+  wire clk_ab;
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  idc_clock_gate u_gate_ab (
+    .clk(clk_core),
+    .enable(col1_load_ab),
+    .scan_en(scan_en),
+    .gclk(clk_ab)
+  );
+
+  always @(posedge clk_ab or negedge rst_pipe_n) begin
     if (!rst_pipe_n)
       ab_second <= 1'b0;
-    else if (col1_load_ab)
+    else
       ab_second <= col1_load_cd;
   end
 
@@ -292,19 +333,37 @@ module idc_dwt (
 
   // level-2 and level-3 rows: P0 and P1 take L0 and H0 of level 2, then the
   // two level-3 rows; P2 and P3 take L1 and H1 of level 2
-  reg p0_level3;
-  reg p1_level3;
+  reg  p0_level3;
+  reg  p1_level3;
+  wire clk_p0;
+  wire clk_p1;
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
-    if (!rst_pipe_n) begin
+  idc_clock_gate u_gate_p0 (
+    .clk(clk_core),
+    .enable(col2_load_l0 | col3_load_l),
+    .scan_en(scan_en),
+    .gclk(clk_p0)
+  );
+
+  idc_clock_gate u_gate_p1 (
+    .clk(clk_core),
+    .enable(col2_load_h0 | col3_load_h),
+    .scan_en(scan_en),
+    .gclk(clk_p1)
+  );
+
+  always @(posedge clk_p0 or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
       p0_level3 <= 1'b0;
+    else
+      p0_level3 <= col3_load_l;
+  end
+
+  always @(posedge clk_p1 or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
       p1_level3 <= 1'b0;
-    end else begin
-      if (col2_load_l0 | col3_load_l)
-        p0_level3 <= col3_load_l;
-      if (col2_load_h0 | col3_load_h)
-        p1_level3 <= col3_load_h;
-    end
+    else
+      p1_level3 <= col3_load_h;
   end
 
   wire [17:0] col2_high_w = {{2{col2_high[15]}}, col2_high};

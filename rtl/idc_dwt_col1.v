@@ -236,27 +236,52 @@ module idc_dwt_col1 (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // valids load in their phase and clear on a kill at any time
+  wire clk_phase0;
+  wire clk_phase3;
+
+  idc_clock_gate u_gate_phase0 (
+    .clk(clk),
+    .enable((phase == 2'd0) | kill),
+    .scan_en(scan_en),
+    .gclk(clk_phase0)
+  );
+
+  idc_clock_gate u_gate_phase3 (
+    .clk(clk),
+    .enable((phase == 2'd3) | kill),
+    .scan_en(scan_en),
+    .gclk(clk_phase3)
+  );
+
+  always @(posedge clk_phase0 or negedge rst_n) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
-      s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+    end else if (phase == 2'd0) begin
+      p_valid <= accept & ~kill;
+      s2_valid <= s1_valid & ~kill;
+    end else begin
+      p_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_phase3 or negedge rst_n) begin
+    if (!rst_n)
+      s1_valid <= 1'b0;
+    else if (phase == 2'd3)
+      s1_valid <= p_valid & p_row[2] & ~kill;
+    else
+      s1_valid <= 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_load_ab <= 1'b0;
       out_load_cd <= 1'b0;
       out_load_ef <= 1'b0;
     end else begin
-      if (phase == 2'd0)
-        p_valid <= accept & ~kill;
-      else if (kill)
-        p_valid <= 1'b0;
-      if (phase == 2'd3)
-        s1_valid <= p_valid & p_row[2] & ~kill;
-      else if (kill)
-        s1_valid <= 1'b0;
-      if (phase == 2'd0)
-        s2_valid <= s1_valid & ~kill;
-      else if (kill)
-        s2_valid <= 1'b0;
       out_load_ab <= (phase == 2'd0) & s1_valid & ~s1_row[0] & ~kill;
       out_load_cd <= (phase == 2'd0) & s1_valid & s1_row6 & ~kill;
       out_load_ef <= (phase == 2'd0) & s1_valid & (s1_row == 3'd7) & ~kill;

@@ -37,25 +37,49 @@ module idc_dwt_col2 (
   // operands; rows 1 and 3 never overlap, so they share a register
   reg signed [14:0] x_odd;
   reg signed [14:0] x_two;
+  wire              clk_odd;
+  wire              clk_two;
+  wire              clk_column;
 
-  always @(posedge clk or negedge rst_n) begin
+  idc_clock_gate u_gate_odd (
+    .clk(clk),
+    .enable(take1 | take3),
+    .scan_en(scan_en),
+    .gclk(clk_odd)
+  );
+
+  idc_clock_gate u_gate_two (
+    .clk(clk),
+    .enable(take2),
+    .scan_en(scan_en),
+    .gclk(clk_two)
+  );
+
+  idc_clock_gate u_gate_column (
+    .clk(clk),
+    .enable(take2 | take3),
+    .scan_en(scan_en),
+    .gclk(clk_column)
+  );
+
+  always @(posedge clk_odd or negedge rst_n) begin
     if (!rst_n)
       x_odd <= 15'sd0;
-    else if (take1 | take3)
+    else
       x_odd <= in_value;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk_two or negedge rst_n) begin
     if (!rst_n)
       x_two <= 15'sd0;
-    else if (take2)
+    else
       x_two <= in_value;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk_column or negedge rst_n) begin
     if (!rst_n)
       out_column <= 8'd0;
-    else if (take2 | take3)
+    else
       out_column <= in_column;
   end
 
@@ -107,11 +131,19 @@ module idc_dwt_col2 (
   wire signed [16:0] p_old = mem_dout[35:19];
   wire signed [19:0] h1_sum = {x_odd[14], x_odd, 4'd0} + z_old;
   reg  signed [18:0] z_keep;
+  wire               clk_z;
 
-  always @(posedge clk or negedge rst_n) begin
+  idc_clock_gate u_gate_z (
+    .clk(clk),
+    .enable(middle[1]),
+    .scan_en(scan_en),
+    .gclk(clk_z)
+  );
+
+  always @(posedge clk_z or negedge rst_n) begin
     if (!rst_n)
       z_keep <= 19'sd0;
-    else if (middle[1])
+    else
       z_keep <= z_new;
   end
 

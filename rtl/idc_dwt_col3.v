@@ -28,12 +28,20 @@ module idc_dwt_col3 (
 
   reg signed [16:0] x_one;
   reg [2:0]         step;
+  wire              clk_take;
 
-  always @(posedge clk or negedge rst_n) begin
+  idc_clock_gate u_gate_take (
+    .clk(clk),
+    .enable(take1),
+    .scan_en(scan_en),
+    .gclk(clk_take)
+  );
+
+  always @(posedge clk_take or negedge rst_n) begin
     if (!rst_n) begin
       x_one <= 17'sd0;
       out_column <= 7'd0;
-    end else if (take1) begin
+    end else begin
       x_one <= in_value;
       out_column <= in_column;
     end
@@ -52,16 +60,35 @@ module idc_dwt_col3 (
   wire signed [17:0] high = {x_one[16], x_one} - x0_w;
   wire signed [17:0] low = x0_w + {out_high[17], out_high[17:1]};
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  wire clk_high;
+  wire clk_low;
+
+  idc_clock_gate u_gate_high (
+    .clk(clk),
+    .enable(step[1]),
+    .scan_en(scan_en),
+    .gclk(clk_high)
+  );
+
+  idc_clock_gate u_gate_low (
+    .clk(clk),
+    .enable(step[2]),
+    .scan_en(scan_en),
+    .gclk(clk_low)
+  );
+
+  always @(posedge clk_high or negedge rst_n) begin
+    if (!rst_n)
       out_high <= 18'sd0;
+    else
+      out_high <= high;
+  end
+
+  always @(posedge clk_low or negedge rst_n) begin
+    if (!rst_n)
       out_low <= 18'sd0;
-    end else begin
-      if (step[1])
-        out_high <= high;
-      if (step[2])
-        out_low <= low;
-    end
+    else
+      out_low <= low;
   end
 
   always @(posedge clk or negedge rst_n) begin

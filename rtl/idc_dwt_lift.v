@@ -336,19 +336,37 @@ module idc_dwt_lift #(
         if (!rst_n) begin
           pending[i] <= 1'b0;
           fill_pending[i] <= 1'b0;
-          running[i] <= 1'b0;
           flushing[i] <= 1'b0;
-          flush_step[2*i+1:2*i] <= 2'd0;
         end else if (kill) begin
           pending[i] <= 1'b0;
           fill_pending[i] <= 1'b0;
-          running[i] <= 1'b0;
           flushing[i] <= 1'b0;
-          flush_step[2*i+1:2*i] <= 2'd0;
         end else begin
           pending[i] <= pending_next[i];
           fill_pending[i] <= load[i] & load_fill[i] | fill_pending[i] & ~filling[i];
           flushing[i] <= flushing_next[i];
+        end
+      end
+
+      // The gate opens on every issue rather than on the last input and flush steps, so its
+      // enable skips the column compare. The block keeps the hold of the other issues.
+      wire clk_state;
+
+      idc_clock_gate u_gate_state (
+        .clk(clk),
+        .enable(kill | filling[i] | issue[i]),
+        .scan_en(scan_en),
+        .gclk(clk_state)
+      );
+
+      always @(posedge clk_state or negedge rst_n) begin
+        if (!rst_n) begin
+          running[i] <= 1'b0;
+          flush_step[2*i+1:2*i] <= 2'd0;
+        end else if (kill) begin
+          running[i] <= 1'b0;
+          flush_step[2*i+1:2*i] <= 2'd0;
+        end else begin
           if (filling[i])
             running[i] <= 1'b1;
           else if (issue[i] & last_input)

@@ -72,46 +72,50 @@ module idc_framer (
   wire [31:0] head1 = {header_depth, header_truncated, header_skip, 10'd0, header_count};
   wire [31:0] data_word = final_word ? (word_data & byte_mask) : word_data;
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  // Segment state and word count
+  wire in_segment = (state == S_HEAD0) | (state == S_HEAD1) | (state == S_DATA);
+  wire advance = out_clear | load_head0 | load_head1 | (load_data & final_word);
+  wire state_load = (state == S_IDLE) ? header_valid : (in_segment ? advance : 1'b1);
+  wire state_clock;
+
+  idc_clock_gate u_state_gate (
+    .clk(clk_core),
+    .enable(state_load),
+    .scan_en(scan_en),
+    .gclk(state_clock)
+  );
+
+  // In S_DATA the clock only runs on out_clear or the final word.
+  always @(posedge state_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       state <= S_IDLE;
-      words_left <= 15'd0;
     end else begin
       case (state)
-        S_IDLE: begin
-          if (header_valid) begin
-            words_left <= {1'b0, header_count[15:2]} + {14'd0, |header_count[1:0]};
-            if (out_clear)
-              state <= S_END;
-            else
-              state <= S_HEAD0;
-          end
-        end
-        S_HEAD0: begin
-          if (out_clear)
-            state <= S_END;
-          else if (load_head0)
-            state <= S_HEAD1;
-        end
-        S_HEAD1: begin
-          if (out_clear)
-            state <= S_END;
-          else if (load_head1 & (words_left == 15'd0))
-            state <= S_END;
-          else if (load_head1)
-            state <= S_DATA;
-        end
-        S_DATA: begin
-          if (out_clear)
-            state <= S_END;
-          else if (load_data & final_word)
-            state <= S_END;
-          if (load_data)
-            words_left <= words_left - 15'd1;
-        end
+        S_IDLE: state <= out_clear ? S_END : S_HEAD0;
+        S_HEAD0: state <= out_clear ? S_END : S_HEAD1;
+        S_HEAD1: state <= (out_clear | (words_left == 15'd0)) ? S_END : S_DATA;
+        S_DATA: state <= S_END;
         default: state <= S_IDLE;
       endcase
     end
+  end
+
+  wire count_clock;
+
+  idc_clock_gate u_count_gate (
+    .clk(clk_core),
+    .enable(((state == S_IDLE) & header_valid) | load_data),
+    .scan_en(scan_en),
+    .gclk(count_clock)
+  );
+
+  always @(posedge count_clock or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      words_left <= 15'd0;
+    else if (state == S_IDLE)
+      words_left <= {1'b0, header_count[15:2]} + {14'd0, |header_count[1:0]};
+    else
+      words_left <= words_left - 15'd1;
   end
 
   wire load = load_head0 | load_head1 | load_data;
@@ -135,7 +139,17 @@ module idc_framer (
       out_data <= data_word;
   end
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  // out_head keeps its value when a word only leaves.
+  wire flag_clock;
+
+  idc_clock_gate u_flag_gate (
+    .clk(clk_core),
+    .enable(out_clear | load | write),
+    .scan_en(scan_en),
+    .gclk(flag_clock)
+  );
+
+  always @(posedge flag_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       out_valid <= 1'b0;
       out_head <= 1'b0;
@@ -145,7 +159,7 @@ module idc_framer (
     end else if (load) begin
       out_valid <= 1'b1;
       out_head <= load_head0;
-    end else if (write) begin
+    end else begin
       out_valid <= 1'b0;
     end
   end

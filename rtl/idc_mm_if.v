@@ -27,58 +27,92 @@ module idc_mm_if (
   assign word_take = advance & ~low_pending & word_valid;
 
   // output flops
-  always @(posedge clk or negedge rst_n) begin
+  wire send = advance & (low_pending | word_valid);
+  wire send_clock;
+
+  idc_clock_gate u_gate_send (
+    .clk(clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .gclk(send_clock)
+  );
+
+  always @(posedge send_clock or negedge rst_n) begin
     if (!rst_n) begin
       mm_data <= 16'd0;
+      low_pending <= 1'b0;
+    end else if (low_pending) begin
+      mm_data <= low_half;
+      low_pending <= 1'b0;
+    end else begin
+      mm_data <= word_data[31:16];
+      low_pending <= 1'b1;
+    end
+  end
+
+  // The flags load whenever the port can move, which is every cycle while mm_ready is 1, so
+  // they stay on the free clock.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mm_valid <= 1'b0;
       mm_sync <= 1'b0;
-      low_half <= 16'd0;
-      low_pending <= 1'b0;
     end else if (advance) begin
-      if (low_pending) begin
-        mm_data <= low_half;
-        mm_valid <= 1'b1;
-        mm_sync <= 1'b0;
-        low_pending <= 1'b0;
-      end else if (word_valid) begin
-        mm_data <= word_data[31:16];
-        mm_valid <= 1'b1;
-        mm_sync <= part == P_H0;
-        low_half <= word_data[15:0];
-        low_pending <= 1'b1;
-      end else begin
-        mm_valid <= 1'b0;
-        mm_sync <= 1'b0;
-      end
+      mm_valid <= low_pending | word_valid;
+      mm_sync <= ~low_pending & word_valid & (part == P_H0);
     end
+  end
+
+  // lower half of each word taken
+  wire take_clock;
+
+  idc_clock_gate u_gate_take (
+    .clk(clk),
+    .enable(word_take),
+    .scan_en(scan_en),
+    .gclk(take_clock)
+  );
+
+  always @(posedge take_clock or negedge rst_n) begin
+    if (!rst_n)
+      low_half <= 16'd0;
+    else
+      low_half <= word_data[15:0];
   end
 
   // segment parser
   wire [14:0] count_words = {1'b0, word_data[15:2]} + {14'd0, word_data[1:0] != 2'd0};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge take_clock or negedge rst_n) begin
     if (!rst_n) begin
       part <= P_H0;
-      words_left <= 15'd0;
-    end else if (word_take) begin
+    end else begin
       case (part)
-        P_H0: begin
-          part <= P_H1;
-        end
-        P_H1: begin
-          words_left <= count_words;
-          if (count_words == 15'd0)
-            part <= P_H0;
-          else
-            part <= P_DATA;
-        end
+        P_H0: part <= P_H1;
+        P_H1: part <= (count_words == 15'd0) ? P_H0 : P_DATA;
         default: begin
-          words_left <= words_left - 15'd1;
           if (words_left == 15'd1)
             part <= P_H0;
         end
       endcase
     end
+  end
+
+  wire count_clock;
+
+  idc_clock_gate u_gate_count (
+    .clk(clk),
+    .enable(word_take & (part != P_H0)),
+    .scan_en(scan_en),
+    .gclk(count_clock)
+  );
+
+  always @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n)
+      words_left <= 15'd0;
+    else if (part == P_H1)
+      words_left <= count_words;
+    else
+      words_left <= words_left - 15'd1;
   end
 
 endmodule

@@ -36,15 +36,28 @@ module idc_out_fifo (
   wire [9:0] wr_gray_new = write ? wr_gray_next : wr_gray;
   wire [9:0] full_gray = {~rd_gray_seen[9:8], rd_gray_seen[7:0]};
 
+  wire clk_write;
+
+  idc_clock_gate u_gate_write (
+    .clk(clk_core),
+    .enable(write),
+    .scan_en(scan_en),
+    .gclk(clk_write)
+  );
+
+  always @(posedge clk_write or negedge rst_outwr_n) begin
+    if (!rst_outwr_n)
+      wr_bin <= 10'd0;
+    else
+      wr_bin <= wr_bin_next;
+  end
+
   // The flag resets to full so nothing is written before the write side is out of reset.
   always @(posedge clk_core or negedge rst_outwr_n) begin
     if (!rst_outwr_n) begin
-      wr_bin <= 10'd0;
       wr_gray <= 10'd0;
       fifo_full <= 1'b1;
     end else begin
-      if (write)
-        wr_bin <= wr_bin_next;
       wr_gray <= wr_gray_new;
       fifo_full <= wr_gray_new == full_gray;
     end
@@ -84,19 +97,31 @@ module idc_out_fifo (
   wire read = (rd_gray != wr_gray_seen) & (credits != 3'd0);
   wire take = word_take & word_valid;
   wire [9:0] rd_bin_next = rd_bin + 10'd1;
+  wire clk_read;
 
-  always @(posedge clk_out_rd or negedge rst_out_rd_n) begin
+  idc_clock_gate u_gate_read (
+    .clk(clk_out_rd),
+    .enable(read),
+    .scan_en(scan_en),
+    .gclk(clk_read)
+  );
+
+  always @(posedge clk_read or negedge rst_out_rd_n) begin
     if (!rst_out_rd_n) begin
       rd_bin <= 10'd0;
       rd_gray <= 10'd0;
+    end else begin
+      rd_bin <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ {1'b0, rd_bin_next[9:1]};
+    end
+  end
+
+  always @(posedge clk_out_rd or negedge rst_out_rd_n) begin
+    if (!rst_out_rd_n) begin
       credits <= 3'd4;
       in_flight_1 <= 1'b0;
       in_flight_2 <= 1'b0;
     end else begin
-      if (read) begin
-        rd_bin <= rd_bin_next;
-        rd_gray <= rd_bin_next ^ {1'b0, rd_bin_next[9:1]};
-      end
       credits <= credits - {2'd0, read} + {2'd0, take};
       in_flight_1 <= read;
       in_flight_2 <= in_flight_1;
@@ -106,24 +131,57 @@ module idc_out_fifo (
   // prefetch buffer
   wire [31:0] ram_data;
   reg  [31:0] slot [0:3];
+  wire        clk_tail;
+  wire        clk_head;
 
-  always @(posedge clk_out_rd or negedge rst_out_rd_n) begin
-    if (!rst_out_rd_n) begin
-      head <= 3'd0;
+  idc_clock_gate u_gate_tail (
+    .clk(clk_out_rd),
+    .enable(in_flight_2),
+    .scan_en(scan_en),
+    .gclk(clk_tail)
+  );
+
+  idc_clock_gate u_gate_head (
+    .clk(clk_out_rd),
+    .enable(take),
+    .scan_en(scan_en),
+    .gclk(clk_head)
+  );
+
+  always @(posedge clk_tail or negedge rst_out_rd_n) begin
+    if (!rst_out_rd_n)
       tail <= 3'd0;
-      slot[0] <= 32'd0;
-      slot[1] <= 32'd0;
-      slot[2] <= 32'd0;
-      slot[3] <= 32'd0;
-    end else begin
-      if (in_flight_2) begin
-        slot[tail[1:0]] <= ram_data;
-        tail <= tail + 3'd1;
-      end
-      if (take)
-        head <= head + 3'd1;
-    end
+    else
+      tail <= tail + 3'd1;
   end
+
+  always @(posedge clk_head or negedge rst_out_rd_n) begin
+    if (!rst_out_rd_n)
+      head <= 3'd0;
+    else
+      head <= head + 3'd1;
+  end
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_slot
+      localparam [1:0] INDEX = i;
+      wire clk_slot;
+
+      idc_clock_gate u_gate (
+        .clk(clk_out_rd),
+        .enable(in_flight_2 & (tail[1:0] == INDEX)),
+        .scan_en(scan_en),
+        .gclk(clk_slot)
+      );
+
+      always @(posedge clk_slot or negedge rst_out_rd_n) begin
+        if (!rst_out_rd_n)
+          slot[i] <= 32'd0;
+        else
+          slot[i] <= ram_data;
+      end
+    end
+  endgenerate
 
   assign word_valid = head != tail;
   assign word_data = slot[head[1:0]];

@@ -48,31 +48,31 @@ module idc_packer (
   );
 
   always @(posedge pending_clock or negedge rst_pipe_n) begin
-    if (!rst_pipe_n)
+    if (!rst_pipe_n) begin
       pending <= 51'd0;
-    else if (seg_end | flush)
+      flush <= 1'b0;
+    end else if (seg_end | flush) begin
       pending <= 51'd0;
-    else if (full_word)
-      pending <= {merged[18:0], 32'd0};
-    else
-      pending <= merged;
+      flush <= 1'b0;
+    end else begin
+      flush <= code_last;
+      if (full_word)
+        pending <= {merged[18:0], 32'd0};
+      else
+        pending <= merged;
+    end
   end
 
   always @(posedge clk_core or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       fill <= 5'd0;
-      flush <= 1'b0;
     end else if (seg_end) begin
       fill <= 5'd0;
-      flush <= 1'b0;
     end else if (flush) begin
-      if (output_free) begin
+      if (output_free)
         fill <= 5'd0;
-        flush <= 1'b0;
-      end
     end else if (append) begin
       fill <= total[4:0];
-      flush <= code_last;
     end
   end
 
@@ -95,15 +95,25 @@ module idc_packer (
       word_data <= merged[50:19];
   end
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  // The flag is clocked on the pending loads and on a taken word instead of on emit, which
+  // comes late through the length adder. A pending load needs the output free, so without a
+  // taken word it finds the flag clear and emit is the right value.
+  wire valid_clock;
+
+  idc_clock_gate u_valid_gate (
+    .clk(clk_core),
+    .enable(pending_enable | (word_valid & word_ready)),
+    .scan_en(scan_en),
+    .gclk(valid_clock)
+  );
+
+  always @(posedge valid_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n)
       word_valid <= 1'b0;
     else if (seg_end)
       word_valid <= 1'b0;
-    else if (emit)
-      word_valid <= 1'b1;
-    else if (word_ready)
-      word_valid <= 1'b0;
+    else
+      word_valid <= emit;
   end
 
 endmodule

@@ -80,11 +80,20 @@ module idc_pixel_if (
   wire [15:0] record = {capture, data_q, start, line_end, stop};
   wire [3:0]  wr_next = wr_bin + 4'd1;
 
-  always @(posedge clk_pix or negedge rst_pix_n) begin
+  wire        clk_pointer;
+
+  idc_clock_gate u_gate_pointer (
+    .clk(clk_pix),
+    .enable(push),
+    .scan_en(scan_en),
+    .gclk(clk_pointer)
+  );
+
+  always @(posedge clk_pointer or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
       wr_bin <= 4'd0;
       wr_gray <= 4'd0;
-    end else if (push) begin
+    end else begin
       wr_bin <= wr_next;
       wr_gray <= wr_next ^ {1'b0, wr_next[3:1]};
     end
@@ -221,29 +230,14 @@ module idc_pixel_if (
       f_in = 1'b0;
   end
 
+  // events
   always @(posedge clk_core or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
-      rd_bin <= 4'd0;
-      in_frame <= 1'b0;
-      column <= 10'd0;
-      row <= 3'd0;
-      strip <= 6'd0;
-      last_strip <= 7'd0;
-      all_done <= 1'b0;
-      out_valid <= 1'b0;
-      out_pixel <= 12'd0;
-      out_column <= 9'd0;
-      out_row <= 3'd0;
-      out_strip <= 6'd0;
-      out_last <= 1'b0;
       strip_end <= 1'b0;
       strip_abort <= 1'b0;
       frame_start <= 1'b0;
       ev_frame_err <= 1'b0;
     end else if (pix_clear) begin
-      rd_bin <= 4'd0;
-      in_frame <= 1'b0;
-      out_valid <= 1'b0;
       strip_end <= 1'b0;
       strip_abort <= 1'b0;
       frame_start <= 1'b0;
@@ -253,26 +247,92 @@ module idc_pixel_if (
       strip_abort <= pop & f_abort;
       frame_start <= pop & e_start;
       ev_frame_err <= pop & f_error;
-      if (out_ready)
-        out_valid <= 1'b0;
-      if (pop) begin
-        rd_bin <= rd_bin + 4'd1;
-        in_frame <= f_in;
-        column <= f_column + {9'd0, f_deliver};
-        row <= f_row;
-        strip <= f_strip;
-        last_strip <= f_last;
-        all_done <= f_done;
-      end
-      if (pop & f_deliver) begin
-        out_valid <= 1'b1;
-        out_pixel <= head[14:3];
-        out_column <= f_column[8:0];
-        out_row <= f_row;
-        out_strip <= f_strip;
-        out_last <= {1'b0, f_strip} == f_last;
-      end
     end
+  end
+
+  // read pointer
+  wire clk_read;
+
+  idc_clock_gate u_gate_read (
+    .clk(clk_core),
+    .enable(pop | pix_clear),
+    .scan_en(scan_en),
+    .gclk(clk_read)
+  );
+
+  always @(posedge clk_read or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      rd_bin <= 4'd0;
+      in_frame <= 1'b0;
+    end else if (pix_clear) begin
+      rd_bin <= 4'd0;
+      in_frame <= 1'b0;
+    end else begin
+      rd_bin <= rd_bin + 4'd1;
+      in_frame <= f_in;
+    end
+  end
+
+  // frame state, kept through pix_clear
+  wire clk_frame;
+
+  idc_clock_gate u_gate_frame (
+    .clk(clk_core),
+    .enable(pop),
+    .scan_en(scan_en),
+    .gclk(clk_frame)
+  );
+
+  always @(posedge clk_frame or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      column <= 10'd0;
+      row <= 3'd0;
+      strip <= 6'd0;
+      last_strip <= 7'd0;
+      all_done <= 1'b0;
+    end else begin
+      column <= f_column + {9'd0, f_deliver};
+      row <= f_row;
+      strip <= f_strip;
+      last_strip <= f_last;
+      all_done <= f_done;
+    end
+  end
+
+  // The output pixel loads only on a pop that delivers, but it keeps its hold behind the
+  // pop's gate, because pop & f_deliver runs through the record mux and is late for an enable.
+  always @(posedge clk_frame or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      out_pixel <= 12'd0;
+      out_column <= 9'd0;
+      out_row <= 3'd0;
+      out_strip <= 6'd0;
+      out_last <= 1'b0;
+    end else if (f_deliver) begin
+      out_pixel <= head[14:3];
+      out_column <= f_column[8:0];
+      out_row <= f_row;
+      out_strip <= f_strip;
+      out_last <= {1'b0, f_strip} == f_last;
+    end
+  end
+
+  // A pop finds out_valid low unless out_ready is also 1, so out_valid can take the
+  // delivery whenever it is clocked.
+  wire clk_valid;
+
+  idc_clock_gate u_gate_valid (
+    .clk(clk_core),
+    .enable(pop | pix_clear | out_ready),
+    .scan_en(scan_en),
+    .gclk(clk_valid)
+  );
+
+  always @(posedge clk_valid or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= pop & f_deliver;
   end
 
 endmodule

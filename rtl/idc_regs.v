@@ -130,12 +130,22 @@ module idc_regs (
   end
 
   // segment count, cleared with the pipeline
-  always @(posedge clk or negedge rst_n) begin
+  wire segs_clear = ctrl[1] | bist_busy;
+  wire segs_clock;
+
+  idc_clock_gate u_segs_gate (
+    .clk(clk),
+    .enable(segs_clear | ev_segment),
+    .scan_en(scan_en),
+    .gclk(segs_clock)
+  );
+
+  always @(posedge segs_clock or negedge rst_n) begin
     if (!rst_n)
       segs <= 16'd0;
-    else if (ctrl[1] | bist_busy)
+    else if (segs_clear)
       segs <= 16'd0;
-    else if (ev_segment)
+    else
       segs <= segs + 16'd1;
   end
 

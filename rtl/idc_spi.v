@@ -61,54 +61,113 @@ module idc_spi (
   wire data_done = take_bit & (count == 5'd23);
   wire send_bit = reading & (count >= 5'd8) & (count != 5'd24);
 
+  // sampling and strobes
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sck_prev <= 1'b0;
-      armed <= 1'b0;
-      count <= 5'd0;
-      shift_in <= 15'd0;
-      reading <= 1'b0;
       load_tx <= 1'b0;
-      reg_addr <= 7'd0;
       reg_wr <= 1'b0;
-      reg_wdata <= 16'd0;
     end else begin
       sck_prev <= sck_sync;
-
-      if (cs_n_sync)
-        armed <= 1'b1;
-
-      if (cs_n_sync)
-        count <= 5'd0;
-      else if (take_bit)
-        count <= count + 5'd1;
-
-      if (take_bit)
-        shift_in <= {shift_in[13:0], mosi_sync};
-
-      if (cs_n_sync)
-        reading <= 1'b0;
-      else if (header_done)
-        reading <= ~shift_in[6];
-
-      if (header_done)
-        reg_addr <= {shift_in[5:0], mosi_sync};
-
       load_tx <= header_done;
       reg_wr <= data_done & ~reading;
-
-      if (data_done)
-        reg_wdata <= {shift_in[14:0], mosi_sync};
     end
   end
 
+  // While chip select is high the slave is armed and the count and read flag are cleared. Once
+  // they are, those loads change nothing, so the gate stays shut through the idle time.
+  wire at_rest = armed & ~reading & (count == 5'd0);
+  wire state_clock;
+
+  idc_clock_gate u_gate_state (
+    .clk(clk),
+    .enable(take_bit | (cs_n_sync & ~at_rest)),
+    .scan_en(scan_en),
+    .gclk(state_clock)
+  );
+
+  always @(posedge state_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      count <= 5'd0;
+      reading <= 1'b0;
+    end else if (cs_n_sync) begin
+      armed <= 1'b1;
+      count <= 5'd0;
+      reading <= 1'b0;
+    end else begin
+      count <= count + 5'd1;
+      if (header_done)
+        reading <= ~shift_in[6];
+    end
+  end
+
+  // receive
+  wire shift_clock;
+
+  idc_clock_gate u_gate_shift (
+    .clk(clk),
+    .enable(take_bit),
+    .scan_en(scan_en),
+    .gclk(shift_clock)
+  );
+
+  always @(posedge shift_clock or negedge rst_n) begin
+    if (!rst_n)
+      shift_in <= 15'd0;
+    else
+      shift_in <= {shift_in[13:0], mosi_sync};
+  end
+
+  wire address_clock;
+
+  idc_clock_gate u_gate_address (
+    .clk(clk),
+    .enable(header_done),
+    .scan_en(scan_en),
+    .gclk(address_clock)
+  );
+
+  always @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n)
+      reg_addr <= 7'd0;
+    else
+      reg_addr <= {shift_in[5:0], mosi_sync};
+  end
+
+  wire data_clock;
+
+  idc_clock_gate u_gate_data (
+    .clk(clk),
+    .enable(data_done),
+    .scan_en(scan_en),
+    .gclk(data_clock)
+  );
+
+  always @(posedge data_clock or negedge rst_n) begin
+    if (!rst_n)
+      reg_wdata <= 16'd0;
+    else
+      reg_wdata <= {shift_in[14:0], mosi_sync};
+  end
+
   // transmit
-  always @(posedge clk or negedge rst_n) begin
+  wire shift_out = selected & sck_fall & send_bit;
+  wire tx_clock;
+
+  idc_clock_gate u_gate_tx (
+    .clk(clk),
+    .enable(load_tx | shift_out),
+    .scan_en(scan_en),
+    .gclk(tx_clock)
+  );
+
+  always @(posedge tx_clock or negedge rst_n) begin
     if (!rst_n)
       tx <= 16'd0;
     else if (load_tx)
       tx <= reg_rdata;
-    else if (selected & sck_fall & send_bit)
+    else
       tx <= {tx[14:0], 1'b0};
   end
 

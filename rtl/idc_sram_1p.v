@@ -75,10 +75,19 @@ module idc_sram_1p #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire clk_dout;
+
+  idc_clock_gate u_gate_dout (
+    .clk(clk),
+    .enable(read_d1),
+    .scan_en(scan_en),
+    .gclk(clk_dout)
+  );
+
+  always @(posedge clk_dout or negedge rst_n) begin
     if (!rst_n)
       dout <= {BITS{1'b0}};
-    else if (read_d1)
+    else
       dout <= macro_dout;
   end
 

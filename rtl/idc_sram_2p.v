@@ -61,10 +61,19 @@ module idc_sram_2p (
     end
   end
 
-  always @(posedge clk_rd or negedge rst_rd_n) begin
+  wire clk_data;
+
+  idc_clock_gate u_gate_data (
+    .clk(clk_rd),
+    .enable(read_d1),
+    .scan_en(scan_en),
+    .gclk(clk_data)
+  );
+
+  always @(posedge clk_data or negedge rst_rd_n) begin
     if (!rst_rd_n)
       rd_data <= 32'd0;
-    else if (read_d1)
+    else
       rd_data <= macro_dout;
   end
 

@@ -141,80 +141,174 @@ module idc_strip_asm (
   always @(posedge clk_core or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       wr_ptr <= 4'd0;
-      rd_ptr <= 4'd0;
       sb_wr_en <= 1'b0;
-      sb_wr_buf <= 1'b0;
-      sb_wr_addr <= 9'd0;
-      sb_wr_lane <= 3'd0;
-      sb_wr_data <= 16'd0;
     end else if (drop) begin
       wr_ptr <= 4'd0;
-      rd_ptr <= 4'd0;
       sb_wr_en <= 1'b0;
     end else begin
       wr_ptr <= wr_ptr + {3'd0, push1} + {3'd0, push2};
       sb_wr_en <= ~queue_empty;
-      if (~queue_empty) begin
-        rd_ptr <= rd_ptr + 4'd1;
-        sb_wr_buf <= fill_buf;
-        sb_wr_addr <= head[27:19];
-        sb_wr_lane <= head[18:16];
-        sb_wr_data <= head[15:0];
-      end
+    end
+  end
+
+  // queue pop into the strip store
+  wire clk_read;
+  wire clk_write;
+
+  idc_clock_gate u_gate_read (
+    .clk(clk_core),
+    .enable(drop | ~queue_empty),
+    .scan_en(scan_en),
+    .gclk(clk_read)
+  );
+
+  always @(posedge clk_read or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      rd_ptr <= 4'd0;
+    else if (drop)
+      rd_ptr <= 4'd0;
+    else
+      rd_ptr <= rd_ptr + 4'd1;
+  end
+
+  idc_clock_gate u_gate_write (
+    .clk(clk_core),
+    .enable(~drop & ~queue_empty),
+    .scan_en(scan_en),
+    .gclk(clk_write)
+  );
+
+  always @(posedge clk_write or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      sb_wr_buf <= 1'b0;
+      sb_wr_addr <= 9'd0;
+      sb_wr_lane <= 3'd0;
+      sb_wr_data <= 16'd0;
+    end else begin
+      sb_wr_buf <= fill_buf;
+      sb_wr_addr <= head[27:19];
+      sb_wr_lane <= head[18:16];
+      sb_wr_data <= head[15:0];
     end
   end
 
   // strip bookkeeping; a refused strip keeps dropping until its own end
+  wire finish = strip_done & filling & ~dropping;
+
   always @(posedge clk_core or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
-      filling <= 1'b0;
-      fill_buf <= 1'b0;
-      finishing <= 1'b0;
-      dropping <= 1'b0;
-      skip_pending <= 1'b0;
-      frame_index <= 8'hff;
-      fill_strip <= 6'd0;
-      fill_last <= 1'b0;
-      fill_frame <= 8'd0;
-      fill_skip <= 1'b0;
       magnitudes <= 15'd0;
       ev_overrun <= 1'b0;
     end else begin
       ev_overrun <= refuse;
-
-      // the frame index is counted from 0 after the pipeline reset
-      if (frame_start)
-        frame_index <= frame_index + 8'd1;
-
-      if (refuse)
-        skip_pending <= 1'b1;
-      else if (frame_start | take)
-        skip_pending <= 1'b0;
-
-      if (take) begin
-        filling <= 1'b1;
-        fill_buf <= ~free0;
-        fill_strip <= strip_index;
-        fill_last <= strip_last;
-        fill_frame <= frame_index;
-        fill_skip <= skip_pending;
+      if (take)
         magnitudes <= 15'd0;
-      end else begin
-        if (drop | offer)
-          filling <= 1'b0;
+      else
         magnitudes <= magnitudes | ({15{push1}} & c1_mag) | ({15{push2}} & c2_mag);
-      end
-
-      if (refuse)
-        dropping <= 1'b1;
-      else if (strip_done | strip_drop)
-        dropping <= 1'b0;
-
-      if (strip_done & filling & ~dropping)
-        finishing <= 1'b1;
-      else if (drop | offer)
-        finishing <= 1'b0;
     end
+  end
+
+  wire clk_frame;
+  wire clk_skip;
+  wire clk_take;
+  wire clk_filling;
+  wire clk_dropping;
+  wire clk_finishing;
+
+  // The frame index is counted from 0 after the pipeline reset. Its clock also runs while the
+  // reset is held, so that a simulation starting in reset, with no edge on rst_pipe_n, still
+  // loads the 8'hff. The count still waits for frame_start, for the edge that releases the reset.
+  idc_clock_gate u_gate_frame (
+    .clk(clk_core),
+    .enable(frame_start | ~rst_pipe_n),
+    .scan_en(scan_en),
+    .gclk(clk_frame)
+  );
+
+  always @(posedge clk_frame or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      frame_index <= 8'hff;
+    else
+      frame_index <= frame_index + {7'd0, frame_start};
+  end
+
+  idc_clock_gate u_gate_skip (
+    .clk(clk_core),
+    .enable(strip_begin | frame_start),
+    .scan_en(scan_en),
+    .gclk(clk_skip)
+  );
+
+  always @(posedge clk_skip or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      skip_pending <= 1'b0;
+    else
+      skip_pending <= refuse;
+  end
+
+  idc_clock_gate u_gate_take (
+    .clk(clk_core),
+    .enable(take),
+    .scan_en(scan_en),
+    .gclk(clk_take)
+  );
+
+  always @(posedge clk_take or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      fill_buf <= 1'b0;
+      fill_strip <= 6'd0;
+      fill_last <= 1'b0;
+      fill_frame <= 8'd0;
+      fill_skip <= 1'b0;
+    end else begin
+      fill_buf <= ~free0;
+      fill_strip <= strip_index;
+      fill_last <= strip_last;
+      fill_frame <= frame_index;
+      fill_skip <= skip_pending;
+    end
+  end
+
+  idc_clock_gate u_gate_filling (
+    .clk(clk_core),
+    .enable(take | drop | offer),
+    .scan_en(scan_en),
+    .gclk(clk_filling)
+  );
+
+  always @(posedge clk_filling or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      filling <= 1'b0;
+    else
+      filling <= take;
+  end
+
+  idc_clock_gate u_gate_dropping (
+    .clk(clk_core),
+    .enable(refuse | strip_done | strip_drop),
+    .scan_en(scan_en),
+    .gclk(clk_dropping)
+  );
+
+  always @(posedge clk_dropping or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      dropping <= 1'b0;
+    else
+      dropping <= refuse;
+  end
+
+  idc_clock_gate u_gate_finishing (
+    .clk(clk_core),
+    .enable(finish | drop | offer),
+    .scan_en(scan_en),
+    .gclk(clk_finishing)
+  );
+
+  always @(posedge clk_finishing or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      finishing <= 1'b0;
+    else
+      finishing <= finish;
   end
 
   // depth is the bit length of the OR of all magnitudes
@@ -228,9 +322,19 @@ module idc_strip_asm (
         depth = b[3:0] + 4'd1;
   end
 
-  always @(posedge clk_core or negedge rst_pipe_n) begin
+  // segment offer
+  wire clk_offer;
+  wire clk_valid;
+
+  idc_clock_gate u_gate_offer (
+    .clk(clk_core),
+    .enable(offer),
+    .scan_en(scan_en),
+    .gclk(clk_offer)
+  );
+
+  always @(posedge clk_offer or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
-      seg_valid <= 1'b0;
       seg_buf <= 1'b0;
       seg_depth <= 4'd0;
       seg_frame <= 8'd0;
@@ -238,8 +342,7 @@ module idc_strip_asm (
       seg_first <= 1'b0;
       seg_last <= 1'b0;
       seg_skip <= 1'b0;
-    end else if (offer) begin
-      seg_valid <= 1'b1;
+    end else begin
       seg_buf <= fill_buf;
       seg_depth <= depth;
       seg_frame <= fill_frame;
@@ -247,9 +350,22 @@ module idc_strip_asm (
       seg_first <= fill_strip == 6'd0;
       seg_last <= fill_last;
       seg_skip <= fill_skip;
-    end else if (seg_ready) begin
-      seg_valid <= 1'b0;
     end
+  end
+
+  // A ready encoder only clears a valid offer, so the flag's clock waits for both.
+  idc_clock_gate u_gate_valid (
+    .clk(clk_core),
+    .enable(offer | (seg_valid & seg_ready)),
+    .scan_en(scan_en),
+    .gclk(clk_valid)
+  );
+
+  always @(posedge clk_valid or negedge rst_pipe_n) begin
+    if (!rst_pipe_n)
+      seg_valid <= 1'b0;
+    else
+      seg_valid <= offer;
   end
 
 endmodule

@@ -160,18 +160,29 @@ module idc_strip_store (
   );
 
   // read buffer select, aligned with the capture flops
-  reg read_buf_1;
-  reg read_buf_2;
+  reg  read_buf_1;
+  reg  read_buf_2;
+  wire clk_read_buf;
+
+  idc_clock_gate u_gate_read_buf (
+    .clk(clk),
+    .enable(sb_rd_en),
+    .scan_en(scan_en),
+    .gclk(clk_read_buf)
+  );
+
+  always @(posedge clk_read_buf or negedge rst_n) begin
+    if (!rst_n)
+      read_buf_1 <= 1'b0;
+    else
+      read_buf_1 <= sb_rd_buf;
+  end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_buf_1 <= 1'b0;
+    if (!rst_n)
       read_buf_2 <= 1'b0;
-    end else begin
-      if (sb_rd_en)
-        read_buf_1 <= sb_rd_buf;
+    else
       read_buf_2 <= read_buf_1;
-    end
   end
 
   assign sb_rd_data = read_buf_2 ? {dout_sb3, dout_sb1} : {dout_sb2, dout_sb0};
