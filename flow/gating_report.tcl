@@ -123,6 +123,12 @@ proc gating_report {file_name scenes path_count} {
       -endpoint_path_count 1 -sort_by_slack] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
+    # The same ends can come once for each scene; the first is the worst.
+    set ends "[get_full_name $start] [get_full_name $end]"
+    if {[info exists seen($ends)]} {
+      continue
+    }
+    set seen($ends) 1
     set launch [$block findInst [get_full_name [get_cells -of_objects $start]]]
     set capture [$block findInst [get_full_name [get_cells -of_objects $end]]]
     if {$launch eq "NULL" || $capture eq "NULL" || [$launch findITerm CLK] eq "NULL"
@@ -148,7 +154,7 @@ proc gating_report {file_name scenes path_count} {
       dict set class_worst $class $slack
     }
     if {$class in {free-gated gated-free gated-gated} && [llength $examples] < 15} {
-      lappend examples [list $class $slack $launch $capture]
+      lappend examples [list $class $slack $launch $capture [get_full_name $start] [get_full_name $end]]
     }
   }
   puts $report "\nSetup of the $path_count worst paths by branch, ns"
@@ -168,14 +174,14 @@ proc gating_report {file_name scenes path_count} {
   # The worst path of each class across branches, with both clock paths
   set shown {}
   foreach example $examples {
-    lassign $example class slack launch capture
+    lassign $example class slack launch capture start end
     if {$class in $shown} {
       continue
     }
     lappend shown $class
     sta::redirect_string_begin
-    report_checks -scenes $scenes -path_delay max -from [get_pins [$launch getName]/CLK] \
-      -to [get_cells [$capture getName]] -format full_clock_expanded -digits 3
+    report_checks -scenes $scenes -path_delay max -from [get_pins $start] -to [get_pins $end] \
+      -format full_clock_expanded -digits 3
     puts $report "\n$class\n[sta::redirect_string_end]"
   }
   close $report
