@@ -163,6 +163,11 @@ for {set index 0} {$index < $row_index} {incr index} {
 # 1.1 spread by the drop map. Slots are taken nearest the tile's centre of power first
 # (its middle when it draws nothing). The capacitance of each cell between the rails is
 # at the typical corner (make decap-capacitance).
+# The last hold repair moves and resizes cells after this stage, and a tile can end a
+# few sites freer than it leaves here (one more in a 2.1 build, which then had a free
+# run beyond its reserve). Filling to four sites under the reserve keeps a decap_4 of
+# room from opening up there.
+set decap_reserve_slack 4
 set core_period [get_property [get_clocks clk_core] period]
 set pf_per_watt [expr {1e12 / ($decap_supply * $decap_supply * 1e9 / $core_period)}]
 set decap_8 [[ord::get_db] findMaster sg13g2_decap_8]
@@ -196,7 +201,7 @@ foreach key [lsort -dictionary -unique [concat [dict keys $free] [dict keys $til
     set free_sites [dict get $free $key]
   }
   set target [expr {$decap_ratio * $watts * $pf_per_watt}]
-  set room [expr {$free_sites - $decap_reserve_sites}]
+  set room [expr {$free_sites - $decap_reserve_sites + $decap_reserve_slack}]
 
   set ranked {}
   if {[dict exists $slots $key]} {
