@@ -182,6 +182,18 @@ proc lead_clock {name clock_pins out_floor record {max_lead ""}} {
       break
     }
     set tap [[$driver findITerm A] getNet]
+    # The kit's fanout limit of 8 holds on clock nets too, so a net that already drives
+    # eight pins takes no tap, and the climb stops below it.
+    set tap_loads 0
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr tap_loads
+      }
+    }
+    if {$tap_loads >= 8} {
+      puts $record "$name [llength $taps] [$tap getName] drives eight pins already"
+      break
+    }
     if {$buffer eq "NULL"} {
       set buffer [odb::dbInst_create $block $tap_master clock_tap_$tap_count]
       $buffer setPlacementStatus PLACED

@@ -18,15 +18,24 @@ puts "extracted before the repair: setup [sta::format_time [sta::worst_slack_cmd
   hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 report_checks -path_delay min -group_path_count 5 > $::env(PNR_DIR)/eco_hold_before.rpt
 
-# hold repair
+# Cells that the repairs move or resize get their nets routed again.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  set placed([$inst getName]) [$inst getLocation]
+  set placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# setup repair
+# The tree builder balances gated branches against free ones coarsely, and paths that
+# cross between them read up to 0.2 ns worse on the extraction than on the global
+# routes, so setup is repaired once more here, by sizing alone, with the margin of
+# the earlier stages.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.4 -sequence size
+
+# hold repair
 # This stage's extraction reads hold at most 0.026 ns above sign-off at any endpoint
 # within 0.3 ns of failing (at SB0's data inputs), so the margin is 0.126 ns.
 set eco_hold_margin 0.126
-global_route -start_incremental
 repair_hold $eco_hold_margin
 detailed_placement
 check_placement -verbose
@@ -36,7 +45,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists placed($name)] && $placed($name) eq [$inst getLocation]} {
+  if {[info exists placed($name)] && $placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
