@@ -110,5 +110,6 @@ gating-budget:
 .PHONY: gating-measured
 gating-measured: $(PNR)/cts_power.tsv
 	@$(PYTHON) scripts/gating_budget.py --netlist $(PNR)/cts.v --power $(PNR)/cts_power.tsv \
-	  --saif $(CTS_POWER)/virus_nets.saif --out $(POWER)/gating_measured.tsv --units $(POWER)/gating_units.tsv
-	@echo 'gating-measured: $(POWER)/gating_measured.tsv, $(POWER)/gating_units.tsv'
+	  --saif $(CTS_POWER)/virus_nets.saif --out $(POWER)/gating_measured.tsv --units $(POWER)/gating_units.tsv \
+	  --budget runs/r14_gating_budget.tsv --compare $(POWER)/gating_compare.tsv
+	@echo 'gating-measured: $(POWER)/gating_measured.tsv, gating_units.tsv, gating_compare.tsv'
