@@ -21,13 +21,13 @@ module mm_reset_miter (
   wire [18:0] mutant;
 
   idc_mm_if u_original (
-    .clk(clk), .rst_n(rst_original_n), .word_valid(word_valid), .word_data(word_data),
+    .clk(clk), .rst_n(rst_original_n), .scan_en(1'b0), .word_valid(word_valid), .word_data(word_data),
     .word_take(original[0]), .mm_data(original[16:1]), .mm_valid(original[17]), .mm_sync(original[18]),
     .mm_ready(mm_ready)
   );
 
   idc_mm_if u_mutant (
-    .clk(clk), .rst_n(rst_mutant_n), .word_valid(word_valid), .word_data(word_data),
+    .clk(clk), .rst_n(rst_mutant_n), .scan_en(1'b0), .word_valid(word_valid), .word_data(word_data),
     .word_take(mutant[0]), .mm_data(mutant[16:1]), .mm_valid(mutant[17]), .mm_sync(mutant[18]),
     .mm_ready(mm_ready)
   );

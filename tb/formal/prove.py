@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proves that the three mutant survivors of sign-off change no output where they sit."""
+"""Proves that the mutant survivors of sign-off change no output where they sit."""
 
 import argparse
 import os
@@ -35,35 +35,26 @@ def append_property(source, target, property_file):
 
 # Each proof: its top, the files it reads, the blackboxed modules and the options
 def proofs(work):
-    col3_mutant = os.path.join(work, "idc_dwt_col3_mutant.v")
-    mutate(rtl("idc_dwt_col3.v"), col3_mutant, "idc_dwt_col3",
-           "    end else if (take1) begin\n      x_one <= in_value;\n      out_column <= in_column;\n    end",
-           "    end else begin\n      x_one <= (take1 ? in_value : x_one) ^ 17'sd1;\n"
-           "      if (take1)\n        out_column <= in_column;\n    end")
+    strip_mutant = os.path.join(work, "idc_strip_asm_mutant.v")
+    mutate(rtl("idc_strip_asm.v"), strip_mutant, "idc_strip_asm",
+           "  idc_clock_gate u_gate_finishing (\n    .clk(clk_core),\n    .enable(finish | drop | offer),\n"
+           "    .scan_en(scan_en),",
+           "  idc_clock_gate u_gate_finishing (\n    .clk(clk_core),\n    .enable(finish | drop | offer),\n"
+           "    .scan_en(1'b0),")
 
     sync_mutant = os.path.join(work, "idc_reset_sync_mutant.v")
     mutate(rtl("idc_reset_sync.v"), sync_mutant, "idc_reset_sync", ".S(test_mode)", ".S(1'b1)")
 
-    bpe_copy = os.path.join(work, "idc_bpe_sig_read.v")
-    append_property(rtl("idc_bpe.v"), bpe_copy, os.path.join(HERE, "bpe_sig_read.vh"))
-
     cells = os.path.join(ROOT, "tb", "cells.v")
     return {
-        "col3": dict(top="col3_miter", multiclock=False, lib=[],
-                     files=[rtl("idc_dwt_col3.v"), col3_mutant, os.path.join(HERE, "col3_miter.sv")],
-                     wrong="ANY_SLOTS"),
-        "row2": dict(top="row2_slots", multiclock=True, lib=[],
-                     files=[cells, rtl("idc_clock_gate.v"), rtl("idc_dwt_lift.v"),
-                            os.path.join(HERE, "row2_slots.sv")],
-                     wrong="WRONG_CONTEXT"),
-        "mm_reset": dict(top="mm_reset_miter", multiclock=False, lib=[],
-                         files=[cells, rtl("idc_reset_sync.v"), sync_mutant, rtl("idc_mm_if.v"),
-                                os.path.join(HERE, "mm_reset_miter.sv")],
+        "strip_asm": dict(top="strip_asm_miter", multiclock=True, lib=[],
+                          files=[cells, rtl("idc_clock_gate.v"), rtl("idc_strip_asm.v"), strip_mutant,
+                                 os.path.join(HERE, "strip_asm_miter.sv")],
+                          wrong="ANY_SCAN"),
+        "mm_reset": dict(top="mm_reset_miter", multiclock=True, lib=[],
+                         files=[cells, rtl("idc_clock_gate.v"), rtl("idc_reset_sync.v"), sync_mutant,
+                                rtl("idc_mm_if.v"), os.path.join(HERE, "mm_reset_miter.sv")],
                          wrong="ANY_WORD"),
-        "bpe": dict(top="idc_bpe", multiclock=False,
-                    lib=[rtl(name) for name in ("idc_bpe_size.v", "idc_bpe_block.v", "idc_bpe_code.v",
-                                                "idc_bpe_fifo.v", "idc_sram_1p.v")],
-                    files=[bpe_copy], wrong="WRONG_SHADOW"),
     }
 
 
@@ -78,6 +69,8 @@ def write_sby(path, proof, define):
     for name in proof["files"]:
         lines.append(f"read_verilog -sv -formal{defines} {os.path.basename(name)}")
     lines.append(f"prep -top {proof['top']}")
+    lines.append("techmap t:$shiftx")
+    lines.append("setundef -anyseq")
     if proof["lib"]:
         lines.append("cutpoint -blackbox")
     lines += ["", "[files]"] + proof["lib"] + proof["files"]
