@@ -24,15 +24,6 @@ def mutate(source, target, module, old, new):
         out.write(text)
 
 
-def append_property(source, target, property_file):
-    text = open(source).read()
-    end = text.rstrip().rfind("endmodule")
-    if end < 0:
-        sys.exit(f"prove: no endmodule in {source}")
-    with open(target, "w") as out:
-        out.write(text[:end] + open(property_file).read() + "\nendmodule\n")
-
-
 # Each proof: its top, the files it reads, the blackboxed modules and the options
 def proofs(work):
     strip_mutant = os.path.join(work, "idc_strip_asm_mutant.v")
