@@ -24,47 +24,47 @@ def mutate(source, target, module, old, new):
         out.write(text)
 
 
-# Each proof: its top, the files it reads, the blackboxed modules and the options
+# Each proof: its top, the files it reads and whether the prover may merge its copies
 def proofs(work):
     strip_mutant = os.path.join(work, "idc_strip_asm_mutant.v")
+    finishing_gate = "u_gate_finishing (\n    .clk(clk_core),\n    .enable(finish | drop | offer),\n"
     mutate(rtl("idc_strip_asm.v"), strip_mutant, "idc_strip_asm",
-           "  idc_clock_gate u_gate_finishing (\n    .clk(clk_core),\n    .enable(finish | drop | offer),\n"
-           "    .scan_en(scan_en),",
-           "  idc_clock_gate u_gate_finishing (\n    .clk(clk_core),\n    .enable(finish | drop | offer),\n"
-           "    .scan_en(1'b0),")
+           finishing_gate + "    .scan_en(scan_en),", finishing_gate + "    .scan_en(1'b0),")
 
     sync_mutant = os.path.join(work, "idc_reset_sync_mutant.v")
     mutate(rtl("idc_reset_sync.v"), sync_mutant, "idc_reset_sync", ".S(test_mode)", ".S(1'b1)")
 
-    cells = os.path.join(ROOT, "tb", "cells.v")
+    gates = [os.path.join(ROOT, "tb", "cells.v"), rtl("idc_clock_gate.v")]
     return {
-        "strip_asm": dict(top="strip_asm_miter", multiclock=True, lib=[],
-                          files=[cells, rtl("idc_clock_gate.v"), rtl("idc_strip_asm.v"), strip_mutant,
-                                 os.path.join(HERE, "strip_asm_miter.sv")],
-                          wrong="ANY_SCAN"),
-        "mm_reset": dict(top="mm_reset_miter", multiclock=True, lib=[],
-                         files=[cells, rtl("idc_clock_gate.v"), rtl("idc_reset_sync.v"), sync_mutant,
-                                rtl("idc_mm_if.v"), os.path.join(HERE, "mm_reset_miter.sv")],
-                         wrong="ANY_WORD"),
+        "strip_asm": dict(top="strip_asm_miter", merge=True, wrong="ANY_SCAN",
+                          files=gates + [rtl("idc_strip_asm.v"), strip_mutant,
+                                         os.path.join(HERE, "strip_asm_miter.sv")]),
+        "mm_reset": dict(top="mm_reset_miter", merge=False, wrong="ANY_WORD",
+                         files=gates + [rtl("idc_reset_sync.v"), sync_mutant, rtl("idc_mm_if.v"),
+                                        os.path.join(HERE, "mm_reset_miter.sv")]),
     }
 
 
+# The gated clocks need multiclock, with the latch of the gate cell model.
 def write_sby(path, proof, define):
     defines = f" -D{define}" if define else ""
-    lines = ["[options]", "mode prove"]
-    if proof["multiclock"]:
-        lines.append("multiclock on")
-    lines += ["", "[engines]", "abc pdr", "", "[script]"]
-    for name in proof["lib"]:
-        lines.append(f"read_verilog -sv -lib {os.path.basename(name)}")
+    engine = "abc scorr; pdr" if proof["merge"] else "abc pdr"
+    lines = ["[options]", "mode prove", "multiclock on", "", "[engines]", engine, "", "[script]"]
     for name in proof["files"]:
         lines.append(f"read_verilog -sv -formal{defines} {os.path.basename(name)}")
     lines.append(f"prep -top {proof['top']}")
-    lines.append("techmap t:$shiftx")
-    lines.append("setundef -anyseq")
-    if proof["lib"]:
-        lines.append("cutpoint -blackbox")
-    lines += ["", "[files]"] + proof["lib"] + proof["files"]
+
+    # The out-of-range x bits of a variable part-select stop the AIGER writer.
+    lines += ["techmap t:$shiftx", "setundef -anyseq"]
+
+    # Two copies of a large unit start from one state, so that signal correspondence can pair
+    # their registers before the proof. This loses no trace, because every register takes the
+    # reset that the miter holds until the first clock edge, and a gate latch acts only
+    # through a clock edge after that.
+    if proof["merge"]:
+        lines.append("setundef -zero -init")
+
+    lines += ["", "[files]"] + proof["files"]
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 

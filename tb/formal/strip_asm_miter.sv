@@ -24,8 +24,8 @@ module strip_asm_miter (
   input  [1:0]  buf_busy
 );
 
-  // Functional mode holds scan_en at 0. It is tied here rather than assumed, because the
-  // prover then merges the two copies at once, where an assumption took it over five minutes.
+  // Functional mode holds scan_en at 0. We tie it rather than assume it, because signal
+  // correspondence pairs the two finishing registers only with the constant.
 `ifdef ANY_SCAN
   wire scan_en = scan_in;
 `else
