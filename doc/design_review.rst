@@ -10,8 +10,10 @@ of the plan raised the cases S1 and S2. The plan of release 1.2, a change in
 metal alone, was reviewed in the same way, and its faults are the rows E1 to
 E4. The plan of release 2.0, a new layout that takes back the cells and area
 that 1.1 spent on hold repair, was reviewed in one round by one reviewer with no
-part in it, who showed the five faults H1 to H5. The state column says what has
-been run at the commit named in the README.
+part in it, who showed the five faults H1 to H5. The plan of release 2.1, which
+gates the idle registers and walks the scan chains by hold slack, was reviewed
+the same way, and its three faults are the rows G1 to G3. The state column says
+what has been run at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +249,39 @@ been run at the commit named in the README.
        difference.
      - sign-off hold; the margins and the table of hold cells in the run record
      - passed in r13: margin 0.126 ns, sign-off hold +0.121 ns, 336 hold and delay cells
+   * - G1
+     - major
+     - 2.0's walk took the nearest flop that met its arrival rule and jumped to
+       the latest arrival where none was left, so 101 hops over 200 um carried
+       53 mm of its 138 mm of scan links. A bound on hop length under the same
+       rule leaves no legal hop there, and gating adds leaves, so the wire
+       would stay near 2.0's 1.877 m.
+     - A hop may go to a later-clocked flop when the timer gives the link fast
+       hold slack of at least the tree stage's margin in ``shift``; the walk
+       takes the nearest such flop, and beyond 100 um the flop within reach
+       with the most slack. The hold cells of the new hops count against 695.
+     - routed wire against 1.1's 1.794 m; sign-off hold in ``shift``; ``make
+       hold-classes``
+     - passed in r14: routed wire 1.742 m against 1.794 m (2.0: 1.877 m); sign-off hold in shift +0.122 ns at fast; 549 hold and delay cells, 103 of them on scan inputs
+   * - G2
+     - major
+     - 545 of the 1,305 enabled flops on free clocks switch in the virus window,
+       so gating them saves little, while the 760 idle ones draw 3.64 mW. With
+       gates of 1.9 uW each, a threshold of eight bits reaches about 34.0 mW
+       with no margin.
+     - Each group's saving is budgeted from 2.0's tree-stage power table before
+       the layout (``make gating-budget``), idle groups are gated down to one
+       bit, and the target is 34.5 mW. The scan saving stays out of the budget.
+     - sign-off power in the virus window; the record's budget against the
+       measured power by group
+     - passed in r14: sign-off power 31.27 mW against 34.5 mW; the budgeted groups' flops fall from 5.93 to 1.35 mW at the tree stage against a budget of 4.46 mW (``make gating-measured``)
+   * - G3
+     - major
+     - ``spi_miso`` is a one-bit register with an enable, idle in the window.
+       Gated, it would lose its clock tap, since the tap procedure climbs
+       buffers only, and its output path would fall from +0.56 ns to about
+       +0.27 ns.
+     - Every register whose clock pin takes a tap (the SPI launch flop and the
+       memories' clock pins) stays on its free branch, listed with that reason.
+     - sign-off slack of ``spi_*`` in ``func`` and ``bist`` at slow
+     - passed in r14: ``spi_miso`` stays on its free branch and takes its tap three levels up; its output path keeps +0.584 ns in func and bist at slow

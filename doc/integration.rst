@@ -149,18 +149,18 @@ output macro's read side onto clk_mm and routes the scan outputs to
 ``mm_data[7:0]``. ``scan_en`` at 1 shifts and at 0 captures. All three clock pads
 take one 20 MHz tester clock, in phase.
 
-=====  ========  =================  =================  ==========  ==========  ==========
-Chain  Clock     Scan in            Scan out           1.1         1.2         2.0
-=====  ========  =================  =================  ==========  ==========  ==========
-0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626
-1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626
-2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627
-3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627
-4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627
-5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627
-6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155
-7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279
-=====  ========  =================  =================  ==========  ==========  ==========
+=====  ========  =================  =================  ==========  ==========  ==========  ==========
+Chain  Clock     Scan in            Scan out           1.1         1.2         2.0         2.1
+=====  ========  =================  =================  ==========  ==========  ==========  ==========
+0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626    626, 626
+1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626    627, 626
+2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627    627, 627
+3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627    627, 627
+4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627    627, 627
+5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627    627, 627
+6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155    155, 155
+7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279    280, 279
+=====  ========  =================  =================  ==========  ==========  ==========  ==========
 
 Each release column gives the chain's flops and its shift cycles. The chains of
 1.1 hold all 4,194 flops (r09, r11). Release 1.2 adds ``IRQ_EN[2]`` to chain 2
@@ -170,7 +170,9 @@ after ``u_regs.limit[3]`` and ``STATUS[2]`` to chain 3 after
 flops, but its layout stitches them anew and the clock tree stage orders each
 chain again by clock arrival. Its longest chains take 627 cycles (r13), and
 its order is that of ``build/pnr/scan_chains.txt``, so the test program of 1.2
-does not apply to it. The rebuilds of 1.1 and 1.2 list their chains in
+does not apply to it. Release 2.1 keeps 2.0's chains and their lengths, but
+its tree stage orders each chain by the hold slack of its links, so it has an
+order of its own, again in ``scan_chains.txt``. The rebuilds of 1.1 and 1.2 list their chains in
 ``build/release/build/pnr/chains.txt`` and
 ``build/release/build/eco/pnr/chains.txt``.
 
@@ -249,6 +251,23 @@ its release commit, 5551ba6, writes.
 The scan chains of 2.0 differ from those of 1.2 in order and in the lengths of
 chains 3 and 4 (*Scan test*), so a test program must be made from 2.0's own
 chain list.
+
+Release 2.1
+===========
+
+Release 2.1 is a new layout of 2.0's function on the same die, with clock gates
+on the registers that sit idle or load seldom. Its pad ring, pads, pin order
+and ports are those of 2.0 and 1.1, and sign-off's frozen check compares them
+with 2.0's rebuilt layout (r14), so the package and board take it without
+change. The pad table, the supplies, the reset sequence, the port budgets and
+the constraints are unchanged, and software sees the registers of 1.2 and 2.0.
+The slacks of 2.1 against the constraints and its clk_mm insertion are in run
+r14.
+
+``make handoff`` writes the views of 2.1 into ``build/handoff``, with the same
+files as before. The views of 2.0 are those that the ``make handoff`` of its
+release commit, a352739, writes. A test program must be made from 2.1's own
+chain list, because its chain order differs from 2.0's.
 
 Memory BIST
 ===========

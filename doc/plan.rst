@@ -417,16 +417,29 @@ both shift and capture.
 
 The chains are stitched by placement, before the clock tree exists, so a hop can
 run from a flop to one that is clocked later and lose hold by as much as the
-tree's skew. From release 2.0 the clock tree stage walks every chain again once
-the tree is built. A chain keeps its flops, its clock, its falling-edge tail and
-therefore its length. The walk starts at the chain's latest clock arrival, and
-each hop goes to the nearest remaining flop that is on the same leaf or clocked
-at most 5 ps later. That is about the spread inside a leaf, which is under
-2.7 ps for 95% of the leaves and under 6.3 ps for 99%. Where no such flop is left,
-the hop goes to the remaining flop with the latest arrival. A chain with a
-rising-edge tail ends at the earliest flop that the stitching's rule lets end a
-chain, but never at the SPI output's launch flop, whose load counts against the
-port budget. Since no chain crosses a clock, no lockup latch is needed.
+tree's skew. The clock tree stage therefore walks every chain again once the
+tree is built. A chain keeps its flops, its clock, its falling-edge tail and
+therefore its length. Release 2.0 allowed a hop only to a flop on the same leaf
+or clocked at most 5 ps later, and jumped to the latest arrival where none was
+left, so 101 hops ran over 200 um and carried 53 mm of its 138 mm of links.
+
+From release 2.1 the rule is the link's hold slack itself. The walk starts at
+the flop nearest the chain's scan input pad, and each hop goes to the nearest
+remaining flop whose link holds by the tree stage's repair margin (0.106 ns) in
+``shift`` at the fast corner, whether that flop is clocked earlier or later. The
+slack is read from the timer: the early arrival at the launching flop's ``Q``,
+less the required time at the next flop's ``SCD``, plus the clock pessimism that
+the two clock paths share. The new link's wire is left out, which only
+understates the slack. Where the nearest flop that holds lies more than 100 um
+away, the hop takes the flop within 100 um whose link has the most slack and
+leaves the deficit to hold repair, because a hold cell costs far less wire than
+a long hop. Only where no flop is left within 100 um does the walk go further,
+to the nearest flop that holds, or else to the one with the most slack. A second
+pass then moves runs of one to three flops next to a nearer neighbour where that
+shortens the chain and every new link holds. A chain with a rising-edge tail
+ends at the earliest flop that the stitching's rule lets end a chain, but never
+at the SPI output's launch flop, whose load counts against the port budget.
+Since no chain crosses a clock, no lockup latch is needed.
 
 The stitched order stays in ``chains.txt``, which the floorplan check traces.
 The order of the routed netlist is ``scan_chains.txt``, written by the clock
@@ -570,6 +583,68 @@ pad.
 Static IR drop is linear in current, so 2% at 1.25 times the power-virus power
 is 1.6% at that power, and 1.5% at every clock buffer is 1.2%.
 
+Clock gating
+============
+
+Every register group with a common load enable is clocked through a gate where
+the gate saves power. A gate is an ``idc_clock_gate`` instance in the module
+that holds its registers (``sg13g2_slgcp_1``, whose test enable is ``scan_en``,
+so scan shift opens every gate). The registers' process moves to the gated
+clock and drops its enable, and synthesis then drops the feedback multiplexer.
+Registers of several groups that load under one enable share one gate. Where
+the exact enable is a deep function (the pixel interface's delivery check, the
+lifting contexts' last-input compare, the packer's length adder), the gate
+opens on a wider, shallower enable and the process keeps its choice for the
+other cycles, so the function stays exact. Asynchronous resets clear gated
+registers directly. A register with a reset value other than zero whose gate
+is shut in reset would keep its power-up value, so ``frame_index`` in the strip
+assembler opens its gate in reset.
+
+The gates are written in the RTL rather than inferred by synthesis. Synthesis
+takes no enable of a register whose clock comes through a multiplexer, and
+every core register is clocked behind the BIST clock mux, so it infers no gate
+in this design. Written gates also keep each gate named where the budget below
+chose it.
+
+Release 2.0 gated 2,512 of its 4,196 flops. The groups that release 2.1 adds
+were chosen by ``make gating-budget`` from 2.0's tree-stage virus power table
+(``runs/r14_gating_budget.tsv``). A group's saving is
+
+.. code-block:: text
+
+   (1 - r) x (clock power of its flops + their share of the leaf buffers) - gate
+
+where the clock power of a flop is the internal power of an idle flop of its
+cell (2.5 uW in the window for most), the leaf share is 1.45 uW a flop on a free
+branch and a gate costs 1.91 uW. The load rate ``r`` is the most toggles of any
+bit over the window's 10,620 cycles, a lower bound of the enable's rate, so the
+saving is an upper bound for a group that moves in the window and exact for an
+idle one. A group is gated where its saving is positive and ``r`` is at most
+0.5, which takes idle groups down to one bit. These stay on free clocks:
+
+=====================================  =======  ================================================
+Registers                              Flops    Reason
+=====================================  =======  ================================================
+synchronizer stages                    30       must see every edge
+``u_spi.sck_prev``                     1        SPI oversampling, samples the port every cycle
+``u_spi.spi_miso``                     1        takes a clock tap up the tree, which a gate ends
+``u_clock_reset.mux_sel``              1        selects the clock itself
+registers without an enable            348      load every cycle
+``u_bpe.sb_rd_addr``, ``next_addr``,   29       load in more than half the cycles
+``u_packer.fill``, encoder FIFO
+pointers
+``u_mm_if.mm_valid``, ``mm_sync``      2        their enable is on in every cycle of the window
+=====================================  =======  ================================================
+
+The memories' clock pins take taps up the tree too (*Memory clock taps*), so no
+gate sits in front of a macro. Release 2.1 has 166 gates, 83 of them new, and
+each sits among its flops, placed by the placer like any cell, so that it stops
+the leaf buffers below it. A gate's enable is timed against the gate's own
+clock, which arrives 0.27 to 0.88 ns before the mean of its flops' clocks in
+2.1's tree. The enables come from flops or a few gates after them, and the tree
+stage reports the worst of them (``cts_gating.rpt``). In 2.1 the worst enable
+has 2.67 ns of setup at the tree stage.
+
 Clock tree and hold
 ===================
 
@@ -626,6 +701,30 @@ and its driver must lie within 60 um of the flop. A full leaf can still take the
 flop in exchange for one of its own flops that is in no pair and lies as near
 the other leaf's driver. Pairs that find no room are left to hold repair. The
 scan order that follows the tree is given under *Modes and test*.
+
+Gated and free branches
+-----------------------
+
+The tree builder balances a gate's clock pin against the flops on free branches
+by its own estimate of the subtree below the gate, and that estimate is coarse.
+In 2.0's tree the gate ``u_row2.u_gate_s1`` hung on a leaf at 1.77 ns and
+clocked its flops at 2.28 ns, while the free launch flop ``u_row2.issue[3]``
+came at 2.53 ns through four more buffer levels. The capture clock was 0.25 ns
+early, which made ``issue`` to ``s1_a`` 2.0's worst setup path (+0.452 ns).
+Small gates err the other way. A gate with a single flop sits at the flops'
+arrival, and its own delay (0.21 ns) and the buffer that the stage adds after a
+gate of ten flops or fewer (0.14 ns) come on top. In 2.1 ``u_dwt.p0_level3``,
+alone behind ``u_gate_p0``, launches 0.77 ns after its capture flop
+``u_row2.s1_a[22]``, which is 2.1's worst setup path. The setup target holds
+there, so the tree is left as built, and the tree stage reports the worst gate
+enables and the setup of paths that cross between gated and free branches
+(``cts_gating.rpt``).
+
+The 0.72 ns repair buffer on 2.0's strip read into the encoder
+(``rebuffer4076``) was placed as a ``sg13g2_buf_2`` beside its driver. The tree
+stage's repair and legalization, after the tree's buffers went in, made it a
+``sg13g2_buf_1`` 130 um away from its driver, driving 0.12 pF. That path keeps
+2.49 ns of setup, so no later repair looks at it, and it needs no mend.
 
 Repair margins
 --------------

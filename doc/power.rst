@@ -119,6 +119,29 @@ window. The chip's total also carries the hold ECO buffers and the new clock
 tree, and fell by 0.66 mW in all. The change and its bench runs are in the run
 record ``runs/r07_ports_eco_gating.rst``.
 
+Release 2.1 gates the register groups that a budget from 2.0's tree-stage
+power table chose (*Clock gating* in the specification, run r14). The budget
+takes each group's idle clock power and its leaf buffers' share, less the
+gate, and gated 124 groups. 3,784 of the 4,196 flops now sit behind a gate,
+against 2,512 in 2.0, and the free ones draw 1.89 mW at the tree stage, against
+7.81 mW. Sign-off's power by kind, from ``scripts/cell_kinds.py``:
+
+==========================  ==========  ==========
+Kind                        2.0 (r13)   2.1 (r14)
+==========================  ==========  ==========
+flops                       8.862       4.440
+clock tree and gates        4.630       3.412
+buffers and inverters       0.887       0.553
+logic gates                 0.705       0.609
+hold and delay buffers      0.031       0.050
+memories                    11.783      11.783
+pads                        10.363      10.355
+total                       37.327      31.27
+==========================  ==========  ==========
+
+The memories and pads do not change, because the work in the window is the
+same. The whole saving lies in the core's clocking and its logic.
+
 The power can be repeated outside sign-off. ``make virus-activity`` runs the
 workload on ``$(BUILD)/pnr/final.v`` in the simulator, takes the window from
 that run's own figures and writes its activity as SAIF into ``$(BUILD)/power``.
@@ -362,19 +385,21 @@ instances, which must fail.
 
 Release 1.1 fails the check. Its 2.50 nF followed the slow-corner drop map of
 VDD, worst spots first, and left 54 tiles under ten times with room to spare,
-46 of them in the 200 um of rows just north of SB2 and SB3. Release 2.0 passes
-it (r13):
+46 of them in the 200 um of rows just north of SB2 and SB3. Releases 2.0 and
+2.1 pass it (r13, r14). From 2.1 the route stage fills each tile to four sites
+under the reserve, because the last hold repair can leave a tile a few sites
+freer than the route stage did.
 
-======================================  ================  ================
-Figure                                  1.1 (r11)         2.0 (r13)
-======================================  ================  ================
-decap                                   2,498 pF          2,974 pF
-tiles with power                        517               531
-at ten times or more                    300               355
-under it, full to the reserve           163               176
-under it with room (fails)              54                0
-9 tiles beside SB2                      4.13 pF, 1.6x     37.8 pF, 14.3x
-======================================  ================  ================
+======================================  ================  ================  ================
+Figure                                  1.1 (r11)         2.0 (r13)         2.1 (r14)
+======================================  ================  ================  ================
+decap                                   2,498 pF          2,974 pF          3,040 pF
+tiles with power                        517               531               511
+at ten times or more                    300               355               422
+under it, full to the reserve           163               176               89
+under it with room (fails)              54                0                 0
+9 tiles beside SB2                      4.13 pF, 1.6x     37.8 pF, 14.3x    36.5 pF, 21.1x
+======================================  ================  ================  ================
 
 The tile with the most power beside SB2 (485 to 535 um, 483.5 to 533.5 um)
 switches 0.95 pF a cycle and still holds only 0.11 pF, with 62 free sites left,

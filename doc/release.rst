@@ -2,6 +2,88 @@
 Didsburo-IDC releases
 ======================
 
+Release 2.1
+===========
+
+Release 2.1 is a new full mask set with 2.0's function, signed off in run r14
+with ``signoff/idc.toml``. It keeps the die, pad ring, pads, pin order and
+ports of 1.1 and 2.0, which sign-off's frozen check compares with 2.0's
+rebuilt DEF, so it drops into the same board and package. The testbench is the
+locked one, and ``make equivalence-1v2`` proves the synthesized netlist equal
+to 1.2's golden RTL, with each clock gate taken as the enable of its flops.
+
+The release takes back power. 83 new clock gates put the register groups that
+sit idle or load seldom in the virus window on gated clocks, chosen group by
+group from 2.0's tree-stage power table (``make gating-budget``,
+``runs/r14_gating_budget.tsv``). The gates are written in the RTL behind the
+clock-gate wrapper, because synthesis takes no enable of a register clocked
+behind the BIST clock mux, which every core register is (*Clock gating* in the
+specification). The scan chains are walked again after the tree by the hold
+slack of each link rather than by clock arrival, which halves the scan links
+(*Modes and test*). Every target of the specification is unchanged.
+
+What changed
+------------
+
+* RTL: 166 clock gates (83 new), 3,784 of the 4,196 flops behind a gate (90.2%,
+  against 59.9% in 2.0). Each gated process drops its enable, and synthesis
+  drops the feedback multiplexers (19,206 cells to 16,714).
+* Flops on free clocks, with the reason for each group, are listed in the
+  specification. ``spi_miso`` and the memories' clock pins keep their taps up
+  the tree.
+* Tree stage: the scan walk by hold slack, a tap stops below a net that already
+  drives eight pins, and ``cts_gating.rpt`` reports the gate enables and the
+  setup between gated and free branches.
+* Route stage: decap fills to four sites under the reserve, because the last
+  hold repair can free a few sites in a tile.
+* ECO stage: setup is repaired on the extraction by sizing alone before the
+  hold repair.
+
+Figures
+-------
+
+=================================  ======================  ======================  ==============
+Target                             2.0 (r13)               2.1 (r14)               Limit
+=================================  ======================  ======================  ==============
+power in the virus window          37.33 mW                31.27 mW                at most 34.5
+setup, every mode and corner       +0.452 ns (transform)   +0.519 ns (transform)   at least +0.43
+hold, every mode and corner        +0.121 ns               +0.122 ns               at least +0.10
+hold and delay cells               336                     549                     at most 695
+routed wire                        1.877 m                 1.742 m                 at most 1.794
+core utilization, functional       51.74%                  51.16%                  at most 52%
+flops behind a gate                2,512 (59.9%)           3,784 (90.2%)           throughout
+IR, VDD                            0.106%                  0.132%                  1.6%
+=================================  ======================  ======================  ==============
+
+The power falls by 6.06 mW (16%), from 37.33 to 31.27 mW. Flops draw 4.44 mW
+against 8.86 mW, the clock tree 3.41 mW against 4.63 mW, and the buffers 0.55 mW against 0.89 mW, as the
+shorter scan links toggle less wire (run r14, *Cells and power by kind*).
+
+Release 2.0 stays buildable. ``make release-2v0-check`` rebuilds it in a
+worktree of its release commit, a352739, with that commit's make at four
+threads and compares its routed DEF with MD5 99a9befb. ``make signoff`` runs it,
+because 2.0's DEF is the start of the frozen check. ``make release-1v1-check``
+and ``make release-1v2-check`` rebuild 1.1 and 1.2 as before.
+
+Known limits
+------------
+
+* The tree builder balances gated branches against free ones coarsely. 2.1's
+  worst setup paths cross between them: a flop alone behind its gate is clocked
+  late by the gate and its own buffer, and a gate over many flops can clock them
+  early (*Gated and free branches*).
+* The scan walk estimates a link's hold from the stitched link's load and
+  slew; the timer finds more links under the margin than the walk estimated,
+  and hold repair pads them (103 cells on scan inputs, against 18 in 2.0).
+* The budget's load rate is a lower bound of each enable's rate, read from the
+  outputs that toggle, so its saving is an upper bound for groups that load in
+  the window (``runs/r14_gating_budget.tsv``).
+* ``mm_valid`` and ``mm_sync`` stay on a free clock, because their only enable
+  is on in every cycle of the window.
+* The two-port memory keeps its delay cells (111), and L2 and SB0 stop a tap
+  level lower than the hold rule alone would take them, so their inputs carry
+  more hold cells than in 2.0.
+
 Release 2.0
 ===========
 

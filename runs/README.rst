@@ -150,3 +150,13 @@ standard-cell area without the macros and pads.
      - 0
      - 25,021 and 480 spares
      - 0.462
+   * - `r14 <r14_release_2_1.rst>`_
+     - 3820154
+     - release 2.1: whole sign-off of a new layout with clock gating, from a clean checkout
+     - +0.519
+     - 0.00
+     - +0.122
+     - 0 after detailed route
+     - 0
+     - 22,649 and 480 spares
+     - 0.445

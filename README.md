@@ -5,7 +5,7 @@ the 12-bit pixels of a 512 x 512 staring detector, runs a three-level integer
 9/7 wavelet transform on strips of eight rows, codes each strip bit plane by
 bit plane and sends the coded segments to the payload's mass memory over a
 16-bit port at 40 MHz. The core runs at 116 MHz. The chip has 64 pads, nine
-SRAM macros and about 25,000 standard cells after layout, on a 2,301 um die,
+SRAM macros and about 23,000 standard cells after layout, on a 2,301 um die,
 and is signed off flat as one level, `idc`.
 
 ![Layout](doc/images/layout.png)
@@ -18,43 +18,47 @@ shows the straps of the north VDD and VSS pads to the core ring.
 
 ## Status
 
-**Release 2.0.** Release 2.0 is a new mask set with 1.2's function, on 1.1's
-die, pad ring, pins, pin order and ports, so it drops into 1.1's package and
-board (sign-off's `[frozen]` against 1.1's rebuilt DEF). It takes back the
-cells that 1.1 spent on hold repair by removing their causes, and puts the
-room into decap where the power virus switches most. The routed DEF holds 336
-hold and delay cells, against 1,391 in release 1.1. `make signoff` on a clean
-checkout of commit 113ead8 rebuilt 1.1 to r11's checksums and gave SIGNOFF PASS with every
-own check passing, and `signoff run --release` on the records commit a352739 gave SIGNOFF PASS
-with 31 checks passed ([r13](runs/r13_release_2_0.rst)). The release notes are in
-[doc/release.rst](doc/release.rst). Releases 1.1 and 1.2 are rebuilt from
-their release commit (*Releases*, below).
+**Release 2.1.** Release 2.1 is a new mask set with 2.0's function, on the
+die, pad ring, pins, pin order and ports of 1.1 and 2.0, so it drops into the
+same package and board (sign-off's `[frozen]` against 2.0's rebuilt DEF). It
+takes power back: 83 new clock gates in the RTL put the register groups that a
+budget from 2.0's power table chose on gated clocks (90.2% of the flops behind
+a gate, against 59.9%), and the scan chains are walked after the tree by the
+hold slack of each link, which halves the scan links. `make signoff` on a clean
+checkout of commit 3820154 rebuilt 2.0 to its checksum and gave SIGNOFF PASS,
+and `signoff run --release` on the records commit b03d818 gave SIGNOFF PASS
+with 31 checks passed ([r14](runs/r14_release_2_1.rst)). Every own check of
+that run passed but `make mutant-proofs`, whose strip-assembler proof ran past
+its 600 s limit; commit 9a50bc3 made that proof start both copies from one
+state, and it then passed on the same build in 6 s. The release notes are in
+[doc/release.rst](doc/release.rst). Releases 1.1, 1.2 and 2.0 are rebuilt from
+their release commits (*Releases*, below).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| setup, every mode and corner | at least +0.43 ns (5% of the period), 5% OCV, 3% uncertainty | +0.452 ns (transform, func and bist, slow); 1.1: +0.508 | sign-off slack |
-| hold, every mode and corner | not negative, worst at least +0.10 ns | +0.121 ns (func and shift, fast); 1.1: +0.119 | sign-off slack |
-| hold and delay cells | at most 695 (half of 1.1's 1,391) | 336 | `make hold-classes` |
+| power in the virus window | at most 34.5 mW (release 2.1) | 31.27 mW (2.0: 37.33) | sign-off power |
+| clock gating | throughout | 3,784 of 4,196 flops behind a gate (2.0: 2,512); the rest listed with their reason | `make gating-measured`, `doc/plan.rst` |
+| setup, every mode and corner | at least +0.43 ns (5% of the period), 5% OCV, 3% uncertainty, gate enables included | +0.519 ns (transform, func and bist, slow); 2.0: +0.452 | sign-off slack |
+| hold, every mode and corner | not negative, worst at least +0.10 ns | +0.122 ns (fast); 2.0: +0.121 | sign-off slack |
+| hold and delay cells | at most 695 (half of 1.1's 1,391) | 549 | `make hold-classes` |
+| routed wire | at most 1.1's 1.794 m | 1.742 m (2.0: 1.877) | the layout's last route |
 | segment time | at most 16,384 core cycles | 10,622 | bench `workload` |
 | workload run | under 50,000 core cycles | 43,761 | bench `workload` |
-| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.106%, VSS 0.074% | sign-off ir, `make ir-check` |
-| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.202% at 1.25x, worst buffer | `make ir-check` |
-| clk_mm insertion from its pad | at most 3.5 ns | 1.25 to 2.03 ns slow, 0.55 to 0.89 ns fast | `make clk-mm-insertion` |
-| core utilization | at most 52% with 1.1's outline | 51.74% (0.26 points below) functional | `make utilization` |
+| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.132%, VSS 0.067% (2.0: 0.106%, 0.074%) | sign-off ir, `make ir-check` |
+| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.182% at 1.25x, worst buffer | `make ir-check` |
+| clk_mm insertion from its pad | at most 3.5 ns | 1.38 to 2.25 ns slow, 0.60 to 0.94 ns fast | `make clk-mm-insertion` |
+| core utilization | at most 52% with 1.1's outline | 51.16% functional | `make utilization` |
 | die area | at most 5,294,601 um2 | 5,294,601 um2 | sign-off goals |
-| cells | planned 31,000, ceiling 62,000 | 25,501 placed with the pads, 25,021 cells and taps and 480 spares in the core | sign-off size, `make utilization` |
-| decap by tile | ten times the switched capacitance where room allows | 355 of 531 tiles at ten times, none short with room; 2,974 pF | `make decap-tiles` |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | passed | sign-off mutants, coverage |
+| cells | planned 31,000, ceiling 62,000 | 22,649 cells and taps and 480 spares in the core | sign-off size, `make utilization` |
+| decap by tile | ten times the switched capacitance where room allows | 422 of 511 tiles at ten times, none short with room; 3,040 pF | `make decap-tiles` |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30 and 20 of 20; 100% of lines and branches | sign-off mutants, coverage |
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
-| power in the virus window | reported | 37.33 mW (1.1: 36.85) | sign-off power |
 
-The figures come from r13, the clean checkout of 113ead8; the later commits add
+The figures come from r14, the clean checkout of 3820154; the later commits add
 the records, the sign-off figures in `runs/signoff.csv`, the result of the
-release run, a note on the layout hook in `tools/README.rst`, and 968c827, which
-merges two copies of a buffer walk and of the scene-to-corner rule in the layout
-scripts; a rebuild after it gave the same routed DEF (MD5 99a9befb). Power, IR and the
-memories' timing rest on the SRAMs' abstract views, and their power on
-typical-only data, so those figures are estimates.
+release run and the faster strip-assembler proof (9a50bc3), which changes no
+file that the build or sign-off reads. Power, IR and the memories' timing rest on the SRAMs' abstract
+views, and their power on typical-only data, so those figures are estimates.
 
 ### Closed
 
@@ -124,35 +128,58 @@ typical-only data, so those figures are estimates.
 * Releases 1.1 and 1.2 rebuilt from their release commit and compared with
   their checksums (`make release-1v1-check`, `make release-1v2-check`); the
   general ECO rules (scratch route and splice, GDS XOR by layer, spares
-  report) stay for 2.0's own metal changes.
+  report) stay for the current layout's own metal changes.
+* Release 2.1's clock gating (`doc/plan.rst`, *Clock gating*): a budget by
+  register group from 2.0's tree-stage power table (`make gating-budget`,
+  `runs/r14_gating_budget.tsv`), 83 new gates behind the clock-gate wrapper,
+  every group left on a free clock listed with its reason, the tree stage's
+  report of the gate enables and of setup across gated and free branches
+  (`cts_gating.rpt`), and the budget against the measured power by group and
+  the coverage by unit (`make gating-measured`). `make equivalence-1v2` proves
+  the gated netlist equal to 1.2's golden with each gate taken as an enable.
+* The scan walk by hold slack after the tree (`doc/plan.rst`, *Modes and test*),
+  the ECO stage's setup repair by sizing, and release 2.0 rebuilt from a352739
+  and compared with its checksum (`make release-2v0-check`), whose DEF is the
+  start of `[frozen]`.
 
 ### Open
 
 Nothing is on the open list (`tb/pending` is empty). Known weaknesses:
 
-* Power in the virus window rose from 36.85 to 37.33 mW. The hold cells' share
-  fell from 0.121 to 0.031 mW, but the scan links walked by clock arrival are
-  longer and toggle with their flops' outputs in the functional modes, and
-  the tap buffers and their wires add to the clock tree (doc/release.rst).
-* Worst setup is +0.452 ns against +0.508 ns in 1.1 and the 0.43 ns target,
-  on a transform path in func and bist at the slow corner.
-* The scan walk allows a hop to a flop clocked up to 5 ps later, about a
-  leaf's own spread, and 40 hops went to a later arrival where no flop of the
-  chain was left that met the rule.
+* The tree builder balances gated branches against free ones coarsely, and
+  2.1's worst setup paths cross between them. A flop alone behind its gate is
+  clocked late (`u_dwt.p0_level3` and `p1_level3` lead their capture flops by up
+  to 0.77 ns), and a gate over many flops can clock them early, as in 2.0's
+  `u_row2` path. Setup keeps +0.519 ns against 0.43 ns, helped by the ECO
+  stage's sizing on the extraction.
+* The scan walk estimates each link's hold from the stitched link's load and
+  slew. The timer found 12 links under the margin where the walk estimated 3,
+  and the scan inputs carry 103 hold cells (2.0: 18). Beyond 100 um a hop takes
+  the flop within reach with the most slack and leaves the rest to hold repair.
+* The gating budget's load rate is read from the outputs that toggle, a lower
+  bound of each enable's rate, so its saving is an upper bound for groups that
+  load in the window. `mm_valid` and `mm_sync` stay on a free clock.
+* A clock tap stops below a net that already drives eight pins. L2 and SB0 stop
+  a level lower than the hold rule alone would take them, and with the
+  two-port memory's own delay cells the memory inputs carry 273 hold cells.
 * The two-port output memory keeps delay cells on its read side as in 1.1
-  (111 of the 336 cells), because a tap there would take hold from the
-  output FIFO's pointer synchronizer in `bist`.
-* The last repair's margin (0.126 ns) was set from one build's difference
-  between its extraction and sign-off (+0.026 ns); the release build measured
-  +0.029 ns. Sign-off hold reads +0.121 ns.
-* The SB2 tile with the most power holds only 0.11 pF of decap (ratio 0.1),
+  (111 of the 549 cells), because a tap there would take hold from the output
+  FIFO's pointer synchronizer in `bist`.
+* The last repair's margin (0.126 ns) was set from 2.0's builds' difference
+  between their extraction and sign-off (+0.026 and +0.029 ns) and was not
+  measured again on 2.1 (`make hold-difference` was not run). Sign-off hold
+  reads +0.122 ns.
+* The SB2 tile with the most power holds only 0.30 pF of decap (ratio 0.4),
   because the cells at SB2's pins and the channel's blockage fill it; its
-  neighbours hold 2.2 to 3.7 pF. No check measures dynamic supply noise.
-* The three mutant survivors (in `idc_reset_sync`, `idc_bpe` and
-  `idc_dwt_col3`) are proved equivalent at the ports under assumptions that
-  `tb/README.rst` lists: a reset release is taken at a clock edge, the output
-  FIFO shows no word while its read side is in reset, and test mode is covered
-  by argument only.
+  neighbours hold 2.9 to 6.5 pF. No check measures dynamic supply noise.
+  Decap fills each tile to four sites under the 60-site reserve at the route
+  stage, because the last repair can free a few sites in a tile.
+* The two mutant survivors (a clock gate's test enable stuck at 0 in the strip
+  assembler, and the clk_mm reset bypass in `idc_reset_sync`) are proved
+  equivalent at their module's outputs under assumptions that `tb/README.rst`
+  lists: `scan_en` is 0, and the output FIFO shows no word while its read side
+  is in reset. The first is seen only in scan shift, which the scan flush of
+  the routed netlist covers.
 * The scan flush checks one bit per falling-edge tail flop per capture. It runs
   without delays, and no ATPG patterns exist.
 * The timed BIST run scales one extraction by 1.12 and 0.88 for its corners, as
@@ -177,14 +204,17 @@ gives each synthesized netlist's SHA-256 and each routed DEF's MD5, which
 `eco/base_1v1.sha256` and `eco/release.md5` hold for the rebuild checks. The
 netlist of 1.2 is the golden of its ECO. It is rebuilt but not compared. 2.0's
 synthesized netlist is byte for byte 1.2's golden netlist, and its routed DEF
-repeated in three builds at four threads (r13).
+repeated in three builds at four threads (r13). Release 2.0 is rebuilt from its
+release commit a352739 in `build/release20/`, and its routed DEF is the start
+of 2.1's `[frozen]`.
 
 | Release | Commit | Sign-off configuration | Synthesized netlist (SHA-256) | Routed DEF (MD5) | Rebuild |
 |---|---|---|---|---|---|
 | 1.0 | 87b5d1c | `signoff/idc.toml` at 87b5d1c | | | none, superseded by 1.1 on the same RTL |
 | 1.1 | f3dc8d1 | `signoff/idc.toml` at 5551ba6 | e210bec4644b8aad4724511e7ffd8a0feff079ceeddd1babc798413d0c01babd | ecafecd710e3bb879af24aee4d836689 | `make release-1v1-check` |
 | 1.2 | 5551ba6 | `signoff/idc_1v2.toml` at 5551ba6 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | b82e27a74ca2f5b8fac70274a8c2947a | `make release-1v2-check` |
-| 2.0 | 113ead8 | `signoff/idc.toml` | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | 99a9befb5683a631dd513019ef0fd4be | `make gds`, `make signoff` |
+| 2.0 | 113ead8 (records a352739) | `signoff/idc.toml` at a352739 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | 99a9befb5683a631dd513019ef0fd4be | `make release-2v0-check` |
+| 2.1 | 3820154 | `signoff/idc.toml` | 412b1acc9950da16c2066adcbdc92f09f8910ea179449a3b4b87b598c9660749 | 826ff81fb03a6d794b78d2b127efafe6 | `make gds`, `make signoff` |
 
 ## Building and testing
 
@@ -209,9 +239,11 @@ It ends with a line `ci: N passed, N failed`.
 | `make equivalence` | proves the stitched netlist with its spares equal to the RTL |
 | `make equivalence-1v2` | proves the synthesized netlist of `rtl/` equal to release 1.2's RTL (its release commit with its patch) |
 | `make signoff-function`, `make signoff-early` | the sign-off checks that CI runs |
-| `make signoff` | the rebuild of 1.1 (the `[frozen]` start), sign-off of 2.0 and `make own-checks`; fails if any part does |
-| `make handoff` | the hand-off views of 2.0 (`build/handoff/`) |
+| `make signoff` | the rebuild of 2.0 (the `[frozen]` start), sign-off of 2.1 and `make own-checks`; fails if any part does |
+| `make handoff` | the hand-off views of 2.1 (`build/handoff/`) |
 | `make release-1v1-check`, `make release-1v2-check` | rebuild releases 1.1 and 1.2 from 5551ba6 and compare their checksums |
+| `make release-2v0-check` | rebuild release 2.0 from a352739 and compare its checksum |
+| `make gating-budget`, `make gating-measured` | the clock-gating budget by register group from 2.0's tree stage, and this layout's power by group and coverage by unit against it |
 | `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`) |
 | `make hold-difference` | each stage's hold of every endpoint against sign-off's, which sets the repair margins |
 | `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast |
