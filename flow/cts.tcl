@@ -56,6 +56,16 @@ puts "clock leaf buffers: $leaf_buffers"
 # higher up the tree (memory clock taps, below), which makes its clock earlier than the
 # mean. Paths into the flop lose as much setup, which the SPI block has to spare, and
 # gain as much hold.
+proc leaf_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -184,13 +194,7 @@ proc lead_clock {name clock_pins out_floor record {max_lead ""}} {
     set tap [[$driver findITerm A] getNet]
     # The kit's fanout limit of 8 holds on clock nets too, so a net that already drives
     # eight pins takes no tap, and the climb stops below it.
-    set tap_loads 0
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr tap_loads
-      }
-    }
-    if {$tap_loads >= 8} {
+    if {[leaf_sinks $tap] >= 8} {
       puts $record "$name [llength $taps] [$tap getName] drives eight pins already"
       break
     }
@@ -273,16 +277,6 @@ proc driver_past_buffers {net} {
     set driver [net_driver [[$driver findITerm A] getNet]]
   }
   return $driver
-}
-
-proc leaf_sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
 }
 
 proc near_driver {flop net limit} {

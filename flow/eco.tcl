@@ -20,8 +20,11 @@ report_checks -path_delay min -group_path_count 5 > $::env(PNR_DIR)/eco_hold_bef
 
 # Cells that the repairs move or resize get their nets routed again.
 set block [ord::get_db_block]
+proc placement {inst} {
+  return [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 foreach inst [$block getInsts] {
-  set placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  set placed([$inst getName]) [placement $inst]
 }
 
 # setup repair
@@ -45,7 +48,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists placed($name)] && $placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[info exists placed($name)] && $placed($name) eq [placement $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
