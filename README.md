@@ -56,8 +56,10 @@ their release commits (*Releases*, below).
 
 The figures come from r14, the clean checkout of 3820154; the later commits add
 the records, the sign-off figures in `runs/signoff.csv`, the result of the
-release run and the faster strip-assembler proof (9a50bc3), which changes no
-file that the build or sign-off reads. Power, IR and the memories' timing rest on the SRAMs' abstract
+release run, the faster strip-assembler proof (9a50bc3), which changes no
+file that the build or sign-off reads, and 05f41e6, which merges two copies of a
+fanout count and of a placement key in the layout scripts; a rebuild after it
+gave the same tree-stage and ECO DEFs. Power, IR and the memories' timing rest on the SRAMs' abstract
 views, and their power on typical-only data, so those figures are estimates.
 
 ### Closed
