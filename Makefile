@@ -41,7 +41,7 @@ signoff-early: $(BUILD)/pnr/spares.def
 # the placed and stitched database with its spares in each mode: constraints, legal placement,
 # macros and supplies
 check-place: $(BUILD)/pnr/spares.odb
-	@for mode in func shift bist; do \
+	@for mode in func func125 shift bist; do \
 	  PNR_DIR=$(BUILD)/pnr CHECK_DB=$(BUILD)/pnr/spares.odb CHECK_SDC=constraints/idc_$$mode.sdc $(PNR_RUN) flow/check_place.tcl \
 	    > $(BUILD)/pnr/check_place_$$mode.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|check_place)|ERROR' $(BUILD)/pnr/check_place_$$mode.log | head -20; \

@@ -1,4 +1,4 @@
-# Clocks of idc_chip; the mode file sets the three periods
+# Clocks of idc_chip; the file that sources this one sets the three periods
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_pix -period $pix_period [get_ports clk_pix]

@@ -1,4 +1,4 @@
-# Functional port timing, shared by func and bist
+# Functional port timing, shared by func, func125 and bist
 
 # pixel port
 set_input_delay -clock clk_pix 15.0 [get_ports {pix_data[*] pix_lval pix_fval}]
@@ -25,7 +25,7 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports spi_miso]
 # instead of timing it to a clock.
 set_input_delay -clock clk_core 0.0 [get_ports rst_n]
 # bound rst_n to the synchronizers like a crossing
-set_max_delay 8.6 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # no hold relation between rst_n and any clock
 set_false_path -hold -from [get_ports rst_n]
 
@@ -34,6 +34,6 @@ set_false_path -hold -from [get_ports rst_n]
 # clk_core at the pad, bounded like a crossing.
 set_output_delay -clock clk_core 0.0 [get_ports irq]
 # bound irq like a crossing
-set_max_delay 8.6 -ignore_clock_latency -to [get_ports irq]
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports irq]
 # no hold relation between irq and the processor's clock
 set_false_path -hold -to [get_ports irq]

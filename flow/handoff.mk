@@ -5,7 +5,7 @@ HANDOFF_GDS ?= $(BUILD)/gds
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES = func shift bist
+HANDOFF_MODES = func func125 shift bist
 
 HANDOFF_SDCS = $(HANDOFF_MODES:%=$(HANDOFF)/idc_%.sdc)
 HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF)/idc_chip_%.spef)

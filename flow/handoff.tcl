@@ -18,7 +18,7 @@ write_spef $::env(HANDOFF_WORK)/idc_chip.spef
 read_spef $::env(HANDOFF_WORK)/idc_chip.spef
 set ::clock_tree_built 1
 set sdc_dir [file dirname $::env(SDC_FILE)]
-foreach mode {func shift bist} {
+foreach mode {func func125 shift bist} {
   read_sdc -mode $mode $sdc_dir/idc_$mode.sdc
   write_sdc -mode $mode $::env(HANDOFF_WORK)/idc_$mode.sdc
 }

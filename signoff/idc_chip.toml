@@ -27,6 +27,10 @@ name = "func"
 sdc = ["constraints/idc_func.sdc"]
 
 [[mode]]
+name = "func125"
+sdc = ["constraints/idc_func125.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/idc_shift.sdc"]
 
@@ -63,13 +67,13 @@ driver = "sg13g2_buf_4"
 # rst_n is asynchronous and bounded by the crossings' maximum delay
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "bist"]
+modes = ["func", "func125", "bist"]
 driver = "sg13g2_buf_4"
 
 # irq is a level that the host polls or takes as an interrupt
 [[timing.port]]
 name = "irq"
-modes = ["func", "bist"]
+modes = ["func", "func125", "bist"]
 load_ff = 5000
 
 # scan shift and capture on the tester at 20 MHz
@@ -90,7 +94,7 @@ reason = "SPI is asynchronous to clk_core and oversampled through two-flop synch
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func", "bist"]
+modes = ["func", "func125", "bist"]
 reason = "the chip reset asserts asynchronously and is released by each domain's own synchronizer"
 
 # scan, stitched at layout
