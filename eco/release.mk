@@ -114,3 +114,42 @@ release-2v0-check-selftest: release-2v0
 	@grep -qx 'pnr/final.def: FAILED' $(RELEASE_SELFTEST)/2v0.log \
 	  || { echo 'release-2v0-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
 	@echo 'release-2v0-check-selftest: PASS, the moved cell was caught'
+
+# release 2.1
+# Its routed DEF is the start of [frozen] for this tree, built like release 2.0's by its
+# release commit's own make in a worktree and build folder of its own at THREADS=4.
+RELEASE_2V1_COMMIT := 38201549dde510ad20fc646ca21c310b843c9ec9
+RELEASE_2V1 := $(abspath $(BUILD))/release21
+RELEASE_2V1_SOURCE := $(RELEASE_2V1)/source
+RELEASE_2V1_BUILD := $(RELEASE_2V1)/build
+RELEASE_2V1_SUMS := $(CURDIR)/eco/release_2v1.md5
+
+.PHONY: release-2v1-source release-2v1 release-2v1-check release-2v1-check-selftest
+
+release-2v1-source:
+	@if [ ! -e $(RELEASE_2V1_SOURCE)/.git ]; then \
+	  git worktree prune && git worktree add --detach $(RELEASE_2V1_SOURCE) $(RELEASE_2V1_COMMIT) > /dev/null \
+	    || { echo 'release-2v1-source: FAIL, no worktree of $(RELEASE_2V1_COMMIT)'; exit 1; }; \
+	fi
+	@[ "$$(git -C $(RELEASE_2V1_SOURCE) rev-parse HEAD)" = $(RELEASE_2V1_COMMIT) ] \
+	  || { echo 'release-2v1-source: FAIL, $(RELEASE_2V1_SOURCE) is not at $(RELEASE_2V1_COMMIT)'; exit 1; }
+	@[ -z "$$(git -C $(RELEASE_2V1_SOURCE) status --porcelain)" ] \
+	  || { echo 'release-2v1-source: FAIL, $(RELEASE_2V1_SOURCE) has changes'; git -C $(RELEASE_2V1_SOURCE) status --short; exit 1; }
+
+release-2v1: release-2v1-source
+	@$(MAKE) -C $(RELEASE_2V1_SOURCE) --no-print-directory BUILD=$(RELEASE_2V1_BUILD) THREADS=4 synth finish
+
+release_2v1_compare = grep -E '^[0-9a-f]{32}  pnr/final.def$$' $(RELEASE_2V1_SUMS) | (cd $(1) && md5sum --check --strict -)
+
+release-2v1-check: release-2v1
+	@$(call release_2v1_compare,$(RELEASE_2V1_BUILD))
+
+release-2v1-check-selftest: release-2v1
+	@mkdir -p $(RELEASE_SELFTEST)/2v1/pnr
+	@$(move_placement) $(RELEASE_2V1_BUILD)/pnr/final.def > $(RELEASE_SELFTEST)/2v1/pnr/final.def
+	@if ( $(call release_2v1_compare,$(RELEASE_SELFTEST)/2v1) ) > $(RELEASE_SELFTEST)/2v1.log 2>&1; then \
+	  echo 'release-2v1-check-selftest: FAIL, a moved cell passed'; exit 1; fi
+	@cat $(RELEASE_SELFTEST)/2v1.log
+	@grep -qx 'pnr/final.def: FAILED' $(RELEASE_SELFTEST)/2v1.log \
+	  || { echo 'release-2v1-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
+	@echo 'release-2v1-check-selftest: PASS, the moved cell was caught'
