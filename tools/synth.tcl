@@ -52,7 +52,8 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top idc_chip {*}$sources
-read_sdc -read_dir /opt/signoff constraints/idc_func.sdc
+# The fast grade sets setup: its core period of 8.0 ns is the shortest of the functional modes.
+read_sdc -read_dir /opt/signoff constraints/idc_func125.sdc
 
 synthesize -stages $out_dir/stages
 
