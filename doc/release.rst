@@ -132,7 +132,8 @@ removes them (specification, *Clock tree and hold*):
   0.126 ns for the last repair where 1.1 used 0.13 ns.
 
 ``make hold-classes`` counts the cells by the pins at the end of their chains,
-each chain once under the first class that it reaches:
+each chain once under the first class that it reaches, and ``make
+hold-classes-1v1`` sets the count beside 1.1's rebuilt layout:
 
 ==================================  =============  =============
 Cells protecting                    1.1, chains    2.0, chains

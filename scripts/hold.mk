@@ -1,19 +1,24 @@
 # Hold and delay cells of the routed layout, by the pins at the end of their chains
 
-.PHONY: hold-classes hold-classes-selftest
+.PHONY: hold-classes hold-classes-1v1 hold-classes-selftest
 
 hold_classes = $(PYTHON) scripts/hold_classes.py $(1) --lef $(CHECK_LEFS)
 HOLD_REPORTS = $(REPORTS)/hold
 
-# Release 1.1's layout, rebuilt beside the build, is the base when it is there.
-HOLD_BASE_DEF ?= $(wildcard $(BUILD)/release/build/pnr/final.def)
-
 # The layout is read as it stands and never rebuilt from here.
 hold-classes:
 	@mkdir -p $(HOLD_REPORTS)
-	@$(if $(HOLD_BASE_DEF),,echo 'hold-classes: no base DEF at $(BUILD)/release/build/pnr/final.def, so no comparison';)
-	@$(call hold_classes,$(FINAL_DEF)) $(if $(HOLD_BASE_DEF),--against $(HOLD_BASE_DEF)) \
-	  --out $(HOLD_REPORTS)/hold_classes.rpt
+	@$(call hold_classes,$(FINAL_DEF)) --out $(HOLD_REPORTS)/hold_classes.rpt
+
+# Release 1.1's layout, rebuilt by make release-1v1, is the base. It is not built from
+# here because that reruns 1.1's synthesis and layout, so without it the comparison fails.
+HOLD_BASE_DEF ?= $(BUILD)/release/build/pnr/final.def
+
+hold-classes-1v1:
+	@[ -e $(HOLD_BASE_DEF) ] || { echo 'hold-classes-1v1: FAIL, no base DEF at $(HOLD_BASE_DEF) (make release-1v1 builds it)'; exit 1; }
+	@mkdir -p $(HOLD_REPORTS)
+	@$(call hold_classes,$(FINAL_DEF)) --against $(HOLD_BASE_DEF) --labels this 1.1 --name hold-classes-1v1 \
+	  --out $(HOLD_REPORTS)/hold_classes_1v1.rpt
 
 # The self-test makes three copies of the routed DEF: one hold cell's output is cut from
 # its net, a flop's D behind a hold cell becomes its clock pin, and the NETS section is

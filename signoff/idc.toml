@@ -17,3 +17,14 @@ gds = "$build/gds/idc_chip.gds"
 start = "$build/release21/build/pnr/final.def"
 keep = ["pins", "pin_order", "outline", "ports"]
 reason = "release 2.2 is a new mask set on the die and pad ring of releases 1.1, 2.0 and 2.1 and goes into the same package and board, so its outline, pins, pin order and ports stay those of 2.1, which kept those of 1.1"
+
+# The surviving mutant of the strip assembler in the routed netlist: the test enable of
+# u_gate_finishing tied low, so its flop (finishing, on chain 3) holds in shift. The copy
+# takes the place of final.v because the command also runs on a clean copy of the project,
+# which has no mutated netlist to name. The edit is in place, so build must be a relative path.
+[[fault]]
+name = "gate_finishing_shut"
+build = "sed -e \"/u_strip_asm\\.u_gate_finishing\\.u_gate /,/;/ s/\\.SCE([^)]*)/.SCE(1'b0)/\" $build/pnr/final.v > $build/pnr/final_gate_shut.v && [ $(diff $build/pnr/final.v $build/pnr/final_gate_shut.v | grep -c '^>') -eq 1 ] && mv $build/pnr/final_gate_shut.v $build/pnr/final.v"
+needs = ["$build/pnr/final.v", "$build/pnr/scan_chains.txt"]
+command = "make scan-flush-final BUILD=$build"
+says = "FLUSH FAIL: 1 chains"

@@ -104,11 +104,14 @@ scan-flush: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	  else $(MAKE) -s scan-flush-final; fi
 
 # The routed netlist has the chains in the order that the clock tree stage gave them.
+# FLUSH_NETLIST names an edited copy of it, which keeps those chains.
+FLUSH_NETLIST ?= $(BUILD)/pnr/final.v
+
 .PHONY: scan-flush-final
 scan-flush-final: CHAINS_FILE = $(BUILD)/pnr/scan_chains.txt
 scan-flush-final:
 	@mkdir -p $(SCAN_BUILD)
-	$(call scan_flush,$(BUILD)/pnr/final.v,flush_final,-1)
+	$(call scan_flush,$(FLUSH_NETLIST),flush_final,-1)
 
 # Chain 3 is expected one cycle longer than it is, and the flush must fail on that chain alone.
 # Then the inverse of each tail flop's captured value is expected, and the flush must fail on

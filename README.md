@@ -123,7 +123,8 @@ views, and their power on typical-only data, so those figures are estimates.
   up the tree, flop pairs join one leaf where there is room, the scan chains are
   walked again by clock arrival after the tree (`pnr/scan_chains.txt`), and
   the three repairs' margins come from `make hold-difference`. `make
-  hold-classes` counts the hold cells by the pins they protect, 1.1 against 2.0.
+  hold-classes` counts the hold cells by the pins they protect, and `make
+  hold-classes-1v1` compares the count with 1.1's.
 * Decap by switching current, tile by tile, from the virus run of the netlist
   after the clock tree (`make cts-activity`), checked on the routed layout by
   `make decap-tiles`.
@@ -256,7 +257,8 @@ It ends with a line `ci: N passed, N failed`.
 | `make timing-paths` | the named timing paths on a sign-off run's parasitics |
 | `make pad-currents` | the current of each core supply pad from sign-off's drop analysis |
 | `make decap-capacitance`, `make decap-report` | the decap cells' capacitance and where the decap sits |
-| `make hold-classes` | the routed layout's hold and delay cells by the pins at the end of their chains, beside release 1.1's layout rebuilt in `build/release/build` when that is there (`HOLD_BASE_DEF`) |
+| `make hold-classes` | the routed layout's hold and delay cells by the pins at the end of their chains |
+| `make hold-classes-1v1` | the same count beside release 1.1's layout, which `make release-1v1` rebuilds in `build/release/build` (`HOLD_BASE_DEF`); it fails without that layout |
 | `make decap-tiles` | the decap of each 50 um tile against ten times what it switches per core cycle |
 
 `build/` may be a link to a cache folder. Each layout stage restarts only when
