@@ -53,7 +53,7 @@ puts "clock leaf buffers: $leaf_buffers"
 # SPI output launch
 # The SPI output's budget counts from the registers' mean clock arrival, and the flop that
 # launches spi_miso sits at its pad, at the far end of a leaf. It takes its clock from
-# higher up the tree (memory clock taps, below), which makes its clock earlier than the
+# higher up the tree (SPI output lead, below), which makes its clock earlier than the
 # mean. Paths into the flop lose as much setup, which the SPI block has to spare, and
 # gain as much hold.
 proc leaf_sinks {net} {
@@ -64,6 +64,28 @@ proc leaf_sinks {net} {
     }
   }
   return $count
+}
+
+proc move_clock_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# first driver above a net that is not a buffer
+proc driver_past_buffers {net} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
 }
 
 proc net_driver {net} {
@@ -95,6 +117,10 @@ if {$miso_driver eq "NULL"} {
   error "no flop drives the spi_miso pad through buffers"
 }
 
+# The two inverters that synthesis put between the flop and its pad stay. The pad's input
+# lies some 270 um beyond the core's last row, and the flop driving that wire itself read
+# 0.4 ns later at the pad than through the inverters (spi_lead.txt of run r15).
+
 # propagated clocks
 # The port budgets follow the registers' clock arrival, so the constraints are read
 # again now that the tree is built. The test modes come in here as well, since the
@@ -110,17 +136,17 @@ report_clock_skew
 # The single-port memories' hold arcs are several times a flop's clock-to-Q (A_ADDR
 # 0.34 ns against 0.15 ns at fast, 0.85 against 0.46 at slow), and the tree gives their
 # clock pins the arrival of their own flops, so every input path would need delay. Each
-# memory's two clock pins move up the tree a buffer at a time, as the SPI launch flop
-# does, until the worst hold slack at its inputs reaches the repair margin at both
-# corners and its read path has 0.6 ns of setup at slow, and never so far that setup
-# into it falls below the setup margin. The SPI output's launch flop takes its tap the
-# same way, last, once the memories have loaded the tree.
+# memory's two clock pins move up the tree a buffer at a time until the worst hold slack
+# at its inputs reaches the repair margin at both corners and its read path has 0.6 ns
+# of setup at slow, and never so far that setup into it falls below the setup margin.
+# Setup counts in func, func125 and bist, hold in every mode. The clock gates and then
+# the SPI output's launch flop come after the memories, which take their taps first.
 # Hold margins of the three repairs are the 0.10 ns target plus each stage's timer
 # against sign-off (make hold-difference, doc/plan.rst). The placement estimate reads
 # the typical endpoint 0.006 ns above sign-off, and up to 0.44 ns at long memory inputs,
 # which only the last repair can see.
 set cts_hold_margin 0.106
-set corner_scenes {fast {fast shift_fast bist_fast} slow {slow shift_slow bist_slow}}
+set corner_scenes {fast {fast func125_fast shift_fast bist_fast} slow {slow func125_slow shift_slow bist_slow}}
 set hold_target $cts_hold_margin
 set setup_floor 0.4
 set read_floor 0.6
@@ -144,13 +170,6 @@ proc macro_figures {name} {
     [macro_slack $name input min [dict get $corner_scenes slow]] \
     [macro_slack $name input max [dict get $corner_scenes slow]] \
     [macro_slack $name output max [dict get $corner_scenes slow]]]
-}
-
-proc move_clock_pins {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 
 # A tap higher up drives the cell through a buffer of its own halfway between the tap's
@@ -236,10 +255,12 @@ foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
     lead_clock [$inst getName] [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]] \
       $read_floor $tap_record
+  } elseif {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    lead_clock [$inst getName] [list [$inst findITerm B_CLK] [$inst findITerm B_BIST_CLK]] \
+      $read_floor $tap_record
   }
 }
-# The SPI output's launch flop is a port register, whose clock must stay within 0.5 ns
-# of the registers' mean arrival; it leads by 0.4 ns at most at the slow corner.
+# mean clock arrival of the clk_core registers, at the slow corner
 proc mean_arrival {} {
   set sum 0.0
   set count 0
@@ -252,15 +273,282 @@ proc mean_arrival {} {
   }
   return [expr {$sum / $count}]
 }
-lead_clock [$miso_driver getName] [list [$miso_driver findITerm CLK]] $read_floor $tap_record 0.4
 close $tap_record
-estimate_parasitics -placement
 
-proc distance {first second} {
-  lassign [$first getLocation] x1 y1
-  lassign [$second getLocation] x2 y2
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+# gated branches
+# The tree builder takes a clock gate's CLK pin for a sink like a flop's, so the flops
+# behind the gate are clocked later than the flops that they exchange data with, by the
+# gate's own delay and its subtree's. Each gate is balanced against those flops, found
+# as the other ends of the worst setup paths from and to its own at the slow corner of
+# the fast grade: where its flops' mean arrival is later than theirs by more than the
+# tolerance, its CLK pin moves up the tree to the net whose arrival takes back most of
+# that without overshooting it. It climbs through buffers one level at a time and
+# through inverters two at a time, and only onto a net with room under the fanout
+# limit of 8. A flop alone behind its gate is balanced in the same way, so no group
+# is joined to another and the gating keeps its saving.
+source [file join [file dirname [info script]] gating_report.tcl]
+set gate_tolerance 0.05
+set peer_scene func125_slow
+
+proc pin_arrival {iterm} {
+  return [clock_arrival_max [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
 }
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set arrival [pin_arrival $iterm]
+      if {$arrival ne ""} {
+        return $arrival
+      }
+    }
+  }
+  return ""
+}
+
+proc mean_of {values} {
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# mean clock arrival of the flops at the far ends of the worst paths from and to a gate's own,
+# on paths within one clock
+proc peer_arrival {gate flops} {
+  global peer_scene
+  foreach flop $flops {
+    set own([$flop getName]) 1
+  }
+  set clock_pins [lmap flop $flops {get_pins [$flop getName]/CLK}]
+  set data_pins [lmap flop $flops {get_pins [$flop getName]/D}]
+  set arrivals {}
+  foreach {side pins far} [list -from $clock_pins endpoint -to $data_pins startpoint] {
+    foreach path [find_timing_paths $side $pins -path_delay max -scenes $peer_scene \
+        -group_path_count 50 -endpoint_path_count 1] {
+      if {[get_property $path startpoint_clock] ne [get_property $path endpoint_clock]} {
+        continue
+      }
+      set cell [get_cells -of_objects [get_property $path $far]]
+      set name [get_full_name $cell]
+      if {[info exists own($name)] || [info exists counted($name)]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set arrival [pin_arrival [$inst findITerm CLK]]
+      if {$arrival ne ""} {
+        set counted($name) 1
+        lappend arrivals $arrival
+      }
+    }
+  }
+  return [list [mean_of $arrivals] [llength $arrivals]]
+}
+
+# nets above a clock pin that carry the clock's own polarity, nearest first
+proc nets_above {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  set inverted 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      break
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {!$inverted} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# A memory's read-data registers are timed against the memory's own tap, which the taps
+# above have set already, so their gates stay where they are.
+proc captures_memory {flops} {
+  foreach flop $flops {
+    set data [[$flop findITerm D] getNet]
+    if {$data eq "NULL"} {
+      continue
+    }
+    set driver [driver_past_buffers $data]
+    if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set balance_record [open $::env(PNR_DIR)/gate_balance.txt w]
+puts $balance_record "# gate flops peers late_before advance level, in ns, at $peer_scene"
+set gates_moved 0
+estimate_parasitics -placement
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set flops [flops_below $gate]
+  set gate_clock [$gate findITerm CLK]
+  if {[captures_memory $flops]} {
+    puts $balance_record "[$gate getName] [llength $flops] - - - captures a memory's read"
+    continue
+  }
+  set own_mean [mean_of [lmap flop $flops {
+    set flop_time [pin_arrival [$flop findITerm CLK]]
+    expr {$flop_time eq "" ? [continue] : $flop_time}
+  }]]
+  lassign [peer_arrival $gate $flops] peer_mean peers
+  if {$own_mean eq "" || $peer_mean eq ""} {
+    puts $balance_record "[$gate getName] [llength $flops] $peers - - no peers"
+    continue
+  }
+  set late [expr {$own_mean - $peer_mean}]
+  set gate_arrival [pin_arrival $gate_clock]
+  set best NULL
+  set best_advance 0.0
+  set level 0
+  foreach net [nets_above $gate_clock] {
+    incr level
+    set advance [expr {$gate_arrival - [net_arrival $net]}]
+    if {$advance > $late + $gate_tolerance} {
+      break
+    }
+    if {[leaf_sinks $net] < 8} {
+      set best $net
+      set best_advance $advance
+      set best_level $level
+    }
+  }
+  if {$late <= $gate_tolerance || $best eq "NULL"} {
+    puts $balance_record [format "%s %d %d %.3f 0 0" [$gate getName] [llength $flops] $peers $late]
+    continue
+  }
+  move_clock_pins [list $gate_clock] $best
+  incr gates_moved
+  puts $balance_record [format "%s %d %d %.3f %.3f %d" [$gate getName] [llength $flops] $peers $late \
+    $best_advance $best_level]
+}
+close $balance_record
+estimate_parasitics -placement
+puts "gated branches: $gates_moved clock gates moved up the tree ($::env(PNR_DIR)/gate_balance.txt)"
+
+# SPI output lead
+# The output pad alone takes about 3.6 ns of the 4.16 ns that the budget leaves at the fast
+# grade, so the launch flop's clock leads the registers' mean arrival by about 0.45 ns at the
+# slow corner, inside sign-off's window of 0.5 ns for port registers. The eight nets of the
+# free tree near the flop whose arrival promises a lead nearest to 0.45 ns are tried, each
+# with taps of one buffer (sg13g2_buf_8, _4 or _2) or two in a row, and the flop takes the
+# one that gives the output the most setup with a lead of at most 0.48 ns. A weak tap
+# gives a slow edge at the flop, which costs clock-to-Q, and the kit's sg13g2_buf_1 also
+# breaks sign-off's 150 ps limit of clock slew at the typical corner, so it is not tried.
+set spi_lead 0.45
+set spi_lead_limit 0.48
+set spi_reach [expr {400 * [$block getDbUnitsPerMicron]}]
+set spi_tries 8
+set miso_clock [$miso_driver findITerm CLK]
+set miso_leaf [$miso_clock getNet]
+set candidates [dict create [$miso_leaf getName] $miso_leaf]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [distance $inst $miso_driver] > $spi_reach
+      || [clock_gate_above $inst] ne ""} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] eq "NULL" || [pin_arrival $clock] eq ""} {
+    continue
+  }
+  foreach net [concat [list [$clock getNet]] [nets_above $clock]] {
+    dict set candidates [$net getName] $net
+  }
+}
+set mean [mean_arrival]
+set tap_delay 0.12
+set ranked {}
+dict for {name net} $candidates {
+  set net_time [net_arrival $net]
+  if {$net_time ne "" && [leaf_sinks $net] < 8} {
+    lappend ranked [list $net [expr {abs($mean - $net_time - $tap_delay - $spi_lead)}]]
+  }
+}
+proc tap_buffer {name net} {
+  global block tap_master
+  set buffer [odb::dbInst_create $block $tap_master $name]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm A] connect $net
+  return $buffer
+}
+
+# A tap is one buffer, or two in a row where one alone leads too far. The second
+# buffer stands beside the flop.
+proc spi_tap_on {net sizes} {
+  global spi_taps miso_driver miso_clock
+  lassign $spi_taps first second
+  $first swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes 0]]
+  hang_on_tap $first $net $miso_driver
+  set first_net [[$first findITerm X] getNet]
+  set second_net [[$second findITerm X] getNet]
+  if {[llength $sizes] == 1} {
+    move_clock_pins [list $miso_clock] $first_net
+    return
+  }
+  $second swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes 1]]
+  $second setLocation {*}[$miso_driver getLocation]
+  move_clock_pins [list $miso_clock] $second_net
+}
+
+set spi_taps [list [tap_buffer clock_tap_$tap_count $miso_leaf] \
+  [tap_buffer clock_tap_[expr {$tap_count + 1}] $miso_leaf]]
+incr tap_count 2
+[[lindex $spi_taps 1] findITerm A] disconnect
+[[lindex $spi_taps 1] findITerm A] connect [[[lindex $spi_taps 0] findITerm X] getNet]
+set spi_record [open $::env(PNR_DIR)/spi_lead.txt w]
+puts $spi_record "# tap net, buffers, lead at slow, setup into the flop at slow, setup of spi_miso at slow, in ns"
+set best NULL
+set best_setup -1e3
+foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$spi_tries - 1}]] {
+  set net [lindex $entry 0]
+  foreach sizes {8 4 2 {8 8} {4 8}} {
+    spi_tap_on $net $sizes
+    lassign [macro_figures [$miso_driver getName]] hold_fast hold_slow setup_in setup_out
+    set lead [expr {[mean_arrival] - [pin_arrival $miso_clock]}]
+    puts $spi_record [format "%s buf_%s %.3f %.3f %.3f" [$net getName] [join $sizes +buf_] $lead $setup_in $setup_out]
+    if {$lead <= $spi_lead_limit && $setup_in >= $setup_floor && $setup_out > $best_setup} {
+      set best [list $net $sizes]
+      set best_setup $setup_out
+    }
+  }
+}
+if {$best eq "NULL"} {
+  error "spi_miso: no tap within reach gives a lead up to $spi_lead_limit ns"
+}
+lassign $best net sizes
+spi_tap_on $net $sizes
+if {[llength $sizes] == 1} {
+  set unused [lindex $spi_taps 1]
+  set unused_net [[$unused findITerm X] getNet]
+  odb::dbInst_destroy $unused
+  odb::dbNet_destroy $unused_net
+}
+estimate_parasitics -placement
+set spi_lead_found [expr {[mean_arrival] - [pin_arrival $miso_clock]}]
+puts $spi_record "chosen [$net getName] buf_[join $sizes +buf_] lead [format %.3f $spi_lead_found]"
+close $spi_record
+puts "clock of [$miso_driver getName]: on [$net getName] through buf_[join $sizes +buf_], lead\
+  [format %.3f $spi_lead_found] ns at slow"
+estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 
@@ -270,14 +558,6 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # the capturing flop is clocked later, the capturing flop moves to the launching flop's
 # leaf, or the other way round, if that leaf has room under the fanout limit of 8 and
 # its driver is within 60 um. Both leaves must hang below the same clock gate.
-# first driver above a net that is not a buffer
-proc driver_past_buffers {net} {
-  set driver [net_driver $net]
-  while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    set driver [net_driver [[$driver findITerm A] getNet]]
-  }
-  return $driver
-}
 
 proc near_driver {flop net limit} {
   set driver [net_driver $net]
@@ -514,7 +794,7 @@ proc hop_length {first second} {
 set scan_reach [expr {100 * [$block getDbUnitsPerMicron]}]
 
 proc walk_chain {members head tail} {
-  global cts_hold_margin scan_reach
+  global cts_hold_margin scan_reach miso_driver
   set left {}
   foreach flop $members {
     if {$flop ne $tail && $flop ne $head} {
@@ -525,6 +805,17 @@ proc walk_chain {members head tail} {
   set order [list $head]
   while {[llength $left] > 0} {
     set by_gap [lsort -integer -index 1 [lmap flop $left {list $flop [hop_length $current $flop]}]]
+    # The SPI output's launch flop links to the flop beside it, so that its scan wire adds
+    # little to the load on its pad's net, and leaves any hold deficit to repair.
+    if {$current eq $miso_driver} {
+      set best [lindex $by_gap 0 0]
+      puts "scan link of [$miso_driver getName]: [$best getName], [format %.1f [expr {[lindex $by_gap 0 1]\
+        / double([[ord::get_db_block] getDbUnitsPerMicron])}]] um"
+      lappend order $best
+      set left [lsearch -all -inline -not -exact $left $best]
+      set current $best
+      continue
+    }
     set best NULL
     set best_gap 0
     foreach entry $by_gap {
@@ -781,6 +1072,11 @@ set short_links [find_timing_paths -to $scan_data_pins -path_delay min -scenes $
 puts "scan links under the hold margin in $link_scene: [dict get $totals short] by the walk,\
   [llength $short_links] by the timer"
 
+
+# The SPI output's flop takes the larger size and keeps it through the repairs.
+$miso_driver swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set_dont_touch [get_cells [$miso_driver getName]]
+
 # timing repair
 # Setup keeps 0.4 ns in hand, because the placement estimate reads about 0.3 ns better
 # than the extracted wires on the transform's adders. Hold is repaired in every mode.
@@ -806,8 +1102,7 @@ report_clock_latency
 report_design_area
 
 # clock gates
-source [file join [file dirname [info script]] gating_report.tcl]
-gating_report $::env(PNR_DIR)/cts_gating.rpt {slow shift_slow bist_slow} 3000
+gating_report $::env(PNR_DIR)/cts_gating.rpt {slow func125_slow shift_slow bist_slow} 3000
 
 write_db $::env(PNR_DIR)/cts.odb
 write_def $::env(PNR_DIR)/cts.def

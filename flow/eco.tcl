@@ -40,6 +40,91 @@ repair_timing -setup -setup_margin 0.4 -sequence size
 # within 0.3 ns of failing (at SB0's data inputs), so the margin is 0.126 ns.
 set eco_hold_margin 0.126
 repair_hold $eco_hold_margin
+
+# hold cells beyond the need
+# Hold repair pads in whole delay cells, and the tester's inputs in shift, 1 ns after the
+# clock edge at the pad, take up to three at each SPI input's first synchronizer stage,
+# where they cost setup at the fast grade as much. A delay cell alone on the way to an end
+# with under 1 ns of setup at the slow corner is taken out again where hold at that end
+# keeps the margin in every scene without it, or else becomes a shorter delay cell of the
+# kit where that keeps the margin.
+set trim_setup 1.0
+set setup_scenes {slow func125_slow bist_slow}
+set trimmed_nets {}
+set restored_nets {}
+
+proc end_slack {pin delay scenes} {
+  set worst 1e3
+  foreach path [find_timing_paths -to $pin -path_delay $delay -scenes $scenes -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc hold_at {pin} {
+  set worst 1e3
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set worst [expr {min($worst, [end_slack $pin min [list $scene]])}]
+  }
+  return $worst
+}
+
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  set end [get_pins $load_name]
+  if {[end_slack $end max $setup_scenes] >= $trim_setup} {
+    continue
+  }
+  set master [$inst getMaster]
+  set name [$inst getName]
+  set location [$inst getLocation]
+  $load disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $load connect $input
+  set hold [hold_at [get_pins $load_name]]
+  if {$hold >= $eco_hold_margin} {
+    lappend trimmed_nets $input
+    puts "hold cell $name taken out before $load_name: hold [format %.3f $hold] ns without it"
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $load connect $output
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend restored_nets $output
+  foreach shorter {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+    if {[$master getName] eq $shorter} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $shorter]
+    set hold [hold_at [get_pins $load_name]]
+    if {$hold >= $eco_hold_margin} {
+      puts "hold cell $name made $shorter before $load_name: hold [format %.3f $hold] ns"
+      set master NULL
+      break
+    }
+  }
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
+}
+puts "hold cells taken out: [llength $trimmed_nets]"
 detailed_placement
 check_placement -verbose
 
@@ -57,6 +142,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net [concat $trimmed_nets $restored_nets] {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -119,6 +119,8 @@ proc gating_report {file_name scenes path_count} {
   set class_worst [dict create]
   set class_count [dict create]
   set examples {}
+  set near_slack 1.0
+  set near_paths {}
   foreach path [find_timing_paths -path_delay max -scenes $scenes -group_path_count $path_count \
       -endpoint_path_count 1 -sort_by_slack] {
     set start [get_property $path startpoint]
@@ -149,6 +151,9 @@ proc gating_report {file_name scenes path_count} {
       set class gated-gated
     }
     set slack [get_property $path slack]
+    if {$slack < $near_slack} {
+      lappend near_paths [list $class $slack [expr {[$path clk_skew] * 1e9}] [$launch getName] [$capture getName]]
+    }
     dict incr class_count $class
     if {![dict exists $class_worst $class] || $slack < [dict get $class_worst $class]} {
       dict set class_worst $class $slack
@@ -169,6 +174,22 @@ proc gating_report {file_name scenes path_count} {
   foreach example $examples {
     lassign $example class slack launch capture
     puts $report [format "%-11s %8.3f  %s -> %s" $class $slack [$launch getName] [$capture getName]]
+  }
+
+  # Skew is the launch clock's latency less the capture clock's, so a positive skew
+  # takes setup from the path.
+  puts $report "\nPaths under $near_slack ns of setup: class, slack, skew, launch, capture"
+  foreach entry $near_paths {
+    lassign $entry class slack skew launch capture
+    puts $report [format "%-11s %8.3f %7.3f  %s -> %s" $class $slack $skew $launch $capture]
+  }
+  foreach class {free-free free-gated gated-free gated-gated same-gate} {
+    set skews [lmap entry $near_paths {expr {[lindex $entry 0] eq $class ? [lindex $entry 2] : [continue]}}]
+    if {[llength $skews]} {
+      set skews [lsort -real $skews]
+      puts "paths under $near_slack ns, $class: [llength $skews], skew [format %.3f [lindex $skews 0]]\
+        to [format %.3f [lindex $skews end]] ns"
+    }
   }
 
   # The worst path of each class across branches, with both clock paths

@@ -99,7 +99,7 @@ proc extract_corner_wires {spef_dir} {
   }
 }
 
-# corner of a scene: slow and fast in func, MODE_slow and MODE_fast in the test modes
+# corner of a scene: slow and fast in func, MODE_slow and MODE_fast in the other modes
 proc scene_corner {name} {
   if {![regexp {(^|_)(slow|fast)$} $name -> _ corner]} {
     error "scene $name has no corner of the extraction"
@@ -107,11 +107,13 @@ proc scene_corner {name} {
   return $corner
 }
 
-# The shift and bist modes beside func, each at both corners, for hold repair
+# The fast grade, shift and bist beside func, each at both corners. Every repair works
+# in all four modes. Setup of the core logic is set by func125 and bist at 8.0 ns, which
+# leave func at 8.62 ns a margin of about 0.6 ns, and hold by every mode.
 proc read_test_modes {} {
   global liberty
   set sdc_dir [file dirname $::env(SDC_FILE)]
-  foreach mode {shift bist} {
+  foreach mode {func125 shift bist} {
     read_sdc -mode $mode $sdc_dir/idc_$mode.sdc
     foreach corner {slow fast} {
       define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)

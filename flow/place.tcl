@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] memories.tcl]
 
 read_corners
 read_db $::env(PNR_DIR)/pdn.odb
-read_sdc $::env(SDC_FILE)
+# Placement times one mode, the fast grade, whose core period of 8.0 ns sets setup.
+read_sdc [file join [file dirname $::env(SDC_FILE)] idc_func125.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Pads must never serve as buffers, and the kit's hold and low-power gates stay out.

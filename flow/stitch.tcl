@@ -150,7 +150,7 @@ global_connect
 # repair of the new nets
 # The scan inputs and outputs cross the die from their pads, so their wires get
 # buffered here before the clock tree is built.
-read_sdc $::env(SDC_FILE)
+read_sdc [file join [file dirname $::env(SDC_FILE)] idc_func125.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement
