@@ -131,7 +131,7 @@ timing-paths: scripts/timing_paths.tcl
 	@mkdir -p $(TIMING_PATHS)
 	@$(call timing_paths_run,slow,$(FINAL_DEF),$(TIMING_PATHS))
 	@$(call timing_paths_run,fast,$(FINAL_DEF),$(TIMING_PATHS))
-	@{ echo "Timing paths of $(FINAL_DEF) on the parasitics of $(SIGNOFF_OUT), func mode, times in ns"; echo; \
+	@{ echo "Timing paths of $(FINAL_DEF) on the parasitics of $(SIGNOFF_OUT), $(TIMING_PATHS_SDC), times in ns"; echo; \
 	  { printf '$(TIMING_PATHS_HEADER)\n'; cat $(TIMING_PATHS)/paths_slow.tsv $(TIMING_PATHS)/paths_fast.tsv; } \
 	  | column -t -s "$$(printf '\t')"; } > $(TIMING_PATHS)/paths.rpt
 	@cat $(TIMING_PATHS)/paths.rpt
@@ -145,12 +145,15 @@ timing-paths-hold: scripts/timing_paths.tcl
 	  | column -t -s "$$(printf '\t')"; } > $(TIMING_PATHS)/paths.rpt
 	@cat $(TIMING_PATHS)/paths.rpt
 
-# named paths in func at both corners, then hold in shift and bist
+# named paths in func, func125 and bist at both corners, then hold in shift
 .PHONY: timing-paths-modes
 timing-paths-modes:
 	@status=0; \
-	  $(MAKE) -s TIMING_PATHS=$(TIMING_PATHS)/func timing-paths || status=1; \
-	  for mode in shift bist; do \
+	  for mode in func func125 bist; do \
+	    $(MAKE) -s TIMING_PATHS=$(TIMING_PATHS)/$$mode TIMING_PATHS_SDC=constraints/idc_$$mode.sdc \
+	      timing-paths || status=1; \
+	  done; \
+	  for mode in shift; do \
 	    $(MAKE) -s TIMING_PATHS=$(TIMING_PATHS)/$$mode TIMING_PATHS_SDC=constraints/idc_$$mode.sdc \
 	      timing-paths-hold || status=1; \
 	  done; exit $$status

@@ -167,6 +167,19 @@ if {$corner eq "slow"} {
     record "into $label" [list -to [get_pins -of_objects [get_cells $macro] -filter "direction == input"]]
   }
 
+  # read of each memory, from its clock pin through its data outputs, for the two-port
+  # memory from the clock of its read side
+  foreach macro [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {get_full_name $cell}]] {
+    regexp {\.(u_sram_[a-z0-9]+)\.} $macro -> label
+    set port [expr {[string match RM_IHPSG13_2P_* [get_property [get_cells $macro] ref_name]] ? "B" : "A"}]
+    record "read of $label" [list -from [pins_of "read of $label" $macro/${port}_CLK] \
+      -through [get_pins $macro/${port}_DOUT*]]
+  }
+
+  # SPI port, whose budget counts from the registers' mean clock arrival
+  record "SPI inputs" [list -from [pins_of "SPI inputs" {spi_cs_n spi_sck spi_mosi}]]
+  record "SPI output" [list -to [pins_of "SPI output" {spi_miso}]]
+
   # packer shifter, from the fill count and the code FIFO to the pending bits and the word
   record "packer shifter" [list \
     -from [pins_of "packer shifter" {u_core.u_packer.fill*/CLK u_core.u_bpe.u_fifo.*/CLK}] \
