@@ -216,6 +216,52 @@ clock gated, the BIST block falls from the densest in r05 to 1.6 mW/mm2. These
 spots are small and sit under the 60 um top grid, so they add little to the
 drop.
 
+The fast grade
+==============
+
+A part of the fast grade runs clk_core at 8.0 ns (125 MHz). Sign-off's power and
+IR checks stay at 8.62 ns, and we estimate the fast grade beside them on the
+same routed netlist. ``make virus-activity-125`` runs the workload at
+``+period_ns=8.0`` and takes the window from that run's own figures. ``make
+virus-power-125`` reads that activity as ``make virus-power`` does, under
+``constraints/idc_func125.sdc``, and writes the figures to
+``$(BUILD)/power/fast/virus_power_125.tsv`` (``virus_power_125_mw`` and the
+core, memory and pad parts). ``make ir-estimate-125`` scales sign-off's drops by
+the ratio of the core power at 8.0 ns to that at 8.62 ns (``make virus-power``),
+because the drop is linear in current, and checks the clock trees as ``make
+ir-check`` does.
+
+The 40 MHz mass-memory port sets the window, so it is about as long at either
+period, and the core runs 6.9% more clock cycles in it (11,355 against
+10,620). On release 2.1's routed netlist and sign-off's SPEF:
+
+==========================  =========  =========
+Figure                      8.62 ns    8.0 ns
+==========================  =========  =========
+window                      91,541 ns  90,841 ns
+sequential, mW              4.276      4.420
+combinational, mW           1.159      1.174
+clock, mW                   3.485      3.691
+memories (estimate), mW     11.761     11.316
+pads, mW                    10.355     10.436
+total, mW                   31.036     31.036
+==========================  =========  =========
+
+The 8.62 ns column reads 0.23 mW under sign-off's 31.27 mW for the same
+netlist (r14).
+
+The memories' figure falls although they do the same work in the window (SB0
+is enabled for 7,581 cycles at either period). Their Liberty gives the clock
+pin's energy under conditions on the enables, and the timer takes the chance of
+a condition as the product of each enable's share of the window, as if the
+enables were independent. Each share falls with the shorter cycle, so the
+product falls faster than the clock rate rises. With the energy in the window
+of the 8.62 ns run, the memories would draw 11.85 mW and the chip 31.57 mW, 0.54
+mW more than at 8.62 ns. The drop estimate scales sign-off's drops by 0.996
+(VDD 1.58 mV, VSS 0.80 mV, clock trees 0.182% at 1.25 times). At the ratio of
+1.022 that the corrected memory figure gives, it is 1.62 mV on VDD and 0.187% at
+the clock trees, far under the limits either way.
+
 The grid and its sizing
 =======================
 

@@ -12,8 +12,12 @@ import heat_map  # noqa: E402
 import layout_views  # noqa: E402
 
 
-def read_voltages(path):
-    """Lowest and highest voltage of each instance's terminals, and every point for the map."""
+def read_voltages(path, supply, ground, ratio):
+    """Lowest and highest voltage of each instance's terminals, and every point for the map.
+
+    Each drop is taken ratio times, which stands for a power ratio times sign-off's, because
+    static drop is linear in current.
+    """
     lowest = {}
     highest = {}
     points = []
@@ -21,6 +25,7 @@ def read_voltages(path):
         for row in csv.DictReader(table):
             name = layout_views.plain_name(row["Instance"])
             volts = float(row["Voltage"])
+            volts = volts * ratio if ground else supply - (supply - volts) * ratio
             lowest[name] = min(volts, lowest.get(name, volts))
             highest[name] = max(volts, highest.get(name, volts))
             points.append((float(row["X location"]), float(row["Y location"]), volts, name))
@@ -130,6 +135,8 @@ def main():
     parser.add_argument("--png-dir", required=True)
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--scale", type=float, default=1.25)
+    parser.add_argument("--power-ratio", type=float, default=1.0,
+                        help="virus power against sign-off's, by which every drop is scaled first")
     parser.add_argument("--clock-limit", type=float, default=1.5, help="percent of the supply at the scaled power")
     parser.add_argument("--clock-ports", default="clk_core,clk_pix,clk_mm")
     parser.add_argument("--bin", type=float, default=10.0, help="map bin in um")
@@ -150,7 +157,7 @@ def main():
             print(f"FAIL {rail}: no voltages in {path}")
             failed = True
             continue
-        lowest, highest, points = read_voltages(path)
+        lowest, highest, points = read_voltages(path, args.supply, ground, args.power_ratio)
         voltages[rail] = highest if ground else lowest
         picture = os.path.join(args.png_dir, f"ir_{rail}.png")
         percent, (x, y, drop, name) = rail_map(points, layout, masters, args.supply, args.scale,

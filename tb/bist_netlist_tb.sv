@@ -23,13 +23,17 @@ module idc_bist_netlist_tb;
                                  "u_sram_sb2", "u_sram_sb3", "u_sram_sig", "u_sram_out"};
 
   // clocks at their functional periods, from unrelated offsets
+  // clk_core runs at +period_ns, 8.62 ns when none is given.
   logic clk_core = 1'b0;
   logic clk_pix = 1'b0;
   logic clk_mm = 1'b0;
+  real core_period = 8.62;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("INFO core clock %0.3f ns", core_period);
     #1.3;
-    forever #4.31 clk_core = ~clk_core;
+    forever #(core_period / 2) clk_core = ~clk_core;
   end
 
   initial begin

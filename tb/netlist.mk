@@ -16,49 +16,71 @@ BIST_NETLIST_FILES = tb/idc_tb_pkg.sv $(sort $(wildcard tb/models/*.v)) \
 BIST_NETLIST_MACROS = L1 L2 L3 SB0 SB1 SB2 SB3 SIG OUT
 BIST_NETLIST_RUNS = pass $(addprefix fault_,$(BIST_NETLIST_MACROS)) selftest
 
+# BIST runs on the board's core clock, so both grades' periods are simulated at each corner.
+# A folder and target are named by corner and period (slow-8.0 for example).
+BIST_NETLIST_CORNERS = slow fast
+BIST_NETLIST_PERIODS = $(TB_PERIOD_FAST) $(TB_PERIOD)
+BIST_NETLIST_SETS = $(foreach corner,$(BIST_NETLIST_CORNERS),$(addprefix $(corner)-,$(BIST_NETLIST_PERIODS)))
+set_corner = $(firstword $(subst -, ,$(1)))
+set_period = $(lastword $(subst -, ,$(1)))
+
 # Stuck bits alternate between 1 and 0 over the macros, and stay below 32 for the narrow ones.
 index_of = $(strip $(foreach n,1 2 3 4 5 6 7 8 9,$(if $(filter $(1),$(word $(n),$(BIST_NETLIST_MACROS))),$(n))))
 stuck_args = +fault=$(1) +stuck_bit=$(word $(2),5 17 30 44 9 63 0 51 22) +stuck_value=$(word $(2),1 0 1 0 1 0 1 0 1)
 run_args = $(if $(filter fault_%,$(1)),$(call stuck_args,$(1:fault_%=%),$(call index_of,$(1:fault_%=%))), \
   $(if $(filter selftest,$(1)),$(call stuck_args,SB2,6) +expect=none))
 
-.PHONY: bist-netlist bist-netlist-slow bist-netlist-fast
+.PHONY: bist-netlist bist-netlist-slow bist-netlist-fast bist-netlist-period-selftest \
+  $(addprefix bist-netlist-,$(BIST_NETLIST_SETS))
 
-bist-netlist: bist-netlist-slow bist-netlist-fast
+bist-netlist: $(addprefix bist-netlist-,$(BIST_NETLIST_SETS))
+bist-netlist-slow: $(addprefix bist-netlist-slow-,$(BIST_NETLIST_PERIODS))
+bist-netlist-fast: $(addprefix bist-netlist-fast-,$(BIST_NETLIST_PERIODS))
 
 # The routed netlist and database are taken as they stand and never rebuilt from here,
 # because that would rerun the layout. The kit has one calibrated set of extraction rules,
 # so, as in sign-off, the slow corner takes 12% more wire capacitance and the fast one 12%
-# less. The bench runs the memory test, so the SDF is written under the bist constraints.
+# less. The bench runs the memory test, so the SDF is written under the bist constraints, which
+# sign-off times at 8.0 ns, and under the same constraints at 8.62 ns for the nominal grade.
 # The slack printed here reads about 0.1 ns below sign-off's at the slow corner. The router's
 # extraction has 3% more wire capacitance than sign-off's, and its timer takes the SPI output
 # budget from the reference register's early clock arrival, where sign-off takes the late one.
-BIST_NETLIST_SDC = constraints/idc_bist.sdc
+bist_netlist_sdc_$(TB_PERIOD_FAST) = constraints/idc_bist.sdc
+bist_netlist_sdc_$(TB_PERIOD) = $(BIST_NETLIST)/idc_bist_$(TB_PERIOD).sdc
 
-$(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
-	@for file in $(BIST_NETLIST_FINAL).odb $(BIST_NETLIST_FINAL).v; do \
+# bist at the nominal period, written from the functional constraints as the mode files are
+$(BIST_NETLIST)/idc_bist_$(TB_PERIOD).sdc: constraints/idc_functional.sdc
+	@mkdir -p $(@D)
+	@printf '# bist at %s ns for the SDF of the timed BIST runs, written by tb/netlist.mk\n\nset core_period %s\nset bist_clock 1\nsource %s\n' \
+	  $(TB_PERIOD) $(TB_PERIOD) $(CURDIR)/constraints/idc_functional.sdc > $@
+
+$(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constraints/*.sdc) \
+  $(BIST_NETLIST)/idc_bist_$(TB_PERIOD).sdc
+	@for file in $(BIST_NETLIST_FINAL).odb $(BIST_NETLIST_FINAL).v $(bist_netlist_sdc_$(call set_period,$*)); do \
 	  [ -e $$file ] || { echo "bist-netlist: $$file is missing"; exit 1; }; done
 	@mkdir -p $(@D)
-	@echo 'bist-netlist: parasitics and SDF at the $* corner'
-	@CORNER=$* PNR_DIR=$(BIST_NETLIST_PNR) SDC_FILE=$(BIST_NETLIST_SDC) OUT_DIR=$(@D) \
+	@echo 'bist-netlist: parasitics and SDF at the $(call set_corner,$*) corner under $(bist_netlist_sdc_$(call set_period,$*))'
+	@CORNER=$(call set_corner,$*) PNR_DIR=$(BIST_NETLIST_PNR) SDC_FILE=$(bist_netlist_sdc_$(call set_period,$*)) OUT_DIR=$(@D) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) tb/netlist_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
-	@mv $(@D)/$*.sdf $@
+	@mv $(@D)/$(call set_corner,$*).sdf $@
 	@grep -E 'Extract [0-9]+ nets|^worst slack' $(@D)/sdf.log | sed 's|^|$*: |'
 	@echo "$*: $$(grep -c 'RCX-0570' $(@D)/sdf.log) nets open in extraction, all of them ports: \
 	  $$(grep 'RCX-0570' $(@D)/sdf.log | grep -vcE 'Net (clk_core|clk_pix|clk_mm|rst_n|test_mode|scan_en|pix_|spi_|irq|mm_)') others"
 	@! grep 'RCX-0570' $(@D)/sdf.log | grep -qvE 'Net (clk_core|clk_pix|clk_mm|rst_n|test_mode|scan_en|pix_|spi_|irq|mm_)'
 
 # One run: its log, the bench's verdict and the violations of the cells' timing checks
+# $(1) corner and period, $(2) run, $(3) arguments ahead of the run's own
 define bist_netlist_run
 $(BIST_NETLIST)/$(1)/$(2).log: $(BIST_NETLIST)/$(1)/corner.sdf $(BIST_NETLIST_FILES) tb/spi_tasks.svh
 	@start=$$$$(date +%s); \
-	  $(SIM_RUN) $(SIM_TIMED_FLAGS) $(call sim_sdf,$(sdf_delays_$(1)),idc_bist_netlist_tb.dut,$(BIST_NETLIST)/$(1)/corner.sdf,$(BIST_NETLIST)/$(1)/$(2).tchk) \
-	  $(call sim_top,idc_bist_netlist_tb) $(BIST_NETLIST_FILES) $(BIST_NETLIST_FINAL).v $(call run_args,$(2)) > $$@.out 2>&1; \
+	  $(SIM_RUN) $(SIM_TIMED_FLAGS) $(call sim_sdf,$(sdf_delays_$(call set_corner,$(1))),idc_bist_netlist_tb.dut,$(BIST_NETLIST)/$(1)/corner.sdf,$(BIST_NETLIST)/$(1)/$(2).tchk) \
+	  $(call sim_top,idc_bist_netlist_tb) $(BIST_NETLIST_FILES) $(BIST_NETLIST_FINAL).v $(3) $(call run_args,$(2)) \
+	  +period_ns=$(call set_period,$(1)) > $$@.out 2>&1; \
 	  echo "exit $$$$? wall $$$$(( $$$$(date +%s) - start )) s" >> $$@.out
 	@mv $$@.out $$@
 endef
 
-$(foreach corner,slow fast,$(foreach run,$(BIST_NETLIST_RUNS),$(eval $(call bist_netlist_run,$(corner),$(run)))))
+$(foreach set,$(BIST_NETLIST_SETS),$(foreach run,$(BIST_NETLIST_RUNS),$(eval $(call bist_netlist_run,$(set),$(run)))))
 
 # Violations before the release of rst_n (200 ns) and on the first flop of a synchronizer of an
 # asynchronous input are expected and listed apart. So are those on a clk_mm chain's flop whose
@@ -75,12 +97,14 @@ tchk_summary = awk -F'\t' 'FNR == NR { split($$0, field, " "); if ($$0 ~ /^\# ch
   END { printf "%d in reset, %d on synchronizers, %d on scan inputs from the BIST read clock, %d others%s\n", \
     reset, sync, scan, other, first; exit other > 0 }' $(BIST_SCAN_BOUNDARY) $(1)
 
-bist-netlist-slow bist-netlist-fast: bist-netlist-%: $(foreach run,$(BIST_NETLIST_RUNS),$(BIST_NETLIST)/%/$(run).log)
+$(addprefix bist-netlist-,$(BIST_NETLIST_SETS)): bist-netlist-%: $(foreach run,$(BIST_NETLIST_RUNS),$(BIST_NETLIST)/%/$(run).log)
 	@rm -f $(BIST_NETLIST)/$*/failed
 	@for run in $(filter-out selftest,$(BIST_NETLIST_RUNS)); do \
 	  log=$(BIST_NETLIST)/$*/$$run.log; \
 	  verdict=$$(grep -E '^BIST_NETLIST (PASS|FAIL)' $$log | tail -1); \
 	  printf '%s %-10s %s (%s)\n' $* $$run "$${verdict:-BIST_NETLIST FAIL: no verdict}" "$$(tail -1 $$log)"; \
+	  printf '    core clock %s ns\n' "$$($(call printed_clock,$$log))"; \
+	  $(call clock_check,$$log,$(call set_period,$*),) || touch $(BIST_NETLIST)/$*/failed; \
 	  grep -E '^(MACRO|ERROR)' $$log | grep -v 'not reported' | sed 's|^|    |'; \
 	  printf '    timing checks: '; \
 	  if [ -e $(BIST_NETLIST)/$*/$$run.tchk ]; then $(call tchk_summary,$(BIST_NETLIST)/$*/$$run.tchk) || touch $(BIST_NETLIST)/$*/failed; \
@@ -94,3 +118,12 @@ bist-netlist-slow bist-netlist-fast: bist-netlist-%: $(foreach run,$(BIST_NETLIS
 	  else echo '$* selftest   FAIL, a stuck bit in SB2 under an expected pass went unseen'; \
 	    touch $(BIST_NETLIST)/$*/failed; fi
 	@[ ! -e $(BIST_NETLIST)/$*/failed ]
+
+# The self-test gives the pass run at the slow corner 8.62 ns ahead of the 8.0 ns of its set, and
+# the core clock check must fail on it.
+$(eval $(call bist_netlist_run,slow-$(TB_PERIOD_FAST),period_selftest,+period_ns=$(TB_PERIOD)))
+
+bist-netlist-period-selftest: $(BIST_NETLIST)/slow-$(TB_PERIOD_FAST)/period_selftest.log
+	@if $(call clock_check,$<,$(TB_PERIOD_FAST),bist-netlist-period-selftest:); then \
+	  echo 'bist-netlist-period-selftest: FAIL, a run at 8.62 ns passed for 8.0 ns'; exit 1; fi
+	@echo 'bist-netlist-period-selftest: PASS, the run at 8.62 ns was caught'

@@ -7,12 +7,13 @@ TB_SOURCES = tb/idc_tb_pkg.sv $(sort $(wildcard tb/models/*.v)) \
   $(TB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   tb/cells.v $(RTL_FILES) tb/idc_tb.sv
 TB_PERIOD = 8.62
+TB_PERIOD_FAST = 8.0
 
 # the sign-off runs, and the long ones that stay outside it
 TB_RUNS = workload natural stalls spi reset_pix reset_pipe reset_out reset_stall framing frames bist
 TB_CASES = $(filter-out natural_full,$(sort $(notdir $(wildcard tests/cases/*))))
 
-.PHONY: bench bench-runs regress regress-x
+.PHONY: bench bench-runs bench-runs-125 bench-runs-125-selftest regress regress-x
 
 bench: $(TB_BUILD)/obj/bench
 
@@ -26,33 +27,96 @@ $(TB_BUILD)/obj/bench: $(TB_SOURCES)
 	  --Mdir $(TB_BUILD)/obj -o bench $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(TB_BUILD)/build.log; exit 1; }
 
-# One line a run: its name, its verdict and the first error line
+# One line a run: its name, its verdict, the core clock that the bench printed and the first
+# error line
+# $(1) name, $(2) arguments, $(3) period in ns, $(4) log folder
 define tb_run
-	@mkdir -p $(TB_BUILD)/runs
-	@$(TB_BUILD)/obj/bench +verilator+seed+1 $(2) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/runs/$(1).log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/runs/$(1).log | tail -1); \
-	  first=$$(grep -m 1 '^ERROR' $(TB_BUILD)/runs/$(1).log); \
-	  printf '%-24s %s\n' '$(1)' "$${verdict:-BENCH FAIL: no verdict}"; \
-	  [ -z "$$first" ] || printf '%-24s %s\n' '' "$$first"; \
-	  echo "$$verdict" | grep -q 'BENCH PASS' || touch $(TB_BUILD)/runs/failed
+	@mkdir -p $(4)
+	@$(TB_BUILD)/obj/bench +verilator+seed+1 $(2) +period_ns=$(3) > $(4)/$(1).log 2>&1; \
+	  $(call run_verdict,$(1),$(4)/$(1).log,$(3),$(4)/failed)
 endef
+
+# $(1) name, $(2) log, $(3) period in ns, $(4) mark of a failure
+run_verdict = verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2) | tail -1); \
+  first=$$(grep -m 1 '^ERROR' $(2)); \
+  printf '%-24s %-32s core clock %s ns\n' '$(1)' "$${verdict:-BENCH FAIL: no verdict}" "$$($(call printed_clock,$(2)))"; \
+  [ -z "$$first" ] || printf '%-24s %s\n' '' "$$first"; \
+  echo "$$verdict" | grep -q 'BENCH PASS' || touch $(4); \
+  $(call clock_check,$(2),$(3),) || touch $(4)
+
+# core clock in ns that the bench printed into log $(1)
+printed_clock = sed -n 's/^INFO .*core clock \([0-9.]*\) ns.*/\1/p' $(1) | head -1
+
+# The printed core clock must be the $(2) ns that the run asked for, because a run can be handed
+# a second +period_ns and the bench takes only one of them. $(3) leads the message.
+clock_check = [ "$$($(call printed_clock,$(1)))" = "$$(printf '%.3f' $(2))" ] \
+  || { printf '%-24s %s\n' '$(3)' "ERROR the bench printed a core clock of $$($(call printed_clock,$(1))) ns for $(2) ns"; false; }
 
 define tb_newline
 
 
 endef
 
+# the run list at period $(1) into folder $(2)
+bench_run_list = $(foreach run,$(TB_RUNS),$(call tb_run,$(run),+test=$(run),$(1),$(2))$(tb_newline)) \
+  $(call tb_run,stalls-seed2,+test=stalls +seed=2,$(1),$(2))
+
+# Segment and workload time of the workload run, in core cycles. The bench checks both limits
+# itself but says nothing when a figure is not printed at all, so they are read here too.
+# $(1) log, $(2) limits as figure:cycles, $(3) mark of a failure
+WORKLOAD_LIMITS = segment_cycles:16384 workload_cycles:50000
+
+define workload_figures
+	@for limit in $(2); do \
+	  figure=$${limit%%:*}; most=$${limit##*:}; \
+	  value=$$(awk -v name=$$figure '$$1 == "FIGURE" && $$2 == name {print $$3}' $(1) | tail -1); \
+	  if [ -z "$$value" ]; then verdict="FAIL, not printed"; \
+	  elif [ "$$value" -gt "$$most" ]; then verdict="FAIL, $$value core cycles, over $$most"; \
+	  else verdict="PASS, $$value core cycles, at most $$most"; fi; \
+	  printf '%-24s %s\n' "$$figure" "$$verdict"; \
+	  case $$verdict in PASS*) ;; *) touch $(3) ;; esac; \
+	done
+endef
+
 bench-runs: $(TB_BUILD)/obj/bench
 	@rm -f $(TB_BUILD)/runs/failed
-	$(foreach run,$(TB_RUNS),$(call tb_run,$(run),+test=$(run))$(tb_newline))
-	$(call tb_run,stalls-seed2,+test=stalls +seed=2)
+	$(call bench_run_list,$(TB_PERIOD),$(TB_BUILD)/runs)
 	@[ ! -e $(TB_BUILD)/runs/failed ]
+
+# the same runs at the fast grade's core clock
+bench-runs-125: $(TB_BUILD)/obj/bench
+	@rm -f $(TB_BUILD)/runs125/failed
+	$(call bench_run_list,$(TB_PERIOD_FAST),$(TB_BUILD)/runs125)
+	$(call workload_figures,$(TB_BUILD)/runs125/workload.log,$(WORKLOAD_LIMITS),$(TB_BUILD)/runs125/failed)
+	@[ ! -e $(TB_BUILD)/runs125/failed ]
+
+# The self-test gives a run 8.62 ns ahead of the 8.0 ns that it asks for, and reads the workload
+# log of bench-runs-125 once without its workload figure and once against a limit below it.
+# Each of the three must fail.
+BENCH_SELFTEST = $(TB_BUILD)/runs125_selftest
+
+bench-runs-125-selftest: $(TB_BUILD)/obj/bench
+	@[ -e $(TB_BUILD)/runs125/workload.log ] || { echo 'bench-runs-125-selftest: FAIL, run make bench-runs-125 first'; exit 1; }
+	@rm -rf $(BENCH_SELFTEST)
+	$(call tb_run,frames-at-8.62,+test=frames +period_ns=$(TB_PERIOD),$(TB_PERIOD_FAST),$(BENCH_SELFTEST)/clock)
+	@[ -e $(BENCH_SELFTEST)/clock/failed ] && grep -q ', core clock 8.620 ns,' $(BENCH_SELFTEST)/clock/frames-at-8.62.log \
+	  || { echo 'bench-runs-125-selftest: FAIL, a run at 8.62 ns passed for 8.0 ns'; exit 1; }
+	@echo 'bench-runs-125-selftest: PASS, the run at 8.62 ns was caught'
+	@grep -v '^FIGURE workload_cycles ' $(TB_BUILD)/runs125/workload.log > $(BENCH_SELFTEST)/no_figure.log
+	$(call workload_figures,$(BENCH_SELFTEST)/no_figure.log,$(WORKLOAD_LIMITS),$(BENCH_SELFTEST)/no_figure.failed)
+	@[ -e $(BENCH_SELFTEST)/no_figure.failed ] \
+	  || { echo 'bench-runs-125-selftest: FAIL, a log without workload_cycles passed'; exit 1; }
+	@echo 'bench-runs-125-selftest: PASS, the missing workload_cycles was caught'
+	$(call workload_figures,$(TB_BUILD)/runs125/workload.log,segment_cycles:10000 workload_cycles:50000,$(BENCH_SELFTEST)/over.failed)
+	@[ -e $(BENCH_SELFTEST)/over.failed ] \
+	  || { echo 'bench-runs-125-selftest: FAIL, a segment time over 10000 cycles passed'; exit 1; }
+	@echo 'bench-runs-125-selftest: PASS, the segment time over a limit of 10000 was caught'
 
 regress: $(TB_BUILD)/obj/bench
 	@rm -f $(TB_BUILD)/runs/failed
-	$(call tb_run,full,+test=full)
-	$(foreach case,$(TB_CASES),$(call tb_run,case-$(case),+test=case +case=$(case))$(tb_newline))
-	$(call tb_run,stalls-seed3,+test=stalls +seed=3)
+	$(call tb_run,full,+test=full,$(TB_PERIOD),$(TB_BUILD)/runs)
+	$(foreach case,$(TB_CASES),$(call tb_run,case-$(case),+test=case +case=$(case),$(TB_PERIOD),$(TB_BUILD)/runs)$(tb_newline))
+	$(call tb_run,stalls-seed3,+test=stalls +seed=3,$(TB_PERIOD),$(TB_BUILD)/runs)
 	@[ ! -e $(TB_BUILD)/runs/failed ]
 
 # The full scene in the four-state simulator, which also shows X on the ports
@@ -135,6 +199,53 @@ scan-flush-selftest: $(BUILD)/pnr/stitch.v $(CHAINS_FILE) tb/scan_flush_tb.sv
 	  && ! grep '^ERROR' $(SCAN_BUILD)/flush_selftest_inverted.log | grep -qv ' capture:' \
 	  || { echo 'scan-flush-selftest: FAIL, the inverse went unseen'; exit 1; }
 	@echo 'scan-flush-selftest: PASS, the inverse of each captured value was caught'
+
+# The sign-off runs on the routed netlist in the simulator, at each grade's core clock
+# The memories take the bench's own models, as in sign-off's runs. The netlist is never
+# rebuilt from here, because that reruns the layout.
+NETLIST_BENCH_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+  tb/idc_tb_pkg.sv $(TB_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(TB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(sort $(wildcard tb/models/*.v))
+NETLIST_BENCH_NETLIST = $(BUILD)/pnr/final.v
+
+# $(1) name, $(2) arguments, $(3) period in ns, $(4) log folder
+define netlist_run
+	@mkdir -p $(4)
+	@$(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL $(call sim_top,idc_tb) $(NETLIST_BENCH_MODELS) $(NETLIST_BENCH_NETLIST) \
+	  tb/idc_tb.sv $(2) +period_ns=$(3) > $(4)/$(1).log 2>&1; status=$$?; \
+	  $(call run_verdict,$(1),$(4)/$(1).log,$(3),$(4)/failed); \
+	  [ $$status -eq 0 ] || { printf '%-24s %s\n' '' "ERROR the simulator exited with $$status"; touch $(4)/failed; }
+endef
+
+# $(1) period, $(2) log folder, $(3) name in the messages
+define netlist_run_list
+	@[ -e $(NETLIST_BENCH_NETLIST) ] || { echo '$(3): FAIL, no $(NETLIST_BENCH_NETLIST)'; exit 1; }
+	@rm -f $(2)/failed
+	@echo '$(3): $(NETLIST_BENCH_NETLIST) at $(1) ns'
+	$(foreach run,$(TB_RUNS),$(call netlist_run,$(run),+test=$(run),$(1),$(2))$(tb_newline))
+	$(call netlist_run,stalls-seed2,+test=stalls +seed=2,$(1),$(2))
+	$(call workload_figures,$(2)/workload.log,$(WORKLOAD_LIMITS),$(2)/failed)
+	@[ ! -e $(2)/failed ]
+endef
+
+.PHONY: bench-netlist bench-netlist-125 bench-netlist-125-selftest
+
+bench-netlist:
+	$(call netlist_run_list,$(TB_PERIOD),$(TB_BUILD)/netlist,bench-netlist)
+
+bench-netlist-125:
+	$(call netlist_run_list,$(TB_PERIOD_FAST),$(TB_BUILD)/netlist125,bench-netlist-125)
+
+# The self-test gives one run on the netlist 8.62 ns ahead of the 8.0 ns that it asks for, and
+# the core clock check must fail on it.
+bench-netlist-125-selftest:
+	@rm -rf $(TB_BUILD)/netlist125_selftest
+	$(call netlist_run,frames-at-8.62,+test=frames +period_ns=$(TB_PERIOD),$(TB_PERIOD_FAST),$(TB_BUILD)/netlist125_selftest)
+	@[ -e $(TB_BUILD)/netlist125_selftest/failed ] \
+	  && grep -q ', core clock 8.620 ns,' $(TB_BUILD)/netlist125_selftest/frames-at-8.62.log \
+	  || { echo 'bench-netlist-125-selftest: FAIL, a run at 8.62 ns passed for 8.0 ns'; exit 1; }
+	@echo 'bench-netlist-125-selftest: PASS, the run at 8.62 ns was caught'
 
 # The routed netlist is taken when it was routed from the current stitch, and it is never
 # rebuilt from here, because that reruns the layout from the clock tree on.

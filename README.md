@@ -235,6 +235,7 @@ It ends with a line `ci: N passed, N failed`.
 | `make model-test` | the model's unit tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench bench-runs` | builds the testbench and runs its twelve runs |
+| `make bench-runs-125`, `make bench-netlist-125` | the same runs at the fast grade's 8.0 ns on the RTL and on the routed netlist (`tb/README.rst`) |
 | `make regress` | the 512-line frame and every case, outside sign-off |
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make spares`, `make gds` | the layout to the stitched placement with its spares, or to the filled GDS |
@@ -249,8 +250,9 @@ It ends with a line `ci: N passed, N failed`.
 | `make gating-budget`, `make gating-measured` | the clock-gating budget by register group from 2.0's tree stage, and this layout's power by group and coverage by unit against it |
 | `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`) |
 | `make hold-difference` | each stage's hold of every endpoint against sign-off's, which sets the repair margins |
-| `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast |
+| `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast, at 8.0 and 8.62 ns |
 | `make virus-activity`, `make virus-power` | SAIF of the power-virus window from the routed netlist, and its power |
+| `make virus-activity-125`, `make virus-power-125`, `make ir-estimate-125` | the same at 8.0 ns, and the fast grade's IR drop scaled from sign-off's (`doc/power.rst`) |
 | `make cts-activity` | the same window on the clock-tree netlist and the power of each instance, which the route stage places decap by |
 | `make mutant-proofs` | proofs that the mutant survivors change no output |
 | `make pad-table` | the pad ring table of the integration notes |
