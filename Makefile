@@ -100,5 +100,6 @@ signoff-run: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_c
 	$(SIGNOFF) run signoff/idc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop \
-  bist-netlist virus-activity mutant-proofs pad-currents decap-report decap-tiles hold-classes \
+  bist-netlist virus-activity virus-power virus-activity-125 virus-power-125 ir-estimate-125 \
+  bench-runs-125 bench-netlist-125 mutant-proofs pad-currents decap-report decap-tiles hold-classes \
   timing-paths-modes spares-report
