@@ -33,7 +33,14 @@ run_args = $(if $(filter fault_%,$(1)),$(call stuck_args,$(1:fault_%=%),$(call i
 .PHONY: bist-netlist bist-netlist-slow bist-netlist-fast bist-netlist-period-selftest \
   $(addprefix bist-netlist-,$(BIST_NETLIST_SETS))
 
-bist-netlist: $(addprefix bist-netlist-,$(BIST_NETLIST_SETS))
+# The runs of all four sets go side by side, $(BIST_NETLIST_JOBS) at a time, and the sets'
+# summaries follow one after another.
+BIST_NETLIST_JOBS ?= 4
+bist-netlist:
+	@$(MAKE) -s -j $(BIST_NETLIST_JOBS) --no-print-directory \
+	  $(foreach set,$(BIST_NETLIST_SETS),$(foreach run,$(BIST_NETLIST_RUNS),$(BIST_NETLIST)/$(set)/$(run).log))
+	@status=0; for set in $(BIST_NETLIST_SETS); do \
+	  $(MAKE) -s --no-print-directory bist-netlist-$$set || status=1; done; exit $$status
 bist-netlist-slow: $(addprefix bist-netlist-slow-,$(BIST_NETLIST_PERIODS))
 bist-netlist-fast: $(addprefix bist-netlist-fast-,$(BIST_NETLIST_PERIODS))
 
