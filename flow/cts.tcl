@@ -143,8 +143,8 @@ report_clock_skew
 # the SPI output's launch flop come after the memories, which take their taps first.
 # Hold margins of the three repairs are the 0.10 ns target plus each stage's timer
 # against sign-off (make hold-difference, doc/plan.rst). The placement estimate reads
-# the typical endpoint 0.006 ns above sign-off, and up to 0.44 ns at long memory inputs,
-# which only the last repair can see.
+# the typical endpoint 0.006 ns above sign-off, and up to 0.26 ns at long scan and memory
+# inputs, which only the last repair can see.
 set cts_hold_margin 0.106
 set corner_scenes {fast {fast func125_fast shift_fast bist_fast} slow {slow func125_slow shift_slow bist_slow}}
 set hold_target $cts_hold_margin

@@ -36,9 +36,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.4 -sequence size
 
 # hold repair
-# This stage's extraction reads hold at most 0.026 ns above sign-off at any endpoint
-# within 0.3 ns of failing (at SB0's data inputs), so the margin is 0.126 ns.
-set eco_hold_margin 0.126
+# This stage's extraction reads hold at most 0.030 ns above sign-off at any endpoint
+# within 0.3 ns of failing (at SB3's BIST address inputs, on release 2.2's layout), so
+# the margin is 0.130 ns.
+set eco_hold_margin 0.130
 repair_hold $eco_hold_margin
 
 # hold cells beyond the need

@@ -32,9 +32,9 @@ if {$setup_slack < $setup_limit} {
 
 # timing repair
 # As after the clock tree, hold is repaired in every mode with one margin. The
-# global-route estimate reads the typical endpoint 0.004 ns above extraction, which reads
-# 0.001 ns above sign-off.
-set route_hold_margin 0.105
+# global-route estimate reads the typical endpoint 0.003 ns above extraction, which reads
+# 0.001 ns above sign-off (make hold-difference on release 2.2's layout).
+set route_hold_margin 0.104
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.4
 repair_hold $route_hold_margin
