@@ -136,8 +136,9 @@ fast    0.543 to 0.862 ns        3.5 ns
 ======  =======================  =======
 
 ``irq`` is a level that the processor samples on its own clock, and ``rst_n``
-is asynchronous. Both are only bounded inside the chip, to 8.6 ns, with slacks
-of +3.63 ns and +5.44 ns at the slow corner (r09). On the flight board,
+is asynchronous. Both are only bounded inside the chip, to 8.6 ns up to release
+2.1 and to 8.0 ns from release 2.2, with slacks of +3.63 ns and +5.44 ns at the
+slow corner in r09. On the flight board,
 ``test_mode`` and ``scan_en`` are tied to 0.
 
 Scan test
@@ -268,6 +269,42 @@ r14.
 files as before. The views of 2.0 are those that the ``make handoff`` of its
 release commit, a352739, writes. A test program must be made from 2.1's own
 chain list, because its chain order differs from 2.0's.
+
+Release 2.2
+===========
+
+Release 2.2 is a new layout of 2.1's function on the same die and comes in two
+speed grades. Its pad ring, pads, pin order and ports are those of 2.1 and 1.1,
+and sign-off's frozen check compares them with 2.1's rebuilt layout (r15), so
+the package and board take it without change. Software sees the registers of
+1.2, 2.0 and 2.1.
+
+=========  ==================  ======================================================
+Grade      clk_core            Constraints for the integrator
+=========  ==================  ======================================================
+nominal    8.62 ns (116 MHz)   ``idc_func.sdc``, with ``idc_shift.sdc`` and ``idc_bist.sdc``
+fast       8.0 ns (125 MHz)    ``idc_func125.sdc``, with ``idc_shift.sdc`` and ``idc_bist.sdc``
+=========  ==================  ======================================================
+
+Parts that pass a 125 MHz screen are the fast grade. The pixel clock (29 MHz)
+and the mass-memory clock (40 MHz) are the same in both, and so are the pixel,
+mass-memory and SPI budgets: the SPI budget is 45% of the core period from the
+registers' mean clock arrival, 3.879 ns at 116 MHz and 3.6 ns at 125 MHz. BIST
+runs on the board's core clock, so ``idc_bist.sdc`` is written at 8.0 ns, which
+covers BIST at 116 MHz as well. The crossings, ``rst_n`` and ``irq`` are
+bounded to 8.0 ns in every mode. ``make handoff`` writes the SDC of each of the
+four modes from the routed layout, with the SPI budgets as plain delays against
+a reference register's clock pin, and the Liberty models at three corners. The
+models are written under ``idc_func.sdc``, so their clock period is the nominal
+grade's. A fast-grade integration times the chip with ``idc_func125.sdc`` on the
+netlist and SPEF of the hand-off rather than with the models.
+
+A noise segment takes about as long in either grade, because the 40 MHz port
+drains it: 11,358 core cycles at 8.0 ns against 10,622 at 8.62 ns (91 us
+against 92 us). The fast grade's virus power and static drop are estimates
+beside sign-off's, which stays on the requirements' load at 116 MHz
+(``doc/power.rst``, *The fast grade*). A test program must be made from 2.2's
+own chain list.
 
 Memory BIST
 ===========

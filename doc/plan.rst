@@ -333,6 +333,13 @@ codes to about 13 bits a coefficient (``D = 13``), 6,600 bytes a segment, which
 the port drains in about 83 us (9,600 core cycles). The packer stalls the encoder while
 the output FIFO is full.
 
+The fast grade codes no faster in practice. Its coding passes take 7,680 cycles
+in 61 us against 66 us at 116 MHz, but the 40 MHz port still drains a noise
+segment in about 91 us, so the same segment counts more core cycles. The
+workload run at 8.0 ns measures 11,358 segment cycles and 47,065 workload
+cycles, against 10,622 and 43,761 at 8.62 ns and the limits of 16,384 and
+50,000.
+
 If the encoder still holds a strip buffer when the assembler needs it for a new
 strip, the new strip is dropped, its segment index is skipped, ``STATUS.OVERRUN``
 is set, and the next segment sent in that frame carries the skipped flag.
@@ -344,15 +351,26 @@ Clocks
 =========  =============  ====================  =========================================
 Clock      Port           Period                Domain
 =========  =============  ====================  =========================================
-clk_core   ``clk_core``   8.62 ns (116 MHz)     everything but the two below
+clk_core   ``clk_core``   8.62 ns (116 MHz),    everything but the two below
+                          8.0 ns (125 MHz) in
+                          the fast grade
 clk_pix    ``clk_pix``    34.48 ns (29 MHz)     pixel capture, pixel FIFO write side
 clk_mm     ``clk_mm``     25.0 ns (40 MHz)      output FIFO read side, mm port
 =========  =============  ====================  =========================================
 
+From release 2.2 the same chip comes in two grades. Parts that pass a 125 MHz
+screen are the fast grade and run clk_core at 8.0 ns, and the others run it at
+the nominal 8.62 ns. The pixel and mass-memory clocks are the same in both.
+125 MHz is as fast as the memories allow: a single-port macro reads in 6.4 to
+6.6 ns at the slow corner, and 8.0 ns less the 3% uncertainty and a 5% margin
+leaves 7.36 ns for the read, the capture flop's setup and the clock difference
+between macro and flop, which the memories' clock taps provide.
+
 The three clocks are asynchronous. Data crosses them only through the pixel
 FIFO, the output FIFO, two-flop synchronizers for SPI and quasi-static control
 and pulse synchronizers for events. Setup uncertainty is 3% of each period and
-hold uncertainty 50 ps.
+hold uncertainty 50 ps. The crossings are bounded to one core period of the fast
+grade, 8.0 ns, in every mode.
 
 The kit's two-port Liberty times ``B_DOUT`` from ``B_CLK`` only. While BIST runs,
 ``idc_clock_mux`` therefore puts clk_core on the output macro's read side
@@ -401,7 +419,8 @@ side to clk_mm.
 Modes and test
 ==============
 
-The modes are ``func``, ``shift`` and ``bist``. Scan is full, in eight chains.
+The modes are ``func``, ``func125``, ``shift`` and ``bist``. ``func125`` is
+``func`` with clk_core at 8.0 ns, the fast grade. Scan is full, in eight chains.
 Their inputs are ``pix_data[7:0]`` and their outputs ``mm_data[7:0]``. Chains 0 to
 5 are in clk_core, chain 6 in clk_pix and chain 7 in clk_mm, so no chain crosses
 a clock. With ``test_mode`` = 1:
@@ -446,7 +465,8 @@ The order of the routed netlist is ``scan_chains.txt``, written by the clock
 tree stage, and the scan flush of the routed netlist and the timed BIST run read
 that file.
 
-BIST is started and read through SPI and runs at 116 MHz. It runs March C- on
+BIST is started and read through SPI and runs on the board's core clock, at
+116 MHz or at 125 MHz in the fast grade. It runs March C- on
 each macro in turn (L1, L2, L3, SB0, SB1, SB2, SB3, SIG, OUT) through the
 macro's own BIST port, with solid backgrounds of all zeros and all ones:
 
@@ -457,9 +477,16 @@ macro's own BIST port, with solid backgrounds of all zeros and all ones:
 A start is accepted only while ``CTRL.PIPE_RST`` and ``CTRL.OUT_RST`` are both 1.
 Otherwise it sets ``STATUS.BIST_REFUSED``. A start while BIST runs also sets
 ``STATUS.BIST_REFUSED`` and leaves the running test alone. Memory enables are
-held low for one cycle around every change of a macro's BIST enable. The
-``bist`` mode is the functional constraint set with the BIST select held at 1,
-and ``func`` holds it at 0.
+held low for one cycle around every change of a macro's BIST enable.
+
+``func``, ``func125`` and ``bist`` are one constraint file,
+``constraints/idc_functional.sdc``, with the core period and the BIST select as
+its only parameters. ``bist`` holds the select at 1 and is timed at 8.0 ns,
+which also covers BIST at 116 MHz, because setup, the clock mux's half-cycle
+paths and the SPI budgets only tighten with the shorter period and hold does not
+depend on it. ``func`` and ``func125`` hold the select at 0. The layout names
+its timing scenes by mode and corner (``fast`` is ``func`` at the fast corner,
+``func125_fast`` the fast grade there), so no mode may be called ``fast``.
 
 Pads and floorplan
 ==================
@@ -569,16 +596,26 @@ mm output from the pad    25 - 16.25 = 8.75 ns, less 0.75    clock pad 0.2, tree
                                                              scan mux and wire 0.3, output pad 3.4
 mm input hold             2.0 ns minimum input delay         tree at most 2.0 ns, else delay on mm_ready
 mm clock insertion        3.5 ns from its pad                aim at 2.0 ns, port flops at the south-east
-SPI output                45% of 8.62 ns from the mean       flop 0.4, wire 0.2, pad 3.4, launch flop
-                          clock arrival, into 5 pF           at its pad
+SPI output                45% of the core period from the    flop 0.4, two inverters 0.2, pad 3.6,
+                          mean clock arrival, into 5 pF;     launch flop's clock 0.42 ahead of the mean
+                          4.16 ns are left at 8.0 ns
 pixel input               15 ns of 34.48 ns                  ample
-SRAM read                 8.62 ns less 3%                    access 6.6 ns, captured at the macro
+SRAM read                 8.0 ns less 3%                     access 6.4 to 6.8 ns, the macro's clock
+                                                             from a tap up the tree
 ========================  =================================  ============================================
 
 SPI is asynchronous and oversampled, so its 45% is a budget on the core clock as
 the registers see it. Counted from the pad it would leave 0.3 ns for the clock
 pad and tree, which no tree meets. The pixel and mm budgets count from the clock
 pad.
+
+At 8.0 ns the SPI output must finish within 4.16 ns of the registers' mean clock
+arrival (100% less the 45% output delay and the 3% uncertainty), 0.32 ns less
+than at 8.62 ns. The 16 mA pad takes 3.6 ns into 5 pF at the slow corner and the
+30 mA pad is no faster, so the margin comes from the launch flop's clock, which
+leads the mean by about 0.45 ns at the slow corner. Sign-off allows a port
+register 0.5 ns from the mean in a design with macros, at every corner, and the
+lead is smaller at the faster corners.
 
 Static IR drop is linear in current, so 2% at 1.25 times the power-virus power
 is 1.6% at that power, and 1.5% at every clock buffer is 1.2%.
@@ -661,9 +698,14 @@ inputs and 399 to scan inputs fed from a flop's ``Q`` (on r11's layout as
 rebuilt). Release 2.0 removes these causes, most of them in the clock tree
 stage.
 
-From the clock tree on, hold is timed and repaired in ``func``, ``shift`` and
-``bist`` at both corners with one margin, and after the detailed route every
-one of the six scenes reads the extraction of its own corner.
+From the clock tree on, setup and hold are timed and repaired in ``func``,
+``func125``, ``shift`` and ``bist`` at both corners, with one margin for hold,
+and after the detailed route every one of the eight scenes reads the extraction
+of its own corner. Setup of the core logic is set by ``func125`` and ``bist`` at
+8.0 ns, which leave ``func`` at 8.62 ns about 0.6 ns more, and ``bist`` alone
+times the output memory's read on clk_core. Synthesis, placement and the scan
+stitching time one mode each, ``func125``, because its period is the shortest
+of the functional modes and ``func``'s paths are the same at a longer one.
 
 Memory clock taps
 -----------------
@@ -677,17 +719,22 @@ memory's inputs reaches the tree stage's repair margin at both corners and the
 read path out of it keeps 0.6 ns of setup at the slow corner. It never goes so
 far that setup into the memory falls under 0.4 ns at the slow corner, the setup
 margin that the repairs keep, and it stops where the driver above is not a
-buffer (an inverting stage of the tree, for example). The SPI output's launch
-flop is led the same way, last, once the memories have loaded the tree, because
-its output budget counts from the registers' mean clock arrival. The stage
-records every cell and level that it tries in ``clock_taps.txt``, with hold into
-the cell at both corners and setup into it and out of it at the slow corner.
+buffer (an inverting stage of the tree, for example). Setup counts in ``func``,
+``func125`` and ``bist`` and hold in every mode. The stage records every cell
+and level that it tries in ``clock_taps.txt``, with hold into the cell at both
+corners and setup into it and out of it at the slow corner.
 
-The two-port output memory is left as in release 1.1. A tap on its read clock
-would lead the read side, and in ``bist``, where that side runs on clk_core, it
-would take hold from the output FIFO's pointer synchronizer, which holds 1.1's
-worst hold path (+0.119 ns). Its ``B`` pins keep their delay cells, and its
-write side is an ordinary sink of its leaf.
+Up to release 2.1 the two-port output memory took no tap, to keep the hold of
+the output FIFO's pointer synchronizer in ``bist``. At 8.0 ns its read on
+clk_core in ``bist`` (6.56 to 6.70 ns at the slow corner, about 7.0 ns with the
+derate, against 7.76 ns) needs one, so from release 2.2 its read clock pins
+(``B_CLK`` and ``B_BIST_CLK``) climb the read side's tree behind the BIST clock
+mux like the others, and hold repair keeps the synchronizer's hold and that of
+the ``B`` inputs by delay on their data inputs. Its write side is an ordinary
+sink of its leaf.
+
+The memories take their taps first. The clock gates are balanced after them and
+the SPI output's launch flop takes its tap last.
 
 Flop pairs
 ----------
@@ -702,6 +749,28 @@ flop in exchange for one of its own flops that is in no pair and lies as near
 the other leaf's driver. Pairs that find no room are left to hold repair. The
 scan order that follows the tree is given under *Modes and test*.
 
+SPI output lead
+---------------
+
+The flop that launches ``spi_miso`` sits at its pad, and its clock must lead
+the registers' mean arrival by about 0.45 ns at the slow corner (*Budgets*).
+The stage takes the eight nets of the free tree within 400 um of the flop whose
+arrival promises a lead nearest to 0.45 ns, and tries each with a tap of one
+buffer (``sg13g2_buf_8``, ``_4`` or ``_2``) or of two in a row (``_8`` then
+``_8``, ``_4`` then ``_8``), the second beside the flop. The flop takes the tap
+that gives the output the most setup with a lead of at most 0.48 ns. A weak tap
+leads less but gives a slow edge at the flop, which costs clock-to-Q, so the
+lead alone does not decide. ``sg13g2_buf_1`` is not tried, because its edge
+breaks sign-off's 150 ps limit of clock slew at the typical corner. Every try
+is recorded in ``spi_lead.txt``. The flop keeps ``sg13g2_sdfrbpq_2`` through
+the repairs, and its scan link goes to the flop nearest it, which adds little
+load to its output.
+
+The design review asked that the flop drive the pad with no buffer. In this
+floorplan the pad's input pin lies about 270 um beyond the core's last row, and
+the flop driving that wire itself read 0.4 ns later at the pad than through the
+two inverters that synthesis put there, so the inverters stay.
+
 Gated and free branches
 -----------------------
 
@@ -715,10 +784,23 @@ Small gates err the other way. A gate with a single flop sits at the flops'
 arrival, and its own delay (0.21 ns) and the buffer that the stage adds after a
 gate of ten flops or fewer (0.14 ns) come on top. In 2.1 ``u_dwt.p0_level3``,
 alone behind ``u_gate_p0``, launches 0.77 ns after its capture flop
-``u_row2.s1_a[22]``, which is 2.1's worst setup path. The setup target holds
-there, so the tree is left as built, and the tree stage reports the worst gate
-enables and the setup of paths that cross between gated and free branches
-(``cts_gating.rpt``).
+``u_row2.s1_a[22]``, which is 2.1's worst setup path. At 8.0 ns that skew is
+about twice the margin.
+
+From release 2.2 the tree stage balances each gate after the memory taps. A
+gate's peers are the flops at the far ends of the worst 50 setup paths from its
+flops and the worst 50 into them, within one clock, at the slow corner of
+``func125``. Where its flops' mean arrival is later than the peers' by more than
+0.05 ns, the gate's ``CLK`` pin moves up the tree to the net whose arrival takes
+back most of that without overshooting it by more than 0.05 ns. It climbs
+through buffers one level at a time and through inverters two at a time, and
+only onto a net with fewer than eight sinks. A flop alone behind its gate is
+balanced in the same way, so no group joins another and the gating keeps its
+whole saving. The gates of the memories' read data stay where the tree put them,
+because the memory taps already set the reads against them. The stage records
+each gate with its flops, peers, lateness and move in ``gate_balance.txt``, and
+reports the enables and the skew and class of every path under 1 ns of setup in
+``cts_gating.rpt``.
 
 The 0.72 ns repair buffer on 2.0's strip read into the encoder
 (``rebuffer4076``) was placed as a ``sg13g2_buf_2`` beside its driver. The tree
