@@ -53,6 +53,8 @@ set trim_setup 1.0
 set setup_scenes {slow func125_slow bist_slow}
 set trimmed_nets {}
 set restored_nets {}
+set decap_master [[ord::get_db] findMaster sg13g2_decap_4]
+set decap_count 0
 
 proc end_slack {pin delay scenes} {
   set worst 1e3
@@ -90,6 +92,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   set location [$inst getLocation]
+  set orient [$inst getOrient]
   $load disconnect
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
@@ -98,6 +101,16 @@ foreach inst [$block getInsts] {
   if {$hold >= $eco_hold_margin} {
     lappend trimmed_nets $input
     puts "hold cell $name taken out before $load_name: hold [format %.3f $hold] ns without it"
+    # Decap takes the cell's sites, as the route stage filled each tile to its reserve.
+    lassign $location x y
+    while {$x + [$decap_master getWidth] <= [lindex $location 0] + [$master getWidth]} {
+      set decap [odb::dbInst_create $block $decap_master decap_trim_$decap_count]
+      $decap setOrient $orient
+      $decap setLocation $x $y
+      $decap setPlacementStatus PLACED
+      incr decap_count
+      incr x [$decap_master getWidth]
+    }
     continue
   }
   set inst [odb::dbInst_create $block $master $name]
@@ -125,7 +138,7 @@ foreach inst [$block getInsts] {
     $inst swapMaster $master
   }
 }
-puts "hold cells taken out: [llength $trimmed_nets]"
+puts "hold cells taken out: [llength $trimmed_nets], decap cells in their place: $decap_count"
 detailed_placement
 check_placement -verbose
 

@@ -104,6 +104,8 @@ proc record {name options} {
       set margin [format %.3f [expr {-$delay}]]
     } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+library hold time} $line -> delay]} {
       set margin [format %.3f $delay]
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+output external delay} $line -> delay]} {
+      set margin [format %.3f [expr {abs($delay)}]]
     }
   }
   if {$launch eq "" || $capture eq "" || $margin eq ""} {
