@@ -12,7 +12,9 @@ E4. The plan of release 2.0, a new layout that takes back the cells and area
 that 1.1 spent on hold repair, was reviewed in one round by one reviewer with no
 part in it, who showed the five faults H1 to H5. The plan of release 2.1, which
 gates the idle registers and walks the scan chains by hold slack, was reviewed
-the same way, and its three faults are the rows G1 to G3. The state column says
+the same way, and its three faults are the rows G1 to G3. The plan of release
+2.2, a fast grade of the same chip with the core clock at 125 MHz, was reviewed
+in one round as well, and its faults are the rows K1 to K3. The state column says
 what has been run at the commit named in the README.
 
 .. list-table::
@@ -285,3 +287,45 @@ what has been run at the commit named in the README.
        memories' clock pins) stays on its free branch, listed with that reason.
      - sign-off slack of ``spi_*`` in ``func`` and ``bist`` at slow
      - passed in r14: ``spi_miso`` stays on its free branch and takes its tap three levels up; its output path keeps +0.584 ns in func and bist at slow
+   * - K1
+     - major
+     - ``spi_miso`` at 8.0 ns must finish within 4.16 ns of the registers' mean
+       clock arrival, 0.32 ns less than at 8.62 ns. 2.1's +0.584 ns, 0.29 ns of
+       it from the launch flop's tap, becomes about +0.26 ns against +0.40 ns.
+       The tree stage capped the lead at 0.4 ns, and the 30 mA pad is no faster
+       than the 16 mA one into 5 pF.
+     - The SPI output is budgeted for the fast grade: a lead of about 0.45 ns at
+       the slow corner, inside sign-off's 0.5 ns window for port registers at
+       every corner, from the tap on the tree net near the flop that gives it,
+       and the flop's scan link to the flop beside it. The flop driving its pad
+       with no buffer was tried and read 0.4 ns worse over the 270 um to the
+       pad's pin, so synthesis's two inverters stay.
+     - sign-off slack of ``spi_*`` in ``func125`` and ``bist`` at slow; sign-off
+       ``clocks`` at every corner
+     - passed in r15: ``spi_miso`` +0.454 ns in ``func125`` and +0.460 ns in ``bist`` at slow (2.1 at 8.0 ns: +0.261 ns); its flop 0.415 ns ahead of the mean at slow, 0.256 at typical and 0.162 at fast; the flop drives its pad through two inverters (*SPI output lead* in the specification)
+   * - K2
+     - major
+     - BIST is started over SPI and runs on the board's core clock, so a fast
+       part runs it at 125 MHz, while the plan timed ``bist`` at 8.62 ns only.
+       The two-port macro's read on clk_core (6.56 to 6.70 ns at slow, about
+       7.0 ns derated, against 7.76 ns) had no tap, and 2.1's ``bist`` worst
+       bounds such a path only near -0.08 ns at 8.0 ns.
+     - ``bist`` is timed at 8.0 ns, which covers BIST at 116 MHz too. The
+       two-port read clock climbs its tree like the single-port memories', with
+       hold kept by delay on the data inputs. Every memory's read is a named
+       path in ``func125`` and ``bist``, and the timed BIST on the final netlist
+       runs at both periods and both corners.
+     - sign-off setup in ``bist``; the named memory paths; the timed BIST at 8.0
+       and 8.62 ns
+     - passed in r15: ``bist`` setup +0.460 ns at slow, +0.538 ns between registers; the output memory's read in ``bist`` +1.027 ns (2.1 at 8.0 ns: +0.335 ns); the timed BIST on the final netlist passed at 8.0 and 8.62 ns at both corners, 44 runs with their self-tests
+   * - K3
+     - moderate
+     - The plan claimed a segment in about 85 us at 125 MHz, but the bench
+       measures a segment to the mm port's last half-word, and the 40 MHz port
+       drains a noise segment in about 91 us, so the run at 8.0 ns prints about
+       11,450 cycles. No target fails, but the README would claim a gain that
+       no run shows.
+     - The plan gives the coding passes' gain (7,680 cycles, 61 us against
+       66 us) and the measured figures of the run at 8.0 ns.
+     - the workload run at ``+period_ns=8.0``
+     - passed in r15: 11,358 segment and 47,065 workload cycles at 8.0 ns on the RTL and the routed netlist, in the specification; that target fails on the bench's ``spi`` run, which ``tb/pending`` lists

@@ -342,7 +342,14 @@ from 0 for L1 to 8 for OUT, so 3 to 6 are SB0 to SB3 and 7 is SIG.
 Sign-off state
 ==============
 
-The chip is signed off. The whole sign-off r09 of a clean checkout of commit
+Release 2.2 is signed off in both grades. The whole sign-off r15 of a clean
+checkout of commit 9e92061 ends with ``SIGNOFF PASS`` (31 checks passed), with
+setup +0.454 ns in ``func125`` and ``bist`` and +0.776 ns in ``func`` and hold
++0.125 ns. The locked bench's ``spi`` run at 8.0 ns is open (``tb/pending``),
+for a reason of the bench given in run r15. What follows is the state of
+release 1.0, kept for its history.
+
+The whole sign-off r09 of a clean checkout of commit
 87b5d1c ends with ``SIGNOFF PASS``. Its 28 checks passed, among them timing in
 every mode and corner (setup +0.358 ns, hold +0.109 ns), IR drop, crossings,
 routing, DRC (no violation) and LVS (26 of 26). Lock, frozen, rebuilt, levels

@@ -233,34 +233,35 @@ ir-check`` does.
 
 The 40 MHz mass-memory port sets the window, so it is about as long at either
 period, and the core runs 6.9% more clock cycles in it (11,355 against
-10,620). On release 2.1's routed netlist and sign-off's SPEF:
+10,620). On release 2.2's routed netlist and sign-off's SPEF (run r15):
 
 ==========================  =========  =========
 Figure                      8.62 ns    8.0 ns
 ==========================  =========  =========
 window                      91,541 ns  90,841 ns
-sequential, mW              4.276      4.420
-combinational, mW           1.159      1.174
-clock, mW                   3.485      3.691
+sequential, mW              4.254      4.397
+combinational, mW           1.215      1.229
+clock, mW                   3.479      3.681
 memories (estimate), mW     11.761     11.316
-pads, mW                    10.355     10.436
-total, mW                   31.036     31.036
+pads, mW                    10.350     10.431
+total, mW                   31.059     31.054
 ==========================  =========  =========
 
-The 8.62 ns column reads 0.23 mW under sign-off's 31.27 mW for the same
-netlist (r14).
+The 8.62 ns column reads 0.23 mW under sign-off's 31.29 mW for the same
+netlist. Flops, clock tree and logic draw 0.36 mW more at 8.0 ns, as expected.
 
-The memories' figure falls although they do the same work in the window (SB0
-is enabled for 7,581 cycles at either period). Their Liberty gives the clock
-pin's energy under conditions on the enables, and the timer takes the chance of
-a condition as the product of each enable's share of the window, as if the
-enables were independent. Each share falls with the shorter cycle, so the
-product falls faster than the clock rate rises. With the energy in the window
-of the 8.62 ns run, the memories would draw 11.85 mW and the chip 31.57 mW, 0.54
-mW more than at 8.62 ns. The drop estimate scales sign-off's drops by 0.996
-(VDD 1.58 mV, VSS 0.80 mV, clock trees 0.182% at 1.25 times). At the ratio of
-1.022 that the corrected memory figure gives, it is 1.62 mV on VDD and 0.187% at
-the clock trees, far under the limits either way.
+The memories' figure falls although they do the same work in the window. Their
+Liberty gives the clock pin's energy under conditions on the enables, and the
+timer takes the chance of a condition as the product of each enable's share of
+the window, as if the enables were independent. Each share falls with the
+shorter cycle, so the product falls faster than the clock rate rises. With the
+memories' energy of the 8.62 ns run spread over the shorter window, they would
+draw 11.85 mW and the chip about 31.59 mW, 0.53 mW more than at 8.62 ns. The
+drop estimate (``make ir-estimate-125``) scales sign-off's drops by the core
+power ratio of 0.996: VDD 1.43 mV and VSS 0.72 mV at the virus power, 0.149%
+and 0.075% at 1.25 times, and 0.214% at the worst clock buffer at 1.25 times.
+At the ratio of 1.022 that the corrected memory figure gives, every drop is
+2.6% larger, far under the limits either way.
 
 The grid and its sizing
 =======================

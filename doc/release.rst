@@ -2,6 +2,91 @@
 Didsburo-IDC releases
 ======================
 
+Release 2.2
+===========
+
+Release 2.2 is a new full mask set with 2.1's function, in two speed grades,
+signed off in run r15 with ``signoff/idc.toml``. The same layout signs off with
+clk_core at the nominal 8.62 ns (116 MHz) and at 8.0 ns (125 MHz), and parts
+that pass a 125 MHz screen are the fast grade. It keeps the die, pad ring,
+pads, pin order and ports of 1.1, 2.0 and 2.1, which sign-off's frozen check
+compares with 2.1's rebuilt DEF, so it drops into the same board and package.
+The testbench is the locked one, and ``make equivalence-1v2`` proves the
+synthesized netlist equal to 1.2's golden RTL. No register moved across logic,
+so the proof covers the whole netlist.
+
+What changed
+------------
+
+* Constraints: the mode ``func125``, and ``bist`` at 8.0 ns, all from one
+  functional file with the core period and the BIST select as its parameters.
+  Crossings, ``rst_n`` and ``irq`` are bounded to 8.0 ns in every mode.
+* Synthesis, placement and scan stitching time ``func125``, and every repair
+  works in all four modes at both corners.
+* Tree stage: each clock gate is balanced against the flops that exchange data
+  with it, the two-port memory's read clock takes a tap, the SPI output's launch
+  flop leads the registers' mean arrival by about 0.42 ns at the slow corner, and
+  ``cts_gating.rpt`` gives the skew and class of every path under 1 ns.
+* ECO stage: delay cells that hold does not need on paths with under 1 ns of
+  setup are taken out or shortened, and decap takes their sites.
+* Hold repair margins from ``make hold-difference`` on this layout (0.106,
+  0.104 and 0.130 ns).
+* RTL: none. Placement, sizing and the tree closed every path, so no register
+  stage changed.
+
+Figures
+-------
+
+=================================  ======================  ======================  ==============
+Target                             2.1 (r14)               2.2 (r15)               Limit
+=================================  ======================  ======================  ==============
+setup, func125 and bist, 8.0 ns    -0.082 ns (transform)   +0.454 ns (spi_miso)    at least +0.40
+setup, func, 8.62 ns               +0.519 ns (transform)   +0.776 ns (spi_miso)    at least +0.43
+hold, every mode and corner        +0.122 ns               +0.125 ns               at least +0.10
+hold and delay cells               549                     481                     at most 695
+power in the virus window          31.27 mW                31.29 mW                at most 34.5
+power at 125 MHz (estimate)        -                       31.05 mW                -
+routed wire                        1.742 m                 1.756 m                 at most 1.794
+core utilization, functional       51.16%                  51.23%                  at most 52%
+IR, VDD                            0.132%                  0.120%                  1.6%
+=================================  ======================  ======================  ==============
+
+The 2.1 column's ``func125`` and ``bist`` figures are 2.1's layout timed by
+sign-off under 2.2's constraints. The power at 125 MHz is the timer's figure on
+the virus run at 8.0 ns, which the memories' clock-energy model holds down; with
+the memories' energy of the nominal run it reads about 31.59 mW
+(``doc/power.rst``).
+
+Release 2.1 stays buildable. ``make release-2v1-check`` rebuilds it in a
+worktree of its release commit, 3820154, at four threads and compares its
+routed DEF with MD5 826ff81f. ``make signoff`` runs it, because 2.1's DEF is the
+start of the frozen check. ``make release-2v0-check``, ``release-1v1-check``
+and ``release-1v2-check`` rebuild 2.0, 1.1 and 1.2 as before.
+
+Known limits
+------------
+
+* The locked bench's ``spi`` run fails at 8.0 ns, on the RTL and on the
+  netlist, in ``truncated_timing``, which expects ``irq`` to rise on the same
+  core cycle after the strip's last pixel in every frame. That holds only where
+  ``clk_pix`` is a whole number of core periods, as at 8.62 ns. It is listed in
+  ``tb/pending``, and the other eleven runs pass at 8.0 ns.
+* The timer's model of the memories' clock energy multiplies the enables'
+  shares of the window, so the fast grade's virus power reads the same as the
+  nominal one (``doc/power.rst``). With the memories' energy of the nominal run
+  the estimate is about 0.5 mW higher.
+* The layout's timer reads the SPI output about 0.2 ns worse than sign-off,
+  because it takes the budget from the reference register's early clock
+  arrival, so the tap is chosen on a pessimistic figure.
+* The SPI output's flop drives its pad through the two inverters of synthesis,
+  not directly as the design review asked, because the direct drive over the
+  270 um to the pad's pin was slower.
+* The scan walk still estimates a link's hold with the stitched link's load
+  (22 links under the margin by its estimate, 42 by the timer, in the tree
+  stage). It is not mended: the scan inputs' 145 hold cells are 136
+  ``sg13g2_buf_1`` in 141 chains, most of them added by the later repairs on
+  the routed wires, so the walk's estimate decides only a part of them.
+
 Release 2.1
 ===========
 

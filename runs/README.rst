@@ -160,3 +160,13 @@ standard-cell area without the macros and pads.
      - 0
      - 22,649 and 480 spares
      - 0.445
+   * - `r15 <r15_release_2_2.rst>`_
+     - 9e92061
+     - release 2.2: whole sign-off of a new layout for the fast grade at 125 MHz beside 116 MHz, from a clean checkout
+     - +0.454 (func125), +0.776 (func)
+     - 0.00
+     - +0.125
+     - 0 after detailed route
+     - 0
+     - 22,592 and 480 spares
+     - 0.447

@@ -4,7 +4,8 @@ Didsburo-IDC is a satellite-camera image compressor on IHP SG13G2. It takes
 the 12-bit pixels of a 512 x 512 staring detector, runs a three-level integer
 9/7 wavelet transform on strips of eight rows, codes each strip bit plane by
 bit plane and sends the coded segments to the payload's mass memory over a
-16-bit port at 40 MHz. The core runs at 116 MHz. The chip has 64 pads, nine
+16-bit port at 40 MHz. The core runs at 116 MHz, or at 125 MHz in the fast
+grade. The chip has 64 pads, nine
 SRAM macros and about 23,000 standard cells after layout, on a 2,301 um die,
 and is signed off flat as one level, `idc`.
 
@@ -18,49 +19,46 @@ shows the straps of the north VDD and VSS pads to the core ring.
 
 ## Status
 
-**Release 2.1.** Release 2.1 is a new mask set with 2.0's function, on the
-die, pad ring, pins, pin order and ports of 1.1 and 2.0, so it drops into the
-same package and board (sign-off's `[frozen]` against 2.0's rebuilt DEF). It
-takes power back: 83 new clock gates in the RTL put the register groups that a
-budget from 2.0's power table chose on gated clocks (90.2% of the flops behind
-a gate, against 59.9%), and the scan chains are walked after the tree by the
-hold slack of each link, which halves the scan links. `make signoff` on a clean
-checkout of commit 3820154 rebuilt 2.0 to its checksum and gave SIGNOFF PASS,
-and `signoff run --release` on the records commit b03d818 gave SIGNOFF PASS
-with 31 checks passed ([r14](runs/r14_release_2_1.rst)). Every own check of
-that run passed but `make mutant-proofs`, whose strip-assembler proof ran past
-its 600 s limit; commit 9a50bc3 made that proof start both copies from one
-state, and it then passed on the same build in 6 s. The release notes are in
-[doc/release.rst](doc/release.rst). Releases 1.1, 1.2 and 2.0 are rebuilt from
-their release commits (*Releases*, below).
+**Release 2.2.** Release 2.2 is a new mask set with 2.1's function in two
+speed grades: the same layout signs off with the core clock at the nominal
+116 MHz (8.62 ns, mode `func`) and at 125 MHz (8.0 ns, mode `func125`), and
+`bist` is timed at 8.0 ns for either grade. It keeps the die, pad ring, pins,
+pin order and ports of 1.1, 2.0 and 2.1, so it drops into the same package and
+board (sign-off's `[frozen]` against 2.1's rebuilt DEF). `make signoff` on a
+clean checkout of commit 9e92061 rebuilt 2.1 to its checksum and gave SIGNOFF
+PASS with 31 checks passed, and `signoff run --release` on the records commit
+19a0c38 gave SIGNOFF PASS with 32 checks passed ([r15](runs/r15_release_2_2.rst)). Every own check
+of that run passed but `make bench-runs-125` and `make bench-netlist-125`,
+where the locked bench's `spi` run fails at 8.0 ns for a reason of the bench's
+own (*Open*, below). The release notes are in [doc/release.rst](doc/release.rst).
+Releases 1.1, 1.2, 2.0 and 2.1 are rebuilt from their release commits
+(*Releases*, below).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| power in the virus window | at most 34.5 mW (release 2.1) | 31.27 mW (2.0: 37.33) | sign-off power |
-| clock gating | throughout | 3,784 of 4,196 flops behind a gate (2.0: 2,512); the rest listed with their reason | `make gating-measured`, `doc/plan.rst` |
-| setup, every mode and corner | at least +0.43 ns (5% of the period), 5% OCV, 3% uncertainty, gate enables included | +0.519 ns (transform, func and bist, slow); 2.0: +0.452 | sign-off slack |
-| hold, every mode and corner | not negative, worst at least +0.10 ns | +0.122 ns (fast); 2.0: +0.121 | sign-off slack |
-| hold and delay cells | at most 695 (half of 1.1's 1,391) | 549 | `make hold-classes` |
-| routed wire | at most 1.1's 1.794 m | 1.742 m (2.0: 1.877) | the layout's last route |
-| segment time | at most 16,384 core cycles | 10,622 | bench `workload` |
-| workload run | under 50,000 core cycles | 43,761 | bench `workload` |
-| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.132%, VSS 0.067% (2.0: 0.106%, 0.074%) | sign-off ir, `make ir-check` |
-| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.182% at 1.25x, worst buffer | `make ir-check` |
-| clk_mm insertion from its pad | at most 3.5 ns | 1.38 to 2.25 ns slow, 0.60 to 0.94 ns fast | `make clk-mm-insertion` |
-| core utilization | at most 52% with 1.1's outline | 51.16% functional | `make utilization` |
+| setup, `func125` and `bist` (8.0 ns) | at least +0.40 ns, 5% OCV, 3% uncertainty, at the slow corner | +0.454 ns (`spi_miso`, func125), +0.538 ns between registers; bist +0.460 ns; 2.1's layout at 8.0 ns: -0.082 ns | sign-off slack |
+| setup, `func` (8.62 ns) | at least +0.43 ns | +0.776 ns (`spi_miso`), +1.078 ns between registers; 2.1: +0.519 ns | sign-off slack |
+| hold, every mode and corner | at least +0.10 ns | +0.125 ns (fast); 2.1: +0.122 | sign-off slack |
+| hold and delay cells | at most 695 | 481 (2.1: 549), 145 of them on scan inputs and 122 on memory inputs | `make hold-classes` |
+| power in the virus window, 116 MHz | at most 34.5 mW | 31.29 mW (2.1: 31.27) | sign-off power |
+| virus power at 125 MHz | an estimate beside sign-off's | 31.05 mW by the timer's memory model, about 31.59 mW with the memories' energy of the nominal run | `make virus-power-125`, `doc/power.rst` |
+| routed wire | at most 1.1's 1.794 m | 1.756 m (2.1: 1.742) | the layout's last route |
+| core utilization | at most 52% with 1.1's outline | 51.23% functional | `make utilization` |
+| segment time | at most 16,384 core cycles | 10,622 at 8.62 ns, 11,358 at 8.0 ns | bench `workload` |
+| workload run | under 50,000 core cycles | 43,761 at 8.62 ns, 47,065 at 8.0 ns | bench `workload` |
+| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.120%, VSS 0.061% (2.1: 0.132%, 0.067%); at 125 MHz about the same (estimate) | sign-off ir, `make ir-estimate-125` |
+| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.214% at 1.25x, worst buffer | `make ir-check` |
+| SPI launch flop's lead | within 0.5 ns of the mean at every corner | 0.415 ns slow, 0.256 typical, 0.162 fast | sign-off clocks |
+| clk_mm insertion from its pad | at most 3.5 ns | 1.57 to 2.57 ns slow, 0.66 to 1.05 ns fast | `make clk-mm-insertion` |
 | die area | at most 5,294,601 um2 | 5,294,601 um2 | sign-off goals |
-| cells | planned 31,000, ceiling 62,000 | 22,649 cells and taps and 480 spares in the core | sign-off size, `make utilization` |
-| decap by tile | ten times the switched capacitance where room allows | 422 of 511 tiles at ten times, none short with room; 3,040 pF | `make decap-tiles` |
+| decap by tile | ten times the switched capacitance where room allows | 411 of 505 tiles at ten times, the other 94 full to their reserve; 3,034 pF | `make decap-tiles` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30 and 20 of 20; 100% of lines and branches | sign-off mutants, coverage |
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
 
-The figures come from r14, the clean checkout of 3820154; the later commits add
-the records, the sign-off figures in `runs/signoff.csv`, the result of the
-release run, the faster strip-assembler proof (9a50bc3), which changes no
-file that the build or sign-off reads, and 05f41e6, which merges two copies of a
-fanout count and of a placement key in the layout scripts; a rebuild after it
-gave the same tree-stage and ECO DEFs. Power, IR and the memories' timing rest on the SRAMs' abstract
-views, and their power on typical-only data, so those figures are estimates.
+The figures come from r15, the clean checkout of 9e92061; the later commits add
+only the records, the sign-off figures in `runs/signoff.csv`, and the documents.
+Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
+power on typical-only data, so those figures are estimates.
 
 ### Closed
 
@@ -81,7 +79,8 @@ views, and their power on typical-only data, so those figures are estimates.
   figures, and a 512-line regression outside sign-off (`make regress`). The
   SPI tasks of the gate-level benches and the single-port memory model each
   exist once.
-* Constraints for `func`, `shift` and `bist`.
+* Constraints for `func`, `func125`, `shift` and `bist`, the three functional
+  modes from one file with the core period and the BIST select as parameters.
 * Synthesis, scan swap and stitching of eight chains, spare cells, clock trees,
   routing with decap, a hold ECO stage on the extracted routes at sign-off's
   corner capacitance, fill, seal ring and GDS; the outline fixed from 52%
@@ -144,35 +143,65 @@ views, and their power on typical-only data, so those figures are estimates.
   the ECO stage's setup repair by sizing, and release 2.0 rebuilt from a352739
   and compared with its checksum (`make release-2v0-check`), whose DEF is the
   start of `[frozen]`.
+* Release 2.2's fast grade (`doc/plan.rst`, *Clocks*, *Budgets*, *Clock tree and
+  hold*): synthesis, placement and every repair in all four modes; each clock
+  gate balanced against the flops that exchange data with it
+  (`pnr/gate_balance.txt`), with the skew and class of every path under 1 ns of
+  setup in `cts_gating.rpt`; the two-port memory's read clock on a tap; the SPI
+  launch flop's tap chosen for the fast grade's budget (`pnr/spi_lead.txt`); the
+  ECO stage's delay cells that hold does not need taken out or shortened, with
+  decap in their sites; the hold margins from `make hold-difference` on 2.2's
+  layout; the named paths in `func`, `func125` and `bist` with every memory's
+  read and the SPI port (`make timing-paths-modes`); the locked bench at
+  8.0 ns on the RTL and the routed netlist (`make bench-runs-125`, `make
+  bench-netlist-125`), the timed BIST at both periods and both corners, and the
+  fast grade's virus power and drop estimate (`make virus-power-125`, `make
+  ir-estimate-125`). Release 2.1 is rebuilt from 3820154 and compared with its
+  checksum (`make release-2v1-check`), and its DEF is the start of `[frozen]`.
+* Sign-off's fault `gate_finishing_shut` shows that the scan flush of the routed
+  netlist catches the strip assembler's gate with its test enable stuck at 0, and
+  `make hold-classes-1v1` compares the hold cells with 1.1's rebuilt layout.
 
 ### Open
 
-Nothing is on the open list (`tb/pending` is empty). Known weaknesses:
+`tb/pending` lists the locked bench's `spi` run at 8.0 ns (`make bench-runs-125`
+and `make bench-netlist-125`). Its part `truncated_timing` takes the core cycle
+at which `irq` rises after the strip's last pixel in its first frame and aims
+the later frames' accesses from it. That edge repeats only where `clk_pix` is a
+whole number of core periods, as at 8.62 ns. At 8.0 ns it moves by up to a pixel
+period from frame to frame, and nine checks miss by as much. The other eleven
+runs pass at 8.0 ns, and the bench is locked. No locked limit misstates the
+requirements. Known weaknesses:
 
-* The tree builder balances gated branches against free ones coarsely, and
-  2.1's worst setup paths cross between them. A flop alone behind its gate is
-  clocked late (`u_dwt.p0_level3` and `p1_level3` lead their capture flops by up
-  to 0.77 ns), and a gate over many flops can clock them early, as in 2.0's
-  `u_row2` path. Setup keeps +0.519 ns against 0.43 ns, helped by the ECO
-  stage's sizing on the extraction.
-* The scan walk estimates each link's hold from the stitched link's load and
-  slew. The timer found 12 links under the margin where the walk estimated 3,
-  and the scan inputs carry 103 hold cells (2.0: 18). Beyond 100 um a hop takes
-  the flop within reach with the most slack and leaves the rest to hold repair.
+* The SPI output's flop drives its pad through the two inverters of synthesis,
+  not directly as the design review asked: over the 270 um from the core's last
+  row to the pad's pin, the flop alone read 0.4 ns slower at the tree stage.
+* The layout's timer reads the SPI output about 0.2 ns below sign-off, because it
+  takes the budget from the reference register's early clock, so the tap is
+  chosen on a pessimistic figure (+0.26 ns at the ECO stage, +0.454 ns at
+  sign-off).
+* The gate balancing only moves late gates up the tree. Gates whose flops are
+  early, as `u_row2.u_gate_s1` under the transform's `issue` paths (about 0.2 ns),
+  stay, and the worst register path at 8.0 ns is one of them (+0.538 ns).
+* The scan walk still estimates each link's hold with the stitched link's load
+  (22 links under the margin by its estimate, 42 by the timer). It was not
+  mended, because the scan inputs' hold cells (145 in 141 chains, 2.1: 103) are
+  mostly single `sg13g2_buf_1` (136) added on the routed wires, where the
+  walk's estimate plays no part (run r15).
+* The fast grade's virus power reads the same as the nominal one by the timer's
+  model of the memories' clock energy, and about 0.5 mW more with the memories'
+  energy of the nominal run. Both figures and the drop scaled from sign-off's
+  are estimates (`doc/power.rst`).
 * The gating budget's load rate is read from the outputs that toggle, a lower
   bound of each enable's rate, so its saving is an upper bound for groups that
   load in the window. `mm_valid` and `mm_sync` stay on a free clock.
-* A clock tap stops below a net that already drives eight pins. L2 and SB0 stop
-  a level lower than the hold rule alone would take them, and with the
-  two-port memory's own delay cells the memory inputs carry 273 hold cells.
-* The two-port output memory keeps delay cells on its read side as in 1.1
-  (111 of the 549 cells), because a tap there would take hold from the output
-  FIFO's pointer synchronizer in `bist`.
-* The last repair's margin (0.126 ns) was set from 2.0's builds' difference
-  between their extraction and sign-off (+0.026 and +0.029 ns) and was not
-  measured again on 2.1 (`make hold-difference` was not run). Sign-off hold
-  reads +0.122 ns.
-* The SB2 tile with the most power holds only 0.30 pF of decap (ratio 0.4),
+* The two-port output memory's read clock now takes a tap six levels up its
+  read side's tree, and hold at its inputs is kept by delay cells on them
+  (118 of the hold and delay cells, at its write and BIST inputs as well).
+* The hold margins were measured on the dry run's layout (`make hold-difference`,
+  r15) and not again on the release layout, which differs from it only in the
+  last repair. Sign-off hold reads +0.125 ns against the 0.10 ns target.
+* The SB2 tile with the most power holds only 0.29 pF of decap (ratio 0.5),
   because the cells at SB2's pins and the channel's blockage fill it; its
   neighbours hold 2.9 to 6.5 pF. No check measures dynamic supply noise.
   Decap fills each tile to four sites under the 60-site reserve at the route
@@ -181,8 +210,9 @@ Nothing is on the open list (`tb/pending` is empty). Known weaknesses:
   assembler, and the clk_mm reset bypass in `idc_reset_sync`) are proved
   equivalent at their module's outputs under assumptions that `tb/README.rst`
   lists: `scan_en` is 0, and the output FIFO shows no word while its read side
-  is in reset. The first is seen only in scan shift, which the scan flush of
-  the routed netlist covers.
+  is in reset. The first is seen only in scan shift, and sign-off's fault
+  `gate_finishing_shut` shows that the scan flush of the routed netlist catches
+  it.
 * The scan flush checks one bit per falling-edge tail flop per capture. It runs
   without delays, and no ATPG patterns exist.
 * The timed BIST run scales one extraction by 1.12 and 0.88 for its corners, as
@@ -195,7 +225,9 @@ Nothing is on the open list (`tb/pending` is empty). Known weaknesses:
 * Metal2 fill reaches about 36% against the 35% minimum, and Metal1 fill also
   sits over the standard-cell rows, 0.42 um clear of the cells' metal.
 * The hand-off Liberty models leave out the 5% OCV on clock-to-output, which
-  the integrator applies with `set_timing_derate`.
+  the integrator applies with `set_timing_derate`, and are written at `func`'s
+  period; the fast grade is integrated with `idc_func125.sdc` on the netlist
+  and SPEF (`doc/integration.rst`).
 * `tb/idc_tb.sv` keeps its own, fuller SPI task, and the dual-port memory
   model keeps its own copy of the stuck-bit logic.
 
@@ -208,8 +240,8 @@ gives each synthesized netlist's SHA-256 and each routed DEF's MD5, which
 netlist of 1.2 is the golden of its ECO. It is rebuilt but not compared. 2.0's
 synthesized netlist is byte for byte 1.2's golden netlist, and its routed DEF
 repeated in three builds at four threads (r13). Release 2.0 is rebuilt from its
-release commit a352739 in `build/release20/`, and its routed DEF is the start
-of 2.1's `[frozen]`.
+release commit a352739 in `build/release20/`, and release 2.1 from 3820154 in
+`build/release21/`, whose routed DEF is the start of 2.2's `[frozen]`.
 
 | Release | Commit | Sign-off configuration | Synthesized netlist (SHA-256) | Routed DEF (MD5) | Rebuild |
 |---|---|---|---|---|---|
@@ -217,7 +249,8 @@ of 2.1's `[frozen]`.
 | 1.1 | f3dc8d1 | `signoff/idc.toml` at 5551ba6 | e210bec4644b8aad4724511e7ffd8a0feff079ceeddd1babc798413d0c01babd | ecafecd710e3bb879af24aee4d836689 | `make release-1v1-check` |
 | 1.2 | 5551ba6 | `signoff/idc_1v2.toml` at 5551ba6 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | b82e27a74ca2f5b8fac70274a8c2947a | `make release-1v2-check` |
 | 2.0 | 113ead8 (records a352739) | `signoff/idc.toml` at a352739 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | 99a9befb5683a631dd513019ef0fd4be | `make release-2v0-check` |
-| 2.1 | 3820154 | `signoff/idc.toml` | 412b1acc9950da16c2066adcbdc92f09f8910ea179449a3b4b87b598c9660749 | 826ff81fb03a6d794b78d2b127efafe6 | `make gds`, `make signoff` |
+| 2.1 | 3820154 | `signoff/idc.toml` at 3820154 | 412b1acc9950da16c2066adcbdc92f09f8910ea179449a3b4b87b598c9660749 | 826ff81fb03a6d794b78d2b127efafe6 | `make release-2v1-check` |
+| 2.2, both grades | 9e92061 (records 19a0c38) | `signoff/idc.toml` | 3a3d5898752bb31148f477770862de99ab36aaf1c3a17a3770f49c172634736a | ee792b2b9a084f8d84d99ffa0406d685 | `make gds`, `make signoff` |
 
 ## Building and testing
 
