@@ -76,80 +76,49 @@ release-1v2-check-selftest: release-1v2
 	  || { echo 'release-1v2-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
 	@echo 'release-1v2-check-selftest: PASS, the moved cell was caught'
 
-# release 2.0
-# Its routed DEF is the start of [frozen] for this tree. It is built by its release commit's
-# own make in a worktree and build folder of its own, at THREADS=4 as recorded.
-RELEASE_2V0_COMMIT := a35273920dcadba65efe34bfdf540cbf030e4c10
-RELEASE_2V0 := $(abspath $(BUILD))/release20
-RELEASE_2V0_SOURCE := $(RELEASE_2V0)/source
-RELEASE_2V0_BUILD := $(RELEASE_2V0)/build
-RELEASE_2V0_SUMS := $(CURDIR)/eco/release_2v0.md5
+# releases 2.0 and 2.1
+# Each is built by its release commit's own make in a worktree and build folder of its own
+# under the build, at THREADS=4 as recorded, and its routed DEF is compared with its MD5.
+# 2.1's DEF is the start of [frozen] for this tree, and 2.0's was that of 2.1.
+release_def_compare = grep -E '^[0-9a-f]{32}  pnr/final.def$$' $(1) | (cd $(2) && md5sum --check --strict -)
 
-.PHONY: release-2v0-source release-2v0 release-2v0-check release-2v0-check-selftest
+# $(1) tag of the targets (2v0), $(2) of the variables (2V0), $(3) folder under the build,
+# $(4) release commit, $(5) file of its MD5
+define full_release
+RELEASE_$(2)_COMMIT := $(4)
+RELEASE_$(2) := $$(abspath $$(BUILD))/$(3)
+RELEASE_$(2)_SOURCE := $$(RELEASE_$(2))/source
+RELEASE_$(2)_BUILD := $$(RELEASE_$(2))/build
+RELEASE_$(2)_SUMS := $$(CURDIR)/$(5)
 
-release-2v0-source:
-	@if [ ! -e $(RELEASE_2V0_SOURCE)/.git ]; then \
-	  git worktree prune && git worktree add --detach $(RELEASE_2V0_SOURCE) $(RELEASE_2V0_COMMIT) > /dev/null \
-	    || { echo 'release-2v0-source: FAIL, no worktree of $(RELEASE_2V0_COMMIT)'; exit 1; }; \
+.PHONY: release-$(1)-source release-$(1) release-$(1)-check release-$(1)-check-selftest
+
+release-$(1)-source:
+	@if [ ! -e $$(RELEASE_$(2)_SOURCE)/.git ]; then \
+	  git worktree prune && git worktree add --detach $$(RELEASE_$(2)_SOURCE) $$(RELEASE_$(2)_COMMIT) > /dev/null \
+	    || { echo 'release-$(1)-source: FAIL, no worktree of $$(RELEASE_$(2)_COMMIT)'; exit 1; }; \
 	fi
-	@[ "$$(git -C $(RELEASE_2V0_SOURCE) rev-parse HEAD)" = $(RELEASE_2V0_COMMIT) ] \
-	  || { echo 'release-2v0-source: FAIL, $(RELEASE_2V0_SOURCE) is not at $(RELEASE_2V0_COMMIT)'; exit 1; }
-	@[ -z "$$(git -C $(RELEASE_2V0_SOURCE) status --porcelain)" ] \
-	  || { echo 'release-2v0-source: FAIL, $(RELEASE_2V0_SOURCE) has changes'; git -C $(RELEASE_2V0_SOURCE) status --short; exit 1; }
+	@[ "$$$$(git -C $$(RELEASE_$(2)_SOURCE) rev-parse HEAD)" = $$(RELEASE_$(2)_COMMIT) ] \
+	  || { echo 'release-$(1)-source: FAIL, $$(RELEASE_$(2)_SOURCE) is not at $$(RELEASE_$(2)_COMMIT)'; exit 1; }
+	@[ -z "$$$$(git -C $$(RELEASE_$(2)_SOURCE) status --porcelain)" ] \
+	  || { echo 'release-$(1)-source: FAIL, $$(RELEASE_$(2)_SOURCE) has changes'; git -C $$(RELEASE_$(2)_SOURCE) status --short; exit 1; }
 
-release-2v0: release-2v0-source
-	@$(MAKE) -C $(RELEASE_2V0_SOURCE) --no-print-directory BUILD=$(RELEASE_2V0_BUILD) THREADS=4 synth finish
+release-$(1): release-$(1)-source
+	@$$(MAKE) -C $$(RELEASE_$(2)_SOURCE) --no-print-directory BUILD=$$(RELEASE_$(2)_BUILD) THREADS=4 synth finish
 
-release_2v0_compare = grep -E '^[0-9a-f]{32}  pnr/final.def$$' $(RELEASE_2V0_SUMS) | (cd $(1) && md5sum --check --strict -)
+release-$(1)-check: release-$(1)
+	@$$(call release_def_compare,$$(RELEASE_$(2)_SUMS),$$(RELEASE_$(2)_BUILD))
 
-release-2v0-check: release-2v0
-	@$(call release_2v0_compare,$(RELEASE_2V0_BUILD))
+release-$(1)-check-selftest: release-$(1)
+	@mkdir -p $$(RELEASE_SELFTEST)/$(1)/pnr
+	@$$(move_placement) $$(RELEASE_$(2)_BUILD)/pnr/final.def > $$(RELEASE_SELFTEST)/$(1)/pnr/final.def
+	@if ( $$(call release_def_compare,$$(RELEASE_$(2)_SUMS),$$(RELEASE_SELFTEST)/$(1)) ) > $$(RELEASE_SELFTEST)/$(1).log 2>&1; then \
+	  echo 'release-$(1)-check-selftest: FAIL, a moved cell passed'; exit 1; fi
+	@cat $$(RELEASE_SELFTEST)/$(1).log
+	@grep -qx 'pnr/final.def: FAILED' $$(RELEASE_SELFTEST)/$(1).log \
+	  || { echo 'release-$(1)-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
+	@echo 'release-$(1)-check-selftest: PASS, the moved cell was caught'
+endef
 
-release-2v0-check-selftest: release-2v0
-	@mkdir -p $(RELEASE_SELFTEST)/2v0/pnr
-	@$(move_placement) $(RELEASE_2V0_BUILD)/pnr/final.def > $(RELEASE_SELFTEST)/2v0/pnr/final.def
-	@if ( $(call release_2v0_compare,$(RELEASE_SELFTEST)/2v0) ) > $(RELEASE_SELFTEST)/2v0.log 2>&1; then \
-	  echo 'release-2v0-check-selftest: FAIL, a moved cell passed'; exit 1; fi
-	@cat $(RELEASE_SELFTEST)/2v0.log
-	@grep -qx 'pnr/final.def: FAILED' $(RELEASE_SELFTEST)/2v0.log \
-	  || { echo 'release-2v0-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
-	@echo 'release-2v0-check-selftest: PASS, the moved cell was caught'
-
-# release 2.1
-# Its routed DEF is the start of [frozen] for this tree, built like release 2.0's by its
-# release commit's own make in a worktree and build folder of its own at THREADS=4.
-RELEASE_2V1_COMMIT := 38201549dde510ad20fc646ca21c310b843c9ec9
-RELEASE_2V1 := $(abspath $(BUILD))/release21
-RELEASE_2V1_SOURCE := $(RELEASE_2V1)/source
-RELEASE_2V1_BUILD := $(RELEASE_2V1)/build
-RELEASE_2V1_SUMS := $(CURDIR)/eco/release_2v1.md5
-
-.PHONY: release-2v1-source release-2v1 release-2v1-check release-2v1-check-selftest
-
-release-2v1-source:
-	@if [ ! -e $(RELEASE_2V1_SOURCE)/.git ]; then \
-	  git worktree prune && git worktree add --detach $(RELEASE_2V1_SOURCE) $(RELEASE_2V1_COMMIT) > /dev/null \
-	    || { echo 'release-2v1-source: FAIL, no worktree of $(RELEASE_2V1_COMMIT)'; exit 1; }; \
-	fi
-	@[ "$$(git -C $(RELEASE_2V1_SOURCE) rev-parse HEAD)" = $(RELEASE_2V1_COMMIT) ] \
-	  || { echo 'release-2v1-source: FAIL, $(RELEASE_2V1_SOURCE) is not at $(RELEASE_2V1_COMMIT)'; exit 1; }
-	@[ -z "$$(git -C $(RELEASE_2V1_SOURCE) status --porcelain)" ] \
-	  || { echo 'release-2v1-source: FAIL, $(RELEASE_2V1_SOURCE) has changes'; git -C $(RELEASE_2V1_SOURCE) status --short; exit 1; }
-
-release-2v1: release-2v1-source
-	@$(MAKE) -C $(RELEASE_2V1_SOURCE) --no-print-directory BUILD=$(RELEASE_2V1_BUILD) THREADS=4 synth finish
-
-release_2v1_compare = grep -E '^[0-9a-f]{32}  pnr/final.def$$' $(RELEASE_2V1_SUMS) | (cd $(1) && md5sum --check --strict -)
-
-release-2v1-check: release-2v1
-	@$(call release_2v1_compare,$(RELEASE_2V1_BUILD))
-
-release-2v1-check-selftest: release-2v1
-	@mkdir -p $(RELEASE_SELFTEST)/2v1/pnr
-	@$(move_placement) $(RELEASE_2V1_BUILD)/pnr/final.def > $(RELEASE_SELFTEST)/2v1/pnr/final.def
-	@if ( $(call release_2v1_compare,$(RELEASE_SELFTEST)/2v1) ) > $(RELEASE_SELFTEST)/2v1.log 2>&1; then \
-	  echo 'release-2v1-check-selftest: FAIL, a moved cell passed'; exit 1; fi
-	@cat $(RELEASE_SELFTEST)/2v1.log
-	@grep -qx 'pnr/final.def: FAILED' $(RELEASE_SELFTEST)/2v1.log \
-	  || { echo 'release-2v1-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
-	@echo 'release-2v1-check-selftest: PASS, the moved cell was caught'
+$(eval $(call full_release,2v0,2V0,release20,a35273920dcadba65efe34bfdf540cbf030e4c10,eco/release_2v0.md5))
+$(eval $(call full_release,2v1,2V1,release21,38201549dde510ad20fc646ca21c310b843c9ec9,eco/release_2v1.md5))
