@@ -56,7 +56,9 @@ Releases 1.1, 1.2, 2.0 and 2.1 are rebuilt from their release commits
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
 
 The figures come from r15, the clean checkout of 9e92061; the later commits add
-only the records, the sign-off figures in `runs/signoff.csv`, and the documents.
+the records, the sign-off figures in `runs/signoff.csv`, the documents, and
+b02237c, which writes the rebuild rules of 2.0 and 2.1 once as a make template
+with the same commands (`make release-2v1-check` gave the same MD5 after it).
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
 
