@@ -493,7 +493,8 @@ Not run
 =======
 
 ``make hold-difference`` was run on the dry run's layout, which differs from the
-release layout in the last repair's margin alone, and not again on the release
-layout. The fast grade's virus power has no sign-off figure, by design; the
+release layout in the margins of the two later repairs and the decap in the sites
+of trimmed delay cells (the tree-stage DEF is the same), and not again on the
+release layout. The fast grade's virus power has no sign-off figure, by design; the
 figures here are the project's own scripts on the routed netlist.
 

@@ -201,8 +201,10 @@ requirements. Known weaknesses:
   read side's tree, and hold at its inputs is kept by delay cells on them
   (118 of the hold and delay cells, at its write and BIST inputs as well).
 * The hold margins were measured on the dry run's layout (`make hold-difference`,
-  r15) and not again on the release layout, which differs from it only in the
-  last repair. Sign-off hold reads +0.125 ns against the 0.10 ns target.
+  r15) and not again on the release layout, which differs from it in the two
+  later repairs' margins and the decap in the sites of trimmed delay cells. Its
+  tree-stage DEF is the same. Sign-off hold reads +0.125 ns against the 0.10 ns
+  target.
 * The SB2 tile with the most power holds only 0.29 pF of decap (ratio 0.5),
   because the cells at SB2's pins and the channel's blockage fill it; its
   neighbours hold 2.9 to 6.5 pF. No check measures dynamic supply noise.
