@@ -823,18 +823,18 @@ fast corner, over every endpoint within 0.3 ns of failing.
 Repair                     Timer                   Reference   Difference, median   Margin
                                                                and largest
 =========================  ======================  ==========  ===================  ==========
-after the clock tree       placement estimate      sign-off    +0.006, +0.44 ns     0.106 ns
-at global route            global-route estimate   extraction  +0.004, +0.24 ns     0.105 ns
-after the detailed route   extraction              sign-off    +0.001, +0.026 ns    0.126 ns
+after the clock tree       placement estimate      sign-off    +0.006, +0.26 ns     0.106 ns
+at global route            global-route estimate   extraction  +0.003, +0.18 ns     0.104 ns
+after the detailed route   extraction              sign-off    +0.001, +0.030 ns    0.130 ns
 =========================  ======================  ==========  ===================  ==========
 
-The estimates' largest differences lie at long memory data inputs, where they
-read too much hold. A margin that covered them would pad every endpoint for the
+The figures are release 2.2's (run r15). The estimates' largest differences lie
+at long scan and memory data inputs, where they read too much hold. A margin that covered them would pad every endpoint for the
 sake of a few, so the first two repairs take the target plus the median, and
 the global-route one also the extraction's median of +0.001 ns against
 sign-off. The endpoints that they misread are left to the last repair, which
-takes the largest difference of its extraction (at SB0's data inputs). Release
-1.1 used 0.13 ns there.
+takes the largest difference of its extraction (at SB3's BIST address inputs).
+Releases 2.0 and 2.1 used 0.126 ns there, from SB0's data inputs.
 
 The three stages call one procedure, ``repair_hold``, with their margin. The
 layout scripts define it as the plain hold repair, and a hook file of the
