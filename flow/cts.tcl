@@ -119,7 +119,7 @@ if {$miso_driver eq "NULL"} {
 
 # The two inverters that synthesis put between the flop and its pad stay. The pad's input
 # lies some 270 um beyond the core's last row, and the flop driving that wire itself read
-# 0.4 ns later at the pad than through the inverters (spi_lead.txt of run r15).
+# 0.4 ns later at the pad than through the inverters at the tree stage (run r15).
 
 # propagated clocks
 # The port budgets follow the registers' clock arrival, so the constraints are read
@@ -492,28 +492,31 @@ proc tap_buffer {name net} {
 }
 
 # A tap is one buffer, or two in a row where one alone leads too far. The second
-# buffer stands beside the flop.
+# buffer stands beside the flop, and with one buffer alone it hangs on nothing, so that
+# it loads no try of one buffer.
 proc spi_tap_on {net sizes} {
   global spi_taps miso_driver miso_clock
   lassign $spi_taps first second
   $first swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes 0]]
   hang_on_tap $first $net $miso_driver
   set first_net [[$first findITerm X] getNet]
-  set second_net [[$second findITerm X] getNet]
+  set second_input [$second findITerm A]
+  if {[$second_input getNet] ne "NULL"} {
+    $second_input disconnect
+  }
   if {[llength $sizes] == 1} {
     move_clock_pins [list $miso_clock] $first_net
     return
   }
   $second swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes 1]]
-  $second setLocation {*}[$miso_driver getLocation]
-  move_clock_pins [list $miso_clock] $second_net
+  $second_input connect $first_net
+  move_clock_pins [list $miso_clock] [[$second findITerm X] getNet]
 }
 
 set spi_taps [list [tap_buffer clock_tap_$tap_count $miso_leaf] \
   [tap_buffer clock_tap_[expr {$tap_count + 1}] $miso_leaf]]
 incr tap_count 2
-[[lindex $spi_taps 1] findITerm A] disconnect
-[[lindex $spi_taps 1] findITerm A] connect [[[lindex $spi_taps 0] findITerm X] getNet]
+[lindex $spi_taps 1] setLocation {*}[$miso_driver getLocation]
 set spi_record [open $::env(PNR_DIR)/spi_lead.txt w]
 puts $spi_record "# tap net, buffers, lead at slow, setup into the flop at slow, setup of spi_miso at slow, in ns"
 set best NULL
@@ -548,7 +551,6 @@ puts $spi_record "chosen [$net getName] buf_[join $sizes +buf_] lead [format %.3
 close $spi_record
 puts "clock of [$miso_driver getName]: on [$net getName] through buf_[join $sizes +buf_], lead\
   [format %.3f $spi_lead_found] ns at slow"
-estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 

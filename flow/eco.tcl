@@ -66,11 +66,7 @@ proc end_slack {pin delay scenes} {
 }
 
 proc hold_at {pin} {
-  set worst 1e3
-  foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    set worst [expr {min($worst, [end_slack $pin min [list $scene]])}]
-  }
-  return $worst
+  return [end_slack $pin min [lmap scene [sta::scenes] {$scene name}]]
 }
 
 foreach inst [$block getInsts] {
