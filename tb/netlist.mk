@@ -47,29 +47,22 @@ bist-netlist-fast: $(addprefix bist-netlist-fast-,$(BIST_NETLIST_PERIODS))
 # The routed netlist and database are taken as they stand and never rebuilt from here,
 # because that would rerun the layout. The kit has one calibrated set of extraction rules,
 # so, as in sign-off, the slow corner takes 12% more wire capacitance and the fast one 12%
-# less. The bench runs the memory test, so the SDF is written under the bist constraints, which
-# sign-off times at 8.0 ns, and under the same constraints at 8.62 ns for the nominal grade.
-# The slack printed here reads about 0.1 ns below sign-off's at the slow corner. The router's
-# extraction has 3% more wire capacitance than sign-off's, and its timer takes the SPI output
-# budget from the reference register's early clock arrival, where sign-off takes the late one.
-bist_netlist_sdc_$(TB_PERIOD_FAST) = constraints/idc_bist.sdc
-bist_netlist_sdc_$(TB_PERIOD) = $(BIST_NETLIST)/idc_bist_$(TB_PERIOD).sdc
+# less. The bench runs the memory test, so the SDF is written under the bist constraints.
+# The period sets no delay, so one SDF at each corner serves the runs at both periods.
+# The slack printed here is bist's at 8.0 ns and reads about 0.1 ns below sign-off's at the
+# slow corner. The router's extraction has 3% more wire capacitance than sign-off's, and its
+# timer takes the SPI output budget from the reference register's early clock arrival, where
+# sign-off takes the late one.
+BIST_NETLIST_SDC = constraints/idc_bist.sdc
 
-# bist at the nominal period, written from the functional constraints as the mode files are
-$(BIST_NETLIST)/idc_bist_$(TB_PERIOD).sdc: constraints/idc_functional.sdc
-	@mkdir -p $(@D)
-	@printf '# bist at %s ns for the SDF of the timed BIST runs, written by tb/netlist.mk\n\nset core_period %s\nset bist_clock 1\nsource %s\n' \
-	  $(TB_PERIOD) $(TB_PERIOD) $(CURDIR)/constraints/idc_functional.sdc > $@
-
-$(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constraints/*.sdc) \
-  $(BIST_NETLIST)/idc_bist_$(TB_PERIOD).sdc
-	@for file in $(BIST_NETLIST_FINAL).odb $(BIST_NETLIST_FINAL).v $(bist_netlist_sdc_$(call set_period,$*)); do \
+$(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
+	@for file in $(BIST_NETLIST_FINAL).odb $(BIST_NETLIST_FINAL).v; do \
 	  [ -e $$file ] || { echo "bist-netlist: $$file is missing"; exit 1; }; done
 	@mkdir -p $(@D)
-	@echo 'bist-netlist: parasitics and SDF at the $(call set_corner,$*) corner under $(bist_netlist_sdc_$(call set_period,$*))'
-	@CORNER=$(call set_corner,$*) PNR_DIR=$(BIST_NETLIST_PNR) SDC_FILE=$(bist_netlist_sdc_$(call set_period,$*)) OUT_DIR=$(@D) \
+	@echo 'bist-netlist: parasitics and SDF at the $* corner'
+	@CORNER=$* PNR_DIR=$(BIST_NETLIST_PNR) SDC_FILE=$(BIST_NETLIST_SDC) OUT_DIR=$(@D) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) tb/netlist_sdf.tcl > $(@D)/sdf.log 2>&1 || { tail -20 $(@D)/sdf.log; exit 1; }
-	@mv $(@D)/$(call set_corner,$*).sdf $@
+	@mv $(@D)/$*.sdf $@
 	@grep -E 'Extract [0-9]+ nets|^worst slack' $(@D)/sdf.log | sed 's|^|$*: |'
 	@echo "$*: $$(grep -c 'RCX-0570' $(@D)/sdf.log) nets open in extraction, all of them ports: \
 	  $$(grep 'RCX-0570' $(@D)/sdf.log | grep -vcE 'Net (clk_core|clk_pix|clk_mm|rst_n|test_mode|scan_en|pix_|spi_|irq|mm_)') others"
@@ -78,9 +71,10 @@ $(BIST_NETLIST)/%/corner.sdf: tb/netlist_sdf.tcl flow/kit.tcl $(wildcard constra
 # One run: its log, the bench's verdict and the violations of the cells' timing checks
 # $(1) corner and period, $(2) run, $(3) arguments ahead of the run's own
 define bist_netlist_run
-$(BIST_NETLIST)/$(1)/$(2).log: $(BIST_NETLIST)/$(1)/corner.sdf $(BIST_NETLIST_FILES) tb/spi_tasks.svh
+$(BIST_NETLIST)/$(1)/$(2).log: $(BIST_NETLIST)/$(call set_corner,$(1))/corner.sdf $(BIST_NETLIST_FILES) tb/spi_tasks.svh
+	@mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
-	  $(SIM_RUN) $(SIM_TIMED_FLAGS) $(call sim_sdf,$(sdf_delays_$(call set_corner,$(1))),idc_bist_netlist_tb.dut,$(BIST_NETLIST)/$(1)/corner.sdf,$(BIST_NETLIST)/$(1)/$(2).tchk) \
+	  $(SIM_RUN) $(SIM_TIMED_FLAGS) $(call sim_sdf,$(sdf_delays_$(call set_corner,$(1))),idc_bist_netlist_tb.dut,$(BIST_NETLIST)/$(call set_corner,$(1))/corner.sdf,$(BIST_NETLIST)/$(1)/$(2).tchk) \
 	  $(call sim_top,idc_bist_netlist_tb) $(BIST_NETLIST_FILES) $(BIST_NETLIST_FINAL).v $(3) $(call run_args,$(2)) \
 	  +period_ns=$(call set_period,$(1)) > $$@.out 2>&1; \
 	  echo "exit $$$$? wall $$$$(( $$$$(date +%s) - start )) s" >> $$@.out
