@@ -6,8 +6,7 @@ VIRUS_SCOPE := idc_tb/dut
 VIRUS_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 
 # $(1) netlist, $(2) core clock period in ns
-virus_sim = $(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL $(call sim_top,idc_tb) $(NETLIST_BENCH_MODELS) $(1) tb/idc_tb.sv \
-  +test=workload +period_ns=$(2)
+virus_sim = $(call netlist_bench,$(1),+test=workload,$(2))
 
 .PHONY: virus-activity virus-power virus-power-selftest virus-activity-125 virus-power-125 ir-estimate-125 \
   virus-power-125-selftest

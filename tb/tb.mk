@@ -209,11 +209,14 @@ NETLIST_BENCH_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(TB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(sort $(wildcard tb/models/*.v))
 NETLIST_BENCH_NETLIST = $(BUILD)/pnr/final.v
 
+# the locked bench on netlist $(1) with arguments $(2) at period $(3) in ns
+netlist_bench = $(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL $(call sim_top,idc_tb) $(NETLIST_BENCH_MODELS) $(1) \
+  tb/idc_tb.sv $(2) +period_ns=$(3)
+
 # $(1) name, $(2) arguments, $(3) period in ns, $(4) log folder
 define netlist_run
 	@mkdir -p $(4)
-	@$(SIM_RUN) $(SIM_GATE_FLAGS) -DFUNCTIONAL $(call sim_top,idc_tb) $(NETLIST_BENCH_MODELS) $(NETLIST_BENCH_NETLIST) \
-	  tb/idc_tb.sv $(2) +period_ns=$(3) > $(4)/$(1).log 2>&1; status=$$?; \
+	@$(call netlist_bench,$(NETLIST_BENCH_NETLIST),$(2),$(3)) > $(4)/$(1).log 2>&1; status=$$?; \
 	  $(call run_verdict,$(1),$(4)/$(1).log,$(3),$(4)/failed); \
 	  [ $$status -eq 0 ] || { printf '%-24s %s\n' '' "ERROR the simulator exited with $$status"; touch $(4)/failed; }
 endef
