@@ -170,3 +170,13 @@ standard-cell area without the macros and pads.
      - 0
      - 22,592 and 480 spares
      - 0.447
+   * - `r15 <r15_release_2_2.rst>`_ (dry run)
+     - 4f6f287
+     - whole make signoff on a working build before the release: SIGNOFF FAIL on record alone (figures against 2.1's); own checks failed decap-tiles (four tiles with free sites) and timing-paths-modes (SPI output row), both mended, and bench-runs-125 and bench-netlist-125 (tb/pending)
+     - +0.454 (func125)
+     - 0.00
+     - +0.121
+     - 0 after detailed route
+     - 0
+     - not read
+     - 0.447

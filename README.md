@@ -58,7 +58,12 @@ Releases 1.1, 1.2, 2.0 and 2.1 are rebuilt from their release commits
 The figures come from r15, the clean checkout of 9e92061; the later commits add
 the records, the sign-off figures in `runs/signoff.csv`, the documents, and
 b02237c, which writes the rebuild rules of 2.0 and 2.1 once as a make template
-with the same commands (`make release-2v1-check` gave the same MD5 after it).
+with the same commands (`make release-2v1-check` gave the same MD5 after it), and
+three mends after a reading of the change: 647a6d9 in the tree and ECO stages, after
+which a rebuild from the tree stage gave the release's cts.def and final.def byte
+for byte, 996ff39, after which the timed BIST of the release layout passed again
+with one SDF a corner, and f85d62a, which writes the netlist bench's command once
+(same commands).
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
 
