@@ -112,6 +112,12 @@ module idc_chip (
   sg13g2_IOPadOut16mA u_pad_mm_data_7 (.pad(mm_data[7]), .c2p(mm_data_c2p[7]));
   sg13g2_IOPadOut16mA u_pad_mm_data_8 (.pad(mm_data[8]), .c2p(mm_data_c2p[8]));
 
+  // scan_en reaches the core only with test_mode at 1, so the functional modes read neither pad. The gate is a kit
+  // cell so that it stays one cell, the root of the enable's buffer tree.
+  wire scan_en_test;
+
+  sg13g2_and2_1 u_scan_en_gate (.A(scan_en_p2c), .B(test_mode_p2c), .X(scan_en_test));
+
   // core
   wire [15:0] core_mm_data;
   wire [7:0]  scan_out;
@@ -122,7 +128,7 @@ module idc_chip (
     .clk_mm(clk_mm_p2c),
     .rst_n(rst_n_p2c),
     .test_mode(test_mode_p2c),
-    .scan_en(scan_en_p2c),
+    .scan_en(scan_en_test),
     .pix_data(pix_data_p2c),
     .pix_lval(pix_lval_p2c),
     .pix_fval(pix_fval_p2c),

@@ -1,6 +1,9 @@
 // Reset synchronizers, soft resets and the BIST clock mux of the output macro's read side.
-// Each soft reset condition is registered in clk_core and gated into its domain's synchronizer, so every reset
-// asserts at once and releases on its own clock, and test_mode turns them all into plain rst_n.
+// rst_n asserts at once everywhere and releases on each domain's clock. Each soft reset condition is registered in
+// clk_core. The pixel and pipeline resets are gated into their domains' synchronizers, so they assert at once and
+// release on their own clocks. The output reset reaches clk_mm through two flops first, so that the FIFO's read side
+// and the mm port stop and restart only at clk_mm edges, and the FIFO's write side enters reset only once its read
+// side is seen in reset. test_mode turns every soft reset off, leaving plain rst_n.
 // While BIST runs the pipeline and output resets are held. The mux select only changes while the macro's read
 // capture flops (rst_out_ram_n) are held in reset, and bist_clk_ack tells BIST when the requested clock is settled.
 module idc_clock_reset (
@@ -22,14 +25,13 @@ module idc_clock_reset (
   output rst_outwr_n,
   output out_clear,
   output rst_mm_n,
+  output mm_stop,
   output clk_out_rd,
   output rst_out_rd_n,
   output rst_out_ram_n
 );
 
   // chip reset
-  wire rst_mm_hard_n;
-
   idc_reset_sync u_sync_core (
     .clk(clk_core),
     .rst_in_n(rst_n),
@@ -37,17 +39,20 @@ module idc_clock_reset (
     .rst_out_n(rst_core_n)
   );
 
-  idc_reset_sync u_sync_mm_hard (
+  idc_reset_sync u_sync_mm (
     .clk(clk_mm),
     .rst_in_n(rst_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_mm_hard_n)
+    .rst_out_n(rst_mm_n)
   );
 
   // soft reset conditions
+  // out_hold stays up until the FIFO's read side is seen in reset, so an output reset that is
+  // written and cleared while clk_mm is stopped still takes effect once clk_mm runs again.
   reg pipe_hold;
   reg pix_hold;
   reg out_hold;
+  wire out_rd_running;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -57,13 +62,12 @@ module idc_clock_reset (
     end else begin
       pipe_hold <= ctrl_pipe_rst | bist_busy;
       pix_hold <= ctrl_pix_rst | ctrl_pipe_rst | bist_busy;
-      out_hold <= ctrl_out_rst | ctrl_pipe_rst | bist_busy;
+      out_hold <= ctrl_out_rst | ctrl_pipe_rst | bist_busy | (out_hold & out_rd_running);
     end
   end
 
   wire pipe_in_n = rst_n & (test_mode | ~pipe_hold);
   wire pix_in_n = rst_n & (test_mode | ~pix_hold);
-  wire out_in_n = rst_n & (test_mode | ~out_hold);
 
   idc_reset_sync u_sync_pipe (
     .clk(clk_core),
@@ -79,25 +83,45 @@ module idc_clock_reset (
     .rst_out_n(rst_pix_n)
   );
 
-  idc_reset_sync u_sync_outwr (
-    .clk(clk_core),
-    .rst_in_n(out_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(rst_outwr_n)
+  // Output reset. out_run_mm is 0 from the second clk_mm edge that sees out_hold at 1 until the second that sees
+  // it at 0. It stops the mm port by a synchronous clear at the next clk_mm edge, and clears the FIFO's read side
+  // just after the edge at which it falls.
+  wire out_run_mm;
+
+  idc_sync u_out_run_mm (
+    .clk(clk_mm),
+    .rst_n(rst_mm_n),
+    .d(~out_hold),
+    .q(out_run_mm)
   );
 
-  idc_reset_sync u_sync_mm (
-    .clk(clk_mm),
-    .rst_in_n(out_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(rst_mm_n)
-  );
+  assign mm_stop = ~test_mode & ~out_run_mm;
+
+  wire out_rd_in_n = rst_n & (test_mode | out_run_mm);
 
   idc_reset_sync u_sync_out_rd (
     .clk(clk_out_rd),
-    .rst_in_n(out_in_n),
+    .rst_in_n(out_rd_in_n),
     .test_mode(test_mode),
     .rst_out_n(rst_out_rd_n)
+  );
+
+  // The write side waits for the read side: until the read side is seen in reset it keeps running, and the framer
+  // writes nothing while out_clear is 1, so no pointer of a side in reset reaches a side that still runs.
+  idc_sync u_out_rd_running (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(rst_out_rd_n),
+    .q(out_rd_running)
+  );
+
+  wire outwr_in_n = rst_n & (test_mode | ~out_hold | out_rd_running);
+
+  idc_reset_sync u_sync_outwr (
+    .clk(clk_core),
+    .rst_in_n(outwr_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_outwr_n)
   );
 
   // Keep pix_clear up until the clk_pix side is seen out of reset, so the core side of the pixel FIFO never
@@ -153,7 +177,7 @@ module idc_clock_reset (
   idc_clock_mux u_clock_mux (
     .clk_mm(clk_mm),
     .clk_core(clk_core),
-    .rst_mm_n(rst_mm_hard_n),
+    .rst_mm_n(rst_mm_n),
     .rst_core_n(rst_core_n),
     .test_mode(test_mode),
     .sel(mux_sel),

@@ -32,6 +32,7 @@ module idc_core (
   wire rst_outwr_n;
   wire out_clear;
   wire rst_mm_n;
+  wire mm_stop;
   wire clk_out_rd;
   wire rst_out_rd_n;
   wire rst_out_ram_n;
@@ -169,6 +170,7 @@ module idc_core (
     .rst_outwr_n(rst_outwr_n),
     .out_clear(out_clear),
     .rst_mm_n(rst_mm_n),
+    .mm_stop(mm_stop),
     .clk_out_rd(clk_out_rd),
     .rst_out_rd_n(rst_out_rd_n),
     .rst_out_ram_n(rst_out_ram_n)
@@ -475,6 +477,7 @@ module idc_core (
   idc_mm_if u_mm_if (
     .clk(clk_mm),
     .rst_n(rst_mm_n),
+    .stop(mm_stop),
     .scan_en(scan_en),
     .word_valid(out_valid),
     .word_data(out_data),

@@ -1,9 +1,13 @@
 // Mass-memory port, where each FIFO word leaves as two half-words, upper first, on a valid/ready handshake at clk_mm.
 // We find the headers by counting words from the empty FIFO that every output reset leaves: H0, then H1 with
 // the byte count, then ceil(count / 4) data words. mm_sync marks the upper half of every H0.
+// rst_n is the chip reset. The output reset arrives as stop, a level in this clock: at each edge where it is 1 the
+// port takes no word, its outputs and pending half clear and the parser returns to H0, so the pads change only at
+// clk_mm edges. The lower half and the word count keep stale values that nothing reads before H1 reloads them.
 module idc_mm_if (
   input             clk,
   input             rst_n,
+  input             stop,
   input             scan_en,
   input             word_valid,
   input      [31:0] word_data,
@@ -24,7 +28,7 @@ module idc_mm_if (
   reg        low_pending;
 
   wire advance = ~mm_valid | mm_ready;
-  assign word_take = advance & ~low_pending & word_valid;
+  assign word_take = advance & ~low_pending & word_valid & ~stop;
 
   // output flops
   wire send = advance & (low_pending | word_valid);
@@ -32,13 +36,16 @@ module idc_mm_if (
 
   idc_clock_gate u_gate_send (
     .clk(clk),
-    .enable(send),
+    .enable(send | stop),
     .scan_en(scan_en),
     .gclk(send_clock)
   );
 
   always @(posedge send_clock or negedge rst_n) begin
     if (!rst_n) begin
+      mm_data <= 16'd0;
+      low_pending <= 1'b0;
+    end else if (stop) begin
       mm_data <= 16'd0;
       low_pending <= 1'b0;
     end else if (low_pending) begin
@@ -56,18 +63,21 @@ module idc_mm_if (
     if (!rst_n) begin
       mm_valid <= 1'b0;
       mm_sync <= 1'b0;
+    end else if (stop) begin
+      mm_valid <= 1'b0;
+      mm_sync <= 1'b0;
     end else if (advance) begin
       mm_valid <= low_pending | word_valid;
       mm_sync <= ~low_pending & word_valid & (part == P_H0);
     end
   end
 
-  // lower half of each word taken
+  // lower half of each word taken, and the parser
   wire take_clock;
 
   idc_clock_gate u_gate_take (
     .clk(clk),
-    .enable(word_take),
+    .enable(word_take | stop),
     .scan_en(scan_en),
     .gclk(take_clock)
   );
@@ -84,6 +94,8 @@ module idc_mm_if (
 
   always @(posedge take_clock or negedge rst_n) begin
     if (!rst_n) begin
+      part <= P_H0;
+    end else if (stop) begin
       part <= P_H0;
     end else begin
       case (part)

@@ -111,13 +111,13 @@ reason = "the board's 5 pF load on every output is above the pad's 2.1 pF limit;
 # crossings inside the chip
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pixel_if.wr_gray", "u_core.u_out_fifo.wr_gray", "u_core.u_out_fifo.rd_gray", "u_core.u_clock_reset.u_clock_mux.on_mm"]
-reason = "Gray pointers of the two FIFOs and the clock mux's enable, each through a two-flop synchronizer"
+from = ["u_core.u_pixel_if.wr_gray", "u_core.u_out_fifo.wr_gray", "u_core.u_out_fifo.rd_gray", "u_core.u_clock_reset.u_clock_mux.on_mm", "u_core.u_clock_reset.out_hold"]
+reason = "Gray pointers of the two FIFOs, the clock mux's enable and the output reset condition into clk_mm, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clock_reset.out_hold", "u_core.u_clock_reset.pix_hold", "u_core.u_clock_reset.ram_hold", "u_core.u_clock_reset.u_sync_pix.stage2"]
-reason = "soft resets and the pixel reset's return, asserted at once and released through each domain's reset synchronizer"
+from = ["u_core.u_clock_reset.pix_hold", "u_core.u_clock_reset.ram_hold", "u_core.u_clock_reset.u_out_run_mm.q", "u_core.u_clock_reset.u_sync_pix.stage2", "u_core.u_clock_reset.u_sync_out_rd.stage2"]
+reason = "soft resets, the output reset as seen at clk_mm, and the pixel and read-side resets' returns, asserted at once and released through each domain's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
