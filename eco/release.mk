@@ -1,4 +1,4 @@
-# Rebuilds of releases 1.1 and 1.2 from 1.2's release commit, and of release 2.0 from its own
+# Rebuilds of releases 1.1 and 1.2 from 1.2's release commit, and of releases 2.0, 2.1 and 2.2 from their own
 
 # Both releases are built by that commit's own make in a worktree of it, with a build
 # folder of their own, so that no stage stamp is shared with this tree's build. THREADS
@@ -122,3 +122,4 @@ endef
 
 $(eval $(call full_release,2v0,2V0,release20,a35273920dcadba65efe34bfdf540cbf030e4c10,eco/release_2v0.md5))
 $(eval $(call full_release,2v1,2V1,release21,38201549dde510ad20fc646ca21c310b843c9ec9,eco/release_2v1.md5))
+$(eval $(call full_release,2v2,2V2,release22,9e9206189cf5c665c3d2a6073d82d66bad049f45,eco/release_2v2.md5))

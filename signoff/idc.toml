@@ -12,11 +12,11 @@ synth = "$build/synth/idc_chip.v"
 def = "$build/pnr/final.def"
 gds = "$build/gds/idc_chip.gds"
 
-# The start is release 2.1's routed DEF, rebuilt by make release-2v1-check.
+# The start is release 2.2's routed DEF, rebuilt by make release-2v2-check.
 [frozen]
-start = "$build/release21/build/pnr/final.def"
+start = "$build/release22/build/pnr/final.def"
 keep = ["pins", "pin_order", "outline", "ports"]
-reason = "release 2.2 is a new mask set on the die and pad ring of releases 1.1, 2.0 and 2.1 and goes into the same package and board, so its outline, pins, pin order and ports stay those of 2.1, which kept those of 1.1"
+reason = "release 2.3 is a new mask set on the die and pad ring of releases 1.1 to 2.2 and goes into the same package and board, so its outline, pins, pin order and ports stay those of 2.2, which kept those of 1.1"
 
 # The surviving mutant of the strip assembler in the routed netlist: the test enable of
 # u_gate_finishing tied low, so its flop (finishing, on chain 3) holds in shift. The copy
