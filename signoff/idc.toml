@@ -28,3 +28,13 @@ build = "sed -e \"/u_strip_asm\\.u_gate_finishing\\.u_gate /,/;/ s/\\.SCE([^)]*)
 needs = ["$build/pnr/final.v", "$build/pnr/scan_chains.txt"]
 command = "make scan-flush-final BUILD=$build"
 says = "FLUSH FAIL: 1 chains"
+
+# The surviving mutant of the reset synchronizers in the routed netlist: the bypass input
+# (A1, rst_n's path in test mode) of u_sync_out_ram tied low, so with test_mode at 1 the
+# output macro's read capture flops stay in reset and chain 7 cannot shift.
+[[fault]]
+name = "out_ram_bypass_low"
+build = "sed -e \"/u_sync_out_ram\\.u_bypass /,/;/ s/\\.A1([^)]*)/.A1(1'b0)/\" $build/pnr/final.v > $build/pnr/final_bypass_low.v && [ $(diff $build/pnr/final.v $build/pnr/final_bypass_low.v | grep -c '^>') -eq 1 ] && mv $build/pnr/final_bypass_low.v $build/pnr/final.v"
+needs = ["$build/pnr/final.v", "$build/pnr/scan_chains.txt"]
+command = "make scan-flush-final BUILD=$build"
+says = "FLUSH FAIL: 1 chains"

@@ -32,16 +32,16 @@ def proofs(work):
            finishing_gate + "    .scan_en(scan_en),", finishing_gate + "    .scan_en(1'b0),")
 
     sync_mutant = os.path.join(work, "idc_reset_sync_mutant.v")
-    mutate(rtl("idc_reset_sync.v"), sync_mutant, "idc_reset_sync", ".S(test_mode)", ".S(1'b1)")
+    mutate(rtl("idc_reset_sync.v"), sync_mutant, "idc_reset_sync", ".A1(rst_in_n)", ".A1(1'b0)")
 
     gates = [os.path.join(ROOT, "tb", "cells.v"), rtl("idc_clock_gate.v")]
     return {
         "strip_asm": dict(top="strip_asm_miter", merge=True, wrong="ANY_SCAN",
                           files=gates + [rtl("idc_strip_asm.v"), strip_mutant,
                                          os.path.join(HERE, "strip_asm_miter.sv")]),
-        "mm_reset": dict(top="mm_reset_miter", merge=False, wrong="ANY_WORD",
-                         files=gates + [rtl("idc_reset_sync.v"), sync_mutant, rtl("idc_mm_if.v"),
-                                        os.path.join(HERE, "mm_reset_miter.sv")]),
+        "reset_bypass": dict(top="reset_bypass_miter", merge=False, wrong="ANY_MODE",
+                             files=gates + [rtl("idc_reset_sync.v"), sync_mutant,
+                                            os.path.join(HERE, "reset_bypass_miter.sv")]),
     }
 
 
