@@ -75,7 +75,27 @@ equivalence: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_
 	@$(call eq_run,$(EQ_DIR)); status=$$?; \
 	  grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
 
-# release 1.2's golden against the synthesized netlist of rtl/
+# The self-test sets bit 0 of LIMIT's reset value in a copy of rtl/, and the check of the
+# placed netlist against it must answer not equivalent (exit 1). Any other exit is no catch.
+EQ_SELFTEST = $(BUILD)/eqcheck_selftest
+
+.PHONY: equivalence-selftest
+equivalence-selftest: $(SYNTH)/idc_chip.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.lib
+	@rm -rf $(EQ_SELFTEST)
+	@mkdir -p $(EQ_SELFTEST)/rtl
+	@cp $(RTL_FILES) $(EQ_SELFTEST)/rtl/
+	@sed -i "s/limit <= 16'h2000;/limit <= 16'h2001;/" $(EQ_SELFTEST)/rtl/idc_regs.v
+	@[ $$(diff rtl/idc_regs.v $(EQ_SELFTEST)/rtl/idc_regs.v | grep -c '^>') -eq 1 ] \
+	  || { echo 'equivalence-selftest: FAIL, the reset value of LIMIT was not changed once'; exit 1; }
+	$(call eq_job,$(EQ_SELFTEST)/job,$(addprefix $(EQ_SELFTEST)/,$(RTL_FILES)),$(EQ_NETLIST))
+	@$(call eq_run,$(EQ_SELFTEST)/job); status=$$?; \
+	  grep -E 'Verdict|Found difference' eqcheck.out || tail -20 eqcheck.out; \
+	  [ $$status -eq 1 ] || { echo "equivalence-selftest: FAIL, exit $$status on RTL with LIMIT reset to 0x2001"; exit 1; }
+	@echo 'equivalence-selftest: PASS, the RTL with LIMIT reset to 0x2001 was found not equivalent'
+
+# Release 1.2's golden against the synthesized netlist of rtl/. It held from release 2.0 to
+# 2.2, whose RTL kept 1.2's function; release 2.3 changes the function at the mm port's soft
+# reset and at scan_en, so it cannot answer equivalent from there on and is not part of CI.
 EQ_1V2_DIR = $(BUILD)/eqcheck_1v2
 
 equivalence-1v2: $(SYNTH)/idc_chip.v $(GOLDEN_1V2)/patched tools/eqcheck.yaml tools/eqcheck_pads.lib
