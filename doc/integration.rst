@@ -118,7 +118,7 @@ them, so they are met by at least the mode's worst hold slack (+0.109 ns) but
 have no separate figure.
 
 The SPI inputs are oversampled by clk_core, so their budget is one on the core
-clock and not on the master. ``spi_miso`` changes on the third clk_core edge
+clock and not on the master. ``spi_miso`` changes on the second clk_core edge
 after the edge that first samples a falling ``spi_sck``. With the input and
 output pad paths of the slow corner, that is about 34 ns after the falling
 ``spi_sck`` at the pad. A master at 10 MHz samples ``spi_miso`` at least 45 ns

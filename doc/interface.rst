@@ -12,29 +12,31 @@ Ports
 Every signal port passes through a pad: inputs through ``sg13g2_IOPadIn`` and
 outputs through ``sg13g2_IOPadOut16mA``. Nothing is tri-stated.
 
-=============  =====  ===========  ================================================================
-Port           Dir    Clock        Function
-=============  =====  ===========  ================================================================
-clk_core       in     own          core clock, 116 MHz
-clk_pix        in     own          pixel clock, 29 MHz, forwarded with the pixel data
-clk_mm         in     own          mass-memory clock, 40 MHz
-rst_n          in     none         chip reset, active low, asynchronous assertion
-test_mode      in     static       1 selects scan test
-scan_en        in     clk_*        scan shift enable (only read when ``test_mode`` = 1)
-pix_data[11:0] in     clk_pix      pixel value; bits 7:0 are also the scan chain inputs
-pix_lval       in     clk_pix      line valid
-pix_fval       in     clk_pix      frame valid
-spi_cs_n       in     none         SPI chip select, active low
-spi_sck        in     none         SPI clock, up to 10 MHz, sampled by clk_core
-spi_mosi       in     none         SPI data in
-spi_miso       out    clk_core     SPI data out, 0 while ``spi_cs_n`` is high
-irq            out    clk_core     interrupt, high while any enabled status bit is set
-mm_data[15:0]  out    clk_mm       half-word to the mass memory; bits 7:0 carry the scan outputs
-                                   while ``test_mode`` = 1
-mm_valid       out    clk_mm       a half-word is on ``mm_data``
-mm_sync        out    clk_mm       the half-word on ``mm_data`` is the upper half of a header's H0
-mm_ready       in     clk_mm       the mass memory takes the half-word at this edge
-=============  =====  ===========  ================================================================
+==============  =====  ===========  ================================================================
+Port            Dir    Clock        Function
+==============  =====  ===========  ================================================================
+clk_core        in     own          core clock, 116 MHz
+clk_pix         in     own          pixel clock, 29 MHz, forwarded with the pixel data
+clk_mm          in     own          mass-memory clock, 40 MHz
+rst_n           in     none         chip reset, active low, asynchronous assertion
+test_mode       in     static       1 selects scan test
+scan_en         in     clk_*        scan shift enable; gated by ``test_mode`` at the pads, so only
+                                    read when ``test_mode`` = 1
+pix_data[11:0]  in     clk_pix      pixel value; bits 7:0 are also the scan chain inputs
+pix_lval        in     clk_pix      line valid
+pix_fval        in     clk_pix      frame valid
+spi_cs_n        in     none         SPI chip select, active low
+spi_sck         in     none         SPI clock, up to 10 MHz, sampled by clk_core
+spi_mosi        in     none         SPI data in
+spi_miso        out    clk_core     SPI data out; 0 from the second clk_core edge after the edge
+                                    that first samples ``spi_cs_n`` high until the next transaction
+irq             out    clk_core     interrupt, high while any enabled status bit is set
+mm_data[15:0]   out    clk_mm       half-word to the mass memory; bits 7:0 carry the scan outputs
+                                    while ``test_mode`` = 1
+mm_valid        out    clk_mm       a half-word is on ``mm_data``
+mm_sync         out    clk_mm       the half-word on ``mm_data`` is the upper half of a header's H0
+mm_ready        in     clk_mm       the mass memory takes the half-word at this edge
+==============  =====  ===========  ================================================================
 
 Pixel port
 ----------
@@ -51,7 +53,19 @@ The port is a valid/ready stream of 16-bit half-words at ``clk_mm``. A transfer
 takes place at every rising edge of ``clk_mm`` at which ``mm_valid`` and
 ``mm_ready`` are both 1. While ``mm_valid`` is 1 and no transfer has taken place,
 ``mm_data``, ``mm_sync`` and ``mm_valid`` hold. ``mm_valid`` may rise whatever
-``mm_ready`` is. All three outputs come from flops clocked by ``clk_mm``.
+``mm_ready`` is. All three outputs come from flops clocked by ``clk_mm`` and,
+with ``test_mode`` at 0, change only at its rising edges; only ``rst_n`` clears
+them between edges.
+
+An output or pipeline reset (``CTRL.OUT_RST``, ``CTRL.PIPE_RST``, or a BIST
+start, which needs both) stops the port at a rising ``clk_mm`` edge: from the
+edge at which the write takes effect, the reset is registered at the next
+clk_core edge, and ``mm_valid``, ``mm_sync`` and ``mm_data`` go to 0 at the
+third rising ``clk_mm`` edge after that one, or the fourth where the first is too
+close to sample it. Counted from the 24th rising ``spi_sck`` of the write at the
+pads, that is the fourth, fifth or sixth rising ``clk_mm`` edge. A transfer at that edge
+or before it takes place as usual. ``mm_valid`` then stays 0 until the reset is
+released, and the stream restarts with a header.
 
 Each 32-bit FIFO word leaves as two half-words, bits 31:16 first. ``mm_sync`` is 1
 exactly with the first half-word of each header word H0, which carries the sync
@@ -79,9 +93,21 @@ Bits        Field
 15:0        write data; on a read, the register value on MISO
 ==========  =====================================================
 
+``spi_cs_n``, ``spi_sck`` and ``spi_mosi`` are synchronized apart, so their order
+is only seen where they are far enough apart. The master keeps at least 45 ns
+from falling ``spi_cs_n`` to the first rising ``spi_sck`` and from the 24th rising
+``spi_sck`` to rising ``spi_cs_n``, and holds ``spi_mosi`` steady from 45 ns before
+to 45 ns after each rising ``spi_sck``. Each 45 ns covers two core periods and
+the skew of the pins. A rising ``spi_sck`` seen before ``spi_cs_n`` is seen low
+loses bit 23, and ``spi_cs_n`` seen high with the 24th rising edge drops the
+write.
+
 On a read, the register is sampled at the eighth rising ``spi_sck`` edge, and
 its bit 15 is on ``spi_miso`` from the eighth falling edge. ``spi_miso`` is 0
-during the first eight bits. A write takes effect at the 24th rising edge. A
+during the first eight bits and through a write. A write takes effect at the
+24th rising edge. When ``spi_cs_n`` rises, ``spi_miso`` keeps its last bit until
+the second clk_core edge after the edge that first samples ``spi_cs_n`` high,
+and is 0 from then until the next transaction. A
 transaction cut short by ``spi_cs_n`` rising has no effect, and bits after the
 24th are ignored until ``spi_cs_n`` rises. A read of an unused address returns
 0 and a write to one does nothing. ``spi_cs_n`` must stay high for at least
@@ -142,14 +168,16 @@ resets leave them as they are.
 =======  ==============  =====  =============================================================
 Bit      Name            Kind   Set by
 =======  ==============  =====  =============================================================
-0        FRAME_ERR       W1C    a framing error
+0        FRAME_ERR       W1C    a framing error, or a pixel or pipeline reset that starts while
+                                IN_FRAME is 1
 1        OVERRUN         W1C    a strip dropped because both strip buffers were busy
 2        TRUNCATED       W1C    a segment cut at ``LIMIT`` (from release 1.2)
 3        BIST_REFUSED    W1C    a BIST start that was refused
 4        BIST_DONE       W1C    the end of a BIST run
 5        BIST_FAIL       W1C    a BIST run that found a fault
 8        BIST_BUSY       R      BIST is running
-9        IN_FRAME        R      capture is inside a frame
+9        IN_FRAME        R      capture is inside a frame, from its rising ``pix_fval`` until
+                                ``pix_fval`` falls or a framing error stops capture
 15:12    BIST_MACRO      R      index of the first failing macro of the last run (0 = L1 ...
                                 8 = OUT), 0 when none failed
 =======  ==============  =====  =============================================================

@@ -307,15 +307,17 @@ H0       1         first strip of the frame (``s = 0``)
 H0       0         last strip of the frame (``s = LINES/8 - 1``)
 H1       31:28     segment bit depth ``D``
 H1       27        truncated
-H1       26        skipped: a strip of this frame was dropped since the last segment sent
+H1       26        skipped: the strip before this one in the frame was dropped by an overrun
 H1       25:16     zero
 H1       15:0      byte count
 =======  ========  ==================================================================
 
 The frame index counts frames whose capture started, whether or not all their
-strips were sent. The skipped flag is set on the first segment after a strip of
-the same frame was dropped by an overrun. A strip dropped by a framing error
-ends its frame, so the flag never carries over to the next frame.
+strips were sent. The skipped flag marks the gap where it lies, in strip order:
+it is set on the segment of the strip that follows a strip of the same frame
+dropped by an overrun. A drop of a frame's last strips is flagged by no segment,
+which the H0 flags show. A strip dropped by a framing error ends its frame, so
+the flag never carries over to the next frame.
 
 Timing of a segment
 ===================
@@ -342,7 +344,8 @@ cycles, against 10,622 and 43,761 at 8.62 ns and the limits of 16,384 and
 
 If the encoder still holds a strip buffer when the assembler needs it for a new
 strip, the new strip is dropped, its segment index is skipped, ``STATUS.OVERRUN``
-is set, and the next segment sent in that frame carries the skipped flag.
+is set, and the segment of the next strip of that frame that is not dropped
+carries the skipped flag.
 The output never holds a partial segment for that reason.
 
 Clocks
@@ -357,6 +360,15 @@ clk_core   ``clk_core``   8.62 ns (116 MHz),    everything but the two below
 clk_pix    ``clk_pix``    34.48 ns (29 MHz)     pixel capture, pixel FIFO write side
 clk_mm     ``clk_mm``     25.0 ns (40 MHz)      output FIFO read side, mm port
 =========  =============  ====================  =========================================
+
+Each period may lie within 100 ppm of its nominal value (clk_core of its
+grade's), and no clock may run faster than that. All three clocks must run while
+``rst_n`` is held and while BIST runs. At other times ``clk_pix`` may stop while
+``pix_fval`` is low between frames, and ``clk_mm`` may stop at any time: the mm
+port then holds, the output FIFO fills and stalls the encoder, and the chip
+carries on when the clock runs again. An output or pipeline reset written
+while ``clk_mm`` is stopped reaches the mm port once ``clk_mm`` runs, and a pixel
+reset released while ``clk_pix`` is stopped ends once ``clk_pix`` runs.
 
 From release 2.2 the same chip comes in two grades. Parts that pass a 125 MHz
 screen are the fast grade and run clk_core at 8.0 ns, and the others run it at
@@ -401,16 +413,28 @@ output        the output FIFO on both sides and the mm port                   no
 ============  ==============================================================  =================================
 
 After the pixel or the pipeline reset is released, capture waits for the next
-rising ``pix_fval``. A partial strip is dropped and flagged as a framing error
-would be, so the frame that was cut is never completed. A strip already complete
-in a buffer is still coded and sent after a pixel reset alone.
+rising ``pix_fval``. A partial strip is dropped and the frame that was cut is
+never completed. A pixel or pipeline reset that starts while ``STATUS.IN_FRAME``
+is 1 sets ``STATUS.FRAME_ERR``, and one that starts between frames does not. A
+strip counts as complete once the transform has taken its last pixel, and a
+complete strip is still coded and sent after a pixel reset alone. At the ports:
+a strip whose last pixel was captured at least three clk_pix cycles (104 ns)
+before the 24th rising ``spi_sck`` of the write that sets ``CTRL.PIX_RST`` is
+complete; one whose last pixel was captured later may be sent or dropped.
 
 No port accepts a transfer while the logic behind it is in reset. While the
-pixel reset is held no pixel is captured. While the output reset is held
-``mm_valid`` is 0, the framer writes nothing and drops words until its next
-header after the release, so the stream always restarts at a header. The mm
-side parses headers by byte count from an empty FIFO, so each reset that can cut
-a segment flushes the FIFO on both sides.
+pixel reset is held no pixel is captured. The output reset stops the framer at
+once: it writes nothing and drops words until its next header after the
+release, so the stream always restarts at a header. It reaches the mm port
+through two clk_mm flops, so the port's outputs change only at rising clk_mm
+edges: ``mm_valid``, ``mm_sync`` and ``mm_data`` go to 0 at the third rising
+clk_mm edge after the clk_core edge that registers the reset (the fourth when the
+first flop sees it one edge late), and ``mm_valid`` stays 0 until the reset is
+released. Until that edge the port works as usual, so a half-word on the port
+may still be taken. The FIFO's read side enters reset just after the edge
+before, and its write side once the read side is seen in reset. The mm side
+parses headers by byte count from an empty FIFO, so each reset that can cut a
+segment flushes the FIFO on both sides.
 
 While BIST runs, the hardware holds the pipeline and output resets whatever the
 register bits say, until BIST has ended and the clock mux has returned the read
@@ -426,9 +450,14 @@ Their inputs are ``pix_data[7:0]`` and their outputs ``mm_data[7:0]``. Chains 0 
 a clock. With ``test_mode`` = 1:
 
 * the reset synchronizers pass ``rst_n`` straight through;
-* every clock gate is opened by ``scan_en``;
+* every clock gate is opened by ``scan_en``, and every scan flop shifts with it;
 * the BIST clock select is 0, so the output macro's read side runs on clk_mm;
 * ``mm_data[7:0]`` carry the scan outputs.
+
+``scan_en`` reaches the core through an AND gate with ``test_mode`` beside the
+pads (``u_scan_en_gate``), and the scan inputs pass such a gate at stitching,
+so with ``test_mode`` = 0 the core reads neither and a high ``scan_en`` changes
+nothing.
 
 In ``shift`` all three clocks run at 20 MHz and only ``test_mode = 1`` is held by
 case analysis, so ``scan_en`` and ``rst_n`` are timed inputs and the mode covers
@@ -852,10 +881,11 @@ The workload run of the testbench (``+test=workload``) is a 16-line frame
 strip arrives while the first is coded and sent. It prints:
 
 * ``FIGURE segment_cycles N``, the longest time of any segment, in core cycles
-  from the strip's release to the encoder to its last word in the output FIFO
-  (at most 16,384);
-* ``FIGURE workload_cycles N``, core cycles from reset release to the end of the
-  run (at most 50,000);
+  from the ``clk_pix`` edge that takes the strip's last pixel to the ``clk_mm``
+  edge that moves the last half-word of its segment, over both strips (at most
+  16,384);
+* ``FIGURE workload_cycles N``, core cycles from the release of ``rst_n`` to the
+  last half-word of the run (at most 50,000);
 * ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, the bounds of the
   power-virus window over which sign-off takes power and IR. The *Power and IR
   drop* document gives the events that bound it and its measured length under
@@ -878,12 +908,22 @@ rst_core_n       clk_core     ``rst_n``; for the registers, SPI, BIST and the cl
 rst_pipe_n       clk_core     ``rst_n``, ``CTRL.PIPE_RST`` or BIST running
 pix_clear        clk_core     level, 1 while the pixel or pipeline reset is held (synchronized)
 rst_pix_n        clk_pix      ``rst_n``, ``CTRL.PIX_RST``, ``CTRL.PIPE_RST`` or BIST running
-rst_outwr_n      clk_core     ``rst_n``, ``CTRL.OUT_RST``, ``CTRL.PIPE_RST`` or BIST running
-out_clear        clk_core     level, the same condition as ``rst_outwr_n`` without ``rst_n``
-rst_mm_n         clk_mm       ``rst_n`` or the output reset, synchronized to clk_mm
+out_clear        clk_core     level, 1 while the output reset is held (``CTRL.OUT_RST``,
+                              ``CTRL.PIPE_RST`` or BIST running, registered) and until
+                              ``rst_outwr_n`` is released
+rst_outwr_n      clk_core     ``rst_n``, or the output reset once the read side is seen in reset
+rst_mm_n         clk_mm       ``rst_n`` only
+mm_stop          clk_mm       level, the output reset through two clk_mm flops; the mm port
+                              clears at each clk_mm edge at which it is 1 (synchronous clear)
 clk_out_rd       muxed        clk_mm, or clk_core while BIST runs
-rst_out_rd_n     clk_out_rd   ``rst_n`` or the output reset, synchronized to ``clk_out_rd``
+rst_out_rd_n     clk_out_rd   ``rst_n``, or ``mm_stop``'s condition from just after the clk_mm
+                              edge at which it rises; released through a synchronizer on
+                              ``clk_out_rd``
 ===============  ===========  ===================================================================
+
+The output reset is held in clk_core until the read side is seen in reset, so
+a write that sets and clears ``CTRL.OUT_RST`` while clk_mm is stopped takes
+effect once clk_mm runs again.
 
 With ``test_mode`` = 1 every one of these resets follows ``rst_n`` directly.
 
@@ -962,7 +1002,7 @@ seg_frame[7:0]    frame index
 seg_strip[5:0]    strip index
 seg_first         first strip of the frame
 seg_last          last strip of the frame
-seg_skip          a strip of this frame was dropped since the last segment offered
+seg_skip          the strip before this one in the frame was dropped
 buf_busy[1:0]     from the encoder, one bit a buffer
 ================  ==============================================================
 
