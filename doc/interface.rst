@@ -206,7 +206,13 @@ Writing 1 to bit 0 starts BIST. The start is accepted only while ``CTRL.PIPE_RST
 and ``CTRL.OUT_RST`` are both 1 and BIST is not running. A refused start sets
 ``STATUS.BIST_REFUSED``. Bit 0 reads as 1 while BIST runs. A run ends with
 ``STATUS.BIST_DONE``, and with ``STATUS.BIST_FAIL`` and ``STATUS.BIST_MACRO`` if
-a macro failed. A run takes 36,577 core cycles (315 us).
+a macro failed. From the 24th rising ``spi_sck`` of the start write to the
+first clk_core edge at which ``STATUS.BIST_DONE`` is 1, a run takes 36,580 to
+36,587 core cycles (about 315 us at 8.62 ns and 293 us at 8.0 ns): the
+controller leaves idle five or six edges after that ``spi_sck`` edge, and the run
+from there to the setting of ``BIST_DONE`` takes 36,575 to 36,580 cycles with the
+phase of ``clk_mm`` at the clock mux's two hand-overs. The bench's runs counted
+36,583 and 36,584.
 
 SEGS
 ----
