@@ -116,8 +116,8 @@ reason = "Gray pointers of the two FIFOs, the clock mux's enable and the output 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clock_reset.pix_hold", "u_core.u_clock_reset.ram_hold", "u_core.u_clock_reset.u_out_run_mm.q", "u_core.u_clock_reset.u_sync_pix.stage2", "u_core.u_clock_reset.u_sync_out_rd.stage2"]
-reason = "soft resets, the output reset as seen at clk_mm, and the pixel and read-side resets' returns, asserted at once and released through each domain's reset synchronizer"
+from = ["u_core.u_clock_reset.pix_hold", "u_core.u_clock_reset.ram_hold", "u_core.u_clock_reset.u_sync_pix.stage2", "u_core.u_clock_reset.u_sync_out_rd.stage2"]
+reason = "soft resets, and the pixel and read-side resets' returns, asserted at once and released through each domain's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -138,5 +138,5 @@ reason = "BIST's signals stand still outside a run, and during a run the output 
 [[crossing]]
 scheme = "static"
 modes = ["bist"]
-from = ["mm_ready", "u_core.u_mm_if.low_pending", "u_core.u_mm_if.mm_valid", "u_core.u_out_fifo.slot", "u_core.u_out_fifo.head", "u_core.u_out_fifo.tail"]
-reason = "while BIST runs the output reset holds the mm port and the FIFO's read side, so nothing crosses between them"
+from = ["mm_ready", "u_core.u_mm_if.low_pending", "u_core.u_mm_if.mm_valid", "u_core.u_out_fifo.slot", "u_core.u_out_fifo.head", "u_core.u_out_fifo.tail", "u_core.u_clock_reset.u_out_run_mm.q"]
+reason = "while BIST runs the output reset holds the mm port and the FIFO's read side, and out_run_mm, which carries that reset in clk_mm, stays 0, so nothing crosses between them"
