@@ -5,9 +5,10 @@ Integration notes
 Didsburo-IDC is delivered as a padded die, 2,301 um square, with 16 pads on each
 side. Integration is therefore at the package, the board and the test floor.
 These notes give what they need beyond the ports and registers of the
-*Didsburo-IDC interface*. Unless a figure names another run, it comes from the
-release layout of commit 87b5d1c and its whole sign-off from a clean checkout,
-run r09 in ``runs/``.
+*Didsburo-IDC interface*. The figures are those of release 2.3, the layout
+handed off: unless a figure names another run, it comes from run r16 in
+``runs/``, the whole sign-off and own checks of a clean checkout of commit
+01ad0e3.
 
 Pad ring
 ========
@@ -34,7 +35,7 @@ Supplies
 ========
 
 The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V. The chip is
-timed at three corners (r09).
+timed at three corners.
 
 =======  ======  ======  ===========
 Corner   VDD     IOVDD   Temperature
@@ -45,11 +46,11 @@ fast     1.32 V  3.6 V   -40 C
 =======  ======  ======  ===========
 
 A corner's voltage is the one at the cells. The static drop on the chip at 1.25
-times the power-virus power is 0.192% on VDD and 0.123% on VSS, 3.8 mV
-together (r09, ``make ir-check``), so the package and board must keep at least
+times the power-virus power is 0.189% on VDD and 0.077% on VSS, 3.2 mV
+together (r16, ``make ir-check``), so the package and board must keep at least
 1.084 V between the VDD and VSS pads for the slow corner to hold. The chip takes
-36.78 mW in the power-virus window, 26.42 mW of it in the core and the rest in
-the pads (r09, typical corner).
+31.48 mW in the power-virus window at 116 MHz, 21.12 mW of it in the core and
+10.35 mW in the pads (r16, sign-off power, typical corner).
 
 Power-up and reset
 ==================
@@ -89,56 +90,65 @@ Board timing
 ============
 
 The budgets below are those of the constraints (``constraints/idc_ports.sdc``)
-and the specification (*Budgets*). The slack is the worst of the ``func`` and
-``bist`` modes over the three corners in r09, and the last column turns it into
-what the board may use at the chip's pads. The pixel and mm figures are taken
-against the rising edge of the port's clock at its pad.
+and the specification (*Budgets*). The slack is the worst of the ``func``,
+``func125`` and ``bist`` modes over the three corners in r16, read from
+sign-off's timing tables (``timing/MODE/CORNER/sta.tsv``), and the last column
+turns it into what the board may use at the chip's pads. The pixel and mm
+figures are taken against the rising edge of the port's clock at its pad, and
+are the same in both grades.
 
 ===================  ================================  ==============  ===============================================
-Path                 Budget                            Slack (r09)     Left to the board
+Path                 Budget                            Slack (r16)     Left to the board
 ===================  ================================  ==============  ===============================================
-pixel inputs, setup  *Pixel port* of the interface     +17.73 ns slow  data may arrive until 32.73 ns after the edge,
-                                                                       1.75 ns before the next one
-pixel inputs, hold   the same delay as its minimum     +14.50 ns slow  data may change from 0.50 ns after the edge
-mm outputs, setup    *Mass-memory port*, less 0.75 ns  +1.85 ns slow   outputs are valid 6.15 ns after the edge, so
-                     of uncertainty                                    board and memory may take 18.10 ns
-mm outputs, hold     no minimum output delay           +1.78 ns fast   the memory's hold and board skew may reach 1.78 ns
-``mm_ready``, setup  *Mass-memory port*                +4.97 ns slow   ``mm_ready`` may arrive until 21.22 ns after the
+pixel inputs, setup  *Pixel port* of the interface     +17.76 ns slow  data may arrive until 32.76 ns after the edge,
+                                                                       1.72 ns before the next one
+pixel inputs, hold   the same delay as its minimum     +14.25 ns slow  data may change from 0.75 ns after the edge
+mm outputs, setup    *Mass-memory port*, less 0.75 ns  +1.78 ns slow   outputs are valid 6.22 ns after the edge, so
+                     of uncertainty                                    board and memory may take 18.03 ns
+mm outputs, hold     no minimum output delay           +1.80 ns fast   the memory's hold and board skew may reach 1.80 ns
+``mm_ready``, setup  *Mass-memory port*                +5.64 ns slow   ``mm_ready`` may arrive until 21.89 ns after the
                                                                        edge
-``mm_ready``, hold   *Mass-memory port*                see below       none beyond the budget
-SPI inputs           45% of 8.62 ns from the mean      +1.42 ns slow   the master keeps to *SPI port* of the interface
-                     clock arrival at the registers
-``spi_miso``         the same 45%, into 5 pF           +0.36 ns slow   about 11 ns of the low ``spi_sck`` phase (below)
+``mm_ready``, hold   *Mass-memory port*                +1.78 ns fast   ``mm_ready`` may change from 0.22 ns after the edge
+SPI inputs           45% of the core period from the   +1.03 ns slow   the master keeps to *SPI port* of the interface
+                     mean clock arrival at the         (8.0 ns),
+                     registers                         +1.36 ns
+                                                       (8.62 ns)
+``spi_miso``         the same 45%, into 5 pF           +0.50 ns slow   about 11 ns of the low ``spi_sck`` phase at
+                                                       (8.0 ns),       8.62 ns (below)
+                                                       +0.82 ns
+                                                       (8.62 ns)
 ===================  ================================  ==============  ===============================================
 
-The pixel figures come from ``pix_data[9]`` and ``pix_data[5]``, the mm output
-figures from ``mm_data[0]`` and ``mm_data[10]``. The sign-off reports keep the
-worst path at each endpoint, and the ``mm_ready`` hold paths are not among
-them, so they are met by at least the mode's worst hold slack (+0.109 ns) but
-have no separate figure.
+The pixel figures come from ``pix_fval`` and ``pix_data[6]``, the mm output
+figures from ``mm_data[2]`` and ``mm_sync``, and the SPI input figure from
+``spi_cs_n``. The sign-off reports keep the worst path at each endpoint, and
+the ``mm_ready`` hold paths are not among them, so their figure comes from
+``make timing-paths-modes`` on the same parasitics (``mm_ready`` to
+``mm_valid``, in ``func``, ``func125`` and ``bist`` alike).
 
 The SPI inputs are oversampled by clk_core, so their budget is one on the core
 clock and not on the master. ``spi_miso`` changes on the second clk_core edge
 after the edge that first samples a falling ``spi_sck``. With the input and
 output pad paths of the slow corner, that is about 34 ns after the falling
-``spi_sck`` at the pad. A master at 10 MHz samples ``spi_miso`` at least 45 ns
-after that edge, so about 11 ns are left for the board and the master's setup.
-The ``spi_miso`` path is also the chip's worst setup path in r09.
+``spi_sck`` at the pad at 8.62 ns, and less at 8.0 ns. A master at 10 MHz
+samples ``spi_miso`` at least 45 ns after that edge, so about 11 ns are left for
+the board and the master's setup. The ``spi_miso`` path is also the chip's
+worst setup path in r16, in both grades.
 
 The clk_mm insertion delay from its pad, on which the mm budgets rest, is
 checked by ``make clk-mm-insertion`` against 3.5 ns.
 
-======  =======================  =======
-Corner  clk_mm insertion (r09)   Limit
-======  =======================  =======
-slow    1.213 to 2.002 ns        3.5 ns
-fast    0.543 to 0.862 ns        3.5 ns
-======  =======================  =======
+=======  =======================  =======
+Corner   clk_mm insertion (r16)   Limit
+=======  =======================  =======
+slow     1.354 to 2.159 ns        3.5 ns
+typical  0.857 to 1.378 ns        3.5 ns
+fast     0.568 to 0.918 ns        3.5 ns
+=======  =======================  =======
 
 ``irq`` is a level that the processor samples on its own clock, and ``rst_n``
-is asynchronous. Both are only bounded inside the chip, to 8.6 ns up to release
-2.1 and to 8.0 ns from release 2.2, with slacks of +3.63 ns and +5.44 ns at the
-slow corner in r09. On the flight board,
+is asynchronous. Both are only bounded inside the chip, to 8.0 ns, with slacks
+of +3.09 ns and +4.07 ns at the slow corner in r16. On the flight board,
 ``test_mode`` and ``scan_en`` are tied to 0.
 
 Scan test
@@ -150,18 +160,18 @@ output macro's read side onto clk_mm and routes the scan outputs to
 ``mm_data[7:0]``. ``scan_en`` at 1 shifts and at 0 captures. All three clock pads
 take one 20 MHz tester clock, in phase.
 
-=====  ========  =================  =================  ==========  ==========  ==========  ==========
-Chain  Clock     Scan in            Scan out           1.1         1.2         2.0         2.1
-=====  ========  =================  =================  ==========  ==========  ==========  ==========
-0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626    626, 626
-1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626    627, 626
-2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627    627, 627
-3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627    627, 627
-4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627    627, 627
-5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627    627, 627
-6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155    155, 155
-7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279    280, 279
-=====  ========  =================  =================  ==========  ==========  ==========  ==========
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========
+Chain  Clock     Scan in            Scan out           1.1         1.2         2.0         2.1         2.2         2.3
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========
+0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626    626, 626    626, 626    627, 627
+1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626    627, 626    627, 626    627, 626
+2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627    627, 627    627, 627    627, 627
+3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627    627, 627    627, 627    627, 627
+4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627    627, 627    627, 627    627, 627
+5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627    627, 627    627, 627    628, 628
+6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155    155, 155    155, 155    155, 155
+7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279    280, 279    280, 279    280, 279
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Each release column gives the chain's flops and its shift cycles. The chains of
 1.1 hold all 4,194 flops (r09, r11). Release 1.2 adds ``IRQ_EN[2]`` to chain 2
@@ -173,9 +183,15 @@ chain again by clock arrival. Its longest chains take 627 cycles (r13), and
 its order is that of ``build/pnr/scan_chains.txt``, so the test program of 1.2
 does not apply to it. Release 2.1 keeps 2.0's chains and their lengths, but
 its tree stage orders each chain by the hold slack of its links, so it has an
-order of its own, again in ``scan_chains.txt``. The rebuilds of 1.1 and 1.2 list their chains in
-``build/release/build/pnr/chains.txt`` and
-``build/release/build/eco/pnr/chains.txt``.
+order of its own, again in ``scan_chains.txt``. Release 2.2 keeps 2.1's
+lengths in a new order (r15). Release 2.3 has 4,198 flops: the two of the
+output reset's way into clk_mm (``u_out_run_mm``) and the two that tell the
+output FIFO's write side that its read side is in reset (``u_out_rd_running``)
+are new, and the clk_mm reset synchronizer that only ``rst_n`` cleared
+(``u_sync_mm_hard``) is gone, since ``u_sync_mm`` now serves alone. Its
+longest chain takes 628 shift cycles (r16), and its order is that of
+``build/pnr/scan_chains.txt``. The rebuilds list their chains in their own
+build folders (*Releases* in the README).
 
 The two falling-edge flops of the BIST clock mux (``on_core`` and ``on_mm``) end
 chains 1 and 7, right before the scan output. They add no shift cycle. Each
@@ -190,25 +206,27 @@ outputs 10 ns before the next one (``constraints/idc_scan_ports.sdc``). The
 live.
 
 ================================  ==============  ==============
-Path in ``shift`` (r09)           Setup slack     Hold slack
+Path in ``shift`` (r16)           Setup slack     Hold slack
 ================================  ==============  ==============
-pixel inputs, the scan inputs     +43.21 ns slow  +0.48 ns slow
-SPI inputs and ``mm_ready``       +41.47 ns slow  +0.62 ns slow
-``scan_en``                       +16.46 ns slow  +0.55 ns slow
-``rst_n`` (recovery, removal)     +17.58 ns slow  +0.91 ns fast
-outputs to the strobe             +5.58 ns slow   +1.78 ns fast
-whole mode                        +5.58 ns slow   +0.109 ns fast
+pixel inputs, the scan inputs     +43.49 ns slow  +0.22 ns slow
+SPI inputs and ``mm_ready``       +42.14 ns slow  +0.38 ns slow
+``scan_en``                       +19.19 ns slow  +0.20 ns slow
+``rst_n`` (recovery, removal)     +16.64 ns slow  +1.03 ns fast
+outputs to the strobe             +4.68 ns slow   +1.80 ns fast
+whole mode                        +4.68 ns slow   +0.118 ns fast
 ================================  ==============  ==============
 
-So an input may change as early as about 0.5 ns after the clock edge, and the
-scan outputs of the rising-edge flops settle about 10 ns after it. The two
+So an input may change as early as about 0.8 ns after the clock edge, and the
+scan outputs of the rising-edge flops settle about 9.5 ns after it. The two
 falling-edge tail flops drive ``mm_data[1]`` and ``mm_data[7]`` from the falling
-edge, so those outputs settle about 9.4 ns after it and leave the worst setup
+edge, so those outputs settle about 10.3 ns after it and leave the worst setup
 slack of the mode. The ``scan_en`` setup path ends at ``on_mm``, which leaves it
-half a cycle. The scan flush bench (*Scan flush and unknown checks*) has shifted
-all eight chains of the routed netlist, 827 cycles a pass, and seen the captured
-values of both tail flops at the capture cycle's strobe (r09). No ATPG patterns
-exist yet.
+half a cycle. ``scan_en`` reaches the core through an AND with ``test_mode``
+beside the pads, so the tester's ``test_mode`` at 1 passes it and the flight
+board's 0 holds every chain and clock gate in function. The scan flush bench
+(*Scan flush and unknown checks*) shifts all eight chains of the routed
+netlist and checks the captured values of both tail flops at the capture
+cycle's strobe (``make scan-flush``, r16). No ATPG patterns exist yet.
 
 Release 1.2 for software
 ========================
@@ -306,6 +324,33 @@ beside sign-off's, which stays on the requirements' load at 116 MHz
 (``doc/power.rst``, *The fast grade*). A test program must be made from 2.2's
 own chain list.
 
+Release 2.3
+===========
+
+Release 2.3 is a new layout of 2.2's function with two mends at the ports, in
+the same two speed grades. Its pad ring, pads, pin order and ports are those
+of 2.2 and 1.1, and sign-off's frozen check compares them with 2.2's rebuilt
+layout (r16), so the package and board take it without change. The
+constraints, budgets and grades are 2.2's, and software sees the registers of
+1.2 to 2.2.
+
+* An output or pipeline reset, and BIST's hold of the output reset, stop the
+  mass-memory port at a rising ``clk_mm`` edge, the fourth to sixth after the
+  24th rising ``spi_sck`` of the write (*Mass-memory port* of the interface).
+  With ``test_mode`` at 0, ``mm_valid``, ``mm_sync`` and ``mm_data`` change
+  only at rising ``clk_mm`` edges, and only ``rst_n`` clears them between
+  edges, so the memory sees the held half-word or the idle port, never a
+  change inside its window. Up to 2.2 such a reset cleared them at a clk_core
+  edge, up to 25 ns after the last clk_mm edge.
+* ``scan_en`` passes an AND with ``test_mode`` beside the pads, so ``scan_en``
+  at 1 with ``test_mode`` at 0 changes nothing. Up to 2.2 it opened every clock
+  gate and shifted every chain.
+
+``make handoff`` writes the views of 2.3 into ``build/handoff``, with the same
+files as before; the views of 2.2 are those that the ``make handoff`` of its
+release commit, 9e92061, writes. A test program must be made from 2.3's own
+chain list (*Scan test*).
+
 Memory BIST
 ===========
 
@@ -342,31 +387,19 @@ from 0 for L1 to 8 for OUT, so 3 to 6 are SB0 to SB3 and 7 is SIG.
 Sign-off state
 ==============
 
-Release 2.2 is signed off in both grades. The whole sign-off r15 of a clean
-checkout of commit 9e92061 ends with ``SIGNOFF PASS`` (31 checks passed), with
-setup +0.454 ns in ``func125`` and ``bist`` and +0.776 ns in ``func`` and hold
-+0.125 ns. The locked bench's ``spi`` run at 8.0 ns is open (``tb/pending``),
-for a reason of the bench given in run r15. What follows is the state of
-release 1.0, kept for its history.
-
-The whole sign-off r09 of a clean checkout of commit
-87b5d1c ends with ``SIGNOFF PASS``. Its 28 checks passed, among them timing in
-every mode and corner (setup +0.358 ns, hold +0.109 ns), IR drop, crossings,
-routing, DRC (no violation) and LVS (26 of 26). Lock, frozen, rebuilt, levels
-and faults did not apply, and record wrote the run's figures to
-``runs/signoff.csv`` instead of comparing them. The own checks ran after it on
-the same build and all passed: utilization, clk_mm insertion, clock-buffer IR,
-the activity map, signal layers, the scan flush, the reset check, the timed BIST
-run, the virus activity and the mutant proofs.
-
-Nothing is open, and ``signoff/pending`` is empty. Two points are not covered
-by any check:
+Release 2.3 is signed off in both grades. The whole sign-off r16 of a clean
+checkout of commit 01ad0e3 ends with ``SIGNOFF PASS``, with setup +0.499 ns in
+``func125`` (``spi_miso``), +0.503 ns in ``bist`` and +0.821 ns in ``func``,
+and hold +0.118 ns, and ``signoff run --release`` on its records commit b7e7429
+ends with ``SIGNOFF PASS`` (32 checks passed). The locked bench's ``spi`` run
+at 8.0 ns is open (``tb/pending``), for a reason of the bench given in the
+README (*Open*). Two points are not covered by any check:
 
 ====================  ===========================================================  =====
 Point                 State                                                        Run
 ====================  ===========================================================  =====
-``mm_ready`` hold     no separate figure (see *Board timing*)                      r09
-scan patterns         only the flush runs, with no ATPG and no fault coverage      r09
+``mm_ready`` hold     only in ``make timing-paths-modes`` (*Board timing*)         r16
+scan patterns         only the flush runs, with no ATPG and no fault coverage      r16
 ====================  ===========================================================  =====
 
 The README gives the whole table of targets and results.

@@ -192,8 +192,14 @@ Where the drop is
 -----------------
 
 The maps are ``ir_VDD.png`` and ``ir_VSS.png`` (copied into ``doc/images`` as
-``ir_vdd.png`` and ``ir_vss.png``), and the power density is ``activity.png``,
-all drawn from r11.
+``ir_vdd.png`` and ``ir_vss.png``), and the power density is ``activity.png``.
+The copies in ``doc/images`` are drawn from release 2.3's release run (r16),
+and the description below is of r11 unless it names another run. In r16 the
+worst VDD point is a single spot at (829.9, 1080.5) um, 1.81 mV at the virus
+power, beside the pixel interface's clock gate ``u_gate_valid``, while the
+core around it stays under about half that; the cause of the spot was not
+traced. The worst VSS point is at (497.5, 510.3) um, 0.74 mV, south-west of
+SB2.
 
 The drop follows the way to the supply pads more than the power density. VDD
 is fed at two pads on the east side, two on the south, one on the north and one

@@ -2,6 +2,84 @@
 Didsburo-IDC releases
 ======================
 
+Release 2.3
+===========
+
+Release 2.3 is a new full mask set with two mends at the ports, in 2.2's two
+speed grades, signed off in run r16 with ``signoff/idc.toml``. It keeps the
+die, pad ring, pads, pin order and ports of 1.1 to 2.2, which sign-off's frozen
+check compares with 2.2's rebuilt DEF, so it drops into the same board and
+package. The testbench is the locked one, with a monitor of the mass-memory
+port's edges and a check of ``scan_en`` with ``test_mode`` at 0.
+
+What changed
+------------
+
+* RTL, mass-memory port: an output or pipeline reset, or BIST's hold of the
+  output reset, reaches clk_mm through two clk_mm flops (``u_out_run_mm``)
+  and clears ``mm_valid``, ``mm_sync`` and ``mm_data`` synchronously at a
+  rising clk_mm edge, the fourth to sixth after the write's 24th rising
+  ``spi_sck``. Up to 2.2 such a reset cleared the clk_mm reset synchronizer
+  asynchronously from a clk_core flop, so the outputs fell between clk_mm edges,
+  inside the memory's window. Only ``rst_n`` now clears the port between edges.
+  The FIFO's read side enters reset just after a clk_mm edge, and its write side
+  once the read side is seen in reset (``u_out_rd_running``), so the stream
+  still restarts at a header.
+* RTL, scan: ``scan_en`` passes an AND with ``test_mode`` beside the pads
+  (``u_scan_en_gate``). Up to 2.2, ``scan_en`` at 1 with ``test_mode`` at 0
+  opened every clock gate and, in the netlist, shifted every chain.
+* Constraints: the clk_core to clk_pix bound's reason names the pixel reset,
+  the only signal that crosses there. The crossings list names the new
+  synchronizers.
+* Layout: 2.2's flow and settings, run anew on the changed netlist; the scan chains hold
+  4,198 flops in a new order (the integration notes' *Scan test*).
+* Checks: sign-off's fault ``out_ram_bypass_low`` and a proof of the new
+  mutant survivor (``tb/README.rst``), and ``make equivalence-selftest``, which
+  shows that the equivalence job of the stitched netlist catches a changed
+  reset value. ``make equivalence-1v2`` compared 2.0 to 2.2 with 1.2's golden;
+  2.3 changes the function, so it no longer applies and left CI.
+
+Figures
+-------
+
+=================================  ======================  ======================  ==============
+Target                             2.2 (r15)               2.3 (r16)               Limit
+=================================  ======================  ======================  ==============
+setup, func125 and bist, 8.0 ns    +0.454 ns (spi_miso)    +0.499 ns (spi_miso)    at least +0.40
+setup, func, 8.62 ns               +0.776 ns (spi_miso)    +0.821 ns (spi_miso)    at least +0.43
+hold, every mode and corner        +0.125 ns               +0.118 ns               at least +0.10
+hold and delay cells               481                     418                     at most 695
+power in the virus window          31.29 mW                31.48 mW                at most 34.5
+power at 125 MHz (estimate)        31.05 mW                31.26 mW                -
+routed wire                        1.756 m                 1.737 m                 at most 1.794
+core utilization, functional       51.23%                  51.27%                  at most 52%
+IR, VDD                            0.120%                  0.151%                  1.6%
+=================================  ======================  ======================  ==============
+
+The worst VDD point of 2.3 lies at (828, 1081) um, beside the pixel
+interface's gate ``u_gate_valid``, and reads 1.81 mV at the virus power.
+
+Release 2.2 stays buildable. ``make release-2v2-check`` rebuilds it in a
+worktree of its release commit, 9e92061, at four threads and compares its
+routed DEF with MD5 ee792b2b. ``make signoff`` runs it, because 2.2's DEF is the
+start of the frozen check. ``make release-2v1-check``, ``release-2v0-check``,
+``release-1v1-check`` and ``release-1v2-check`` rebuild the earlier releases as
+before.
+
+Known limits
+------------
+
+* The locked bench's ``spi`` run still fails at 8.0 ns in ``truncated_timing``,
+  for the bench's reason given under release 2.2, and is listed in
+  ``tb/pending``. Its new ``scan_en`` part passes at both periods.
+* The read side's reset now asserts on a clear arc of the output FIFO that
+  starts at a clk_mm edge and that the timer does not time; it has a full
+  clk_mm period, 25 ns, to settle before the next edge samples it.
+* The port stops at the fourth to sixth clk_mm edge after the write, by the
+  phase of the two clocks; the bench's runs saw the fourth and the fifth.
+* The known limits of release 2.2 below stand, but for the figures that the
+  table above replaces.
+
 Release 2.2
 ===========
 

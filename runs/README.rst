@@ -180,3 +180,13 @@ standard-cell area without the macros and pads.
      - 0
      - not read
      - 0.447
+   * - `r16 <r16_release_2_3.rst>`_
+     - 01ad0e3
+     - release 2.3: whole sign-off of a new layout with the mm port's stop at clk_mm edges and scan_en gated by test_mode, from a clean checkout
+     - +0.499 (func125), +0.821 (func)
+     - 0.00
+     - +0.118
+     - 0 after detailed route
+     - 0
+     - 23,210 placed, 480 of them spares
+     - 0.448

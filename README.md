@@ -19,51 +19,46 @@ shows the straps of the north VDD and VSS pads to the core ring.
 
 ## Status
 
-**Release 2.2.** Release 2.2 is a new mask set with 2.1's function in two
-speed grades: the same layout signs off with the core clock at the nominal
-116 MHz (8.62 ns, mode `func`) and at 125 MHz (8.0 ns, mode `func125`), and
-`bist` is timed at 8.0 ns for either grade. It keeps the die, pad ring, pins,
-pin order and ports of 1.1, 2.0 and 2.1, so it drops into the same package and
-board (sign-off's `[frozen]` against 2.1's rebuilt DEF). `make signoff` on a
-clean checkout of commit 9e92061 rebuilt 2.1 to its checksum and gave SIGNOFF
-PASS with 31 checks passed, and `signoff run --release` on the records commit
-19a0c38 gave SIGNOFF PASS with 32 checks passed ([r15](runs/r15_release_2_2.rst)). Every own check
-of that run passed but `make bench-runs-125` and `make bench-netlist-125`,
-where the locked bench's `spi` run fails at 8.0 ns for a reason of the bench's
-own (*Open*, below). The release notes are in [doc/release.rst](doc/release.rst).
-Releases 1.1, 1.2, 2.0 and 2.1 are rebuilt from their release commits
-(*Releases*, below).
+**Release 2.3.** Release 2.3 is a new mask set with two mends at the ports in
+2.2's two speed grades: an output or pipeline reset now stops the mass-memory
+port at a rising `clk_mm` edge, and `scan_en` passes an AND with `test_mode`.
+The same layout signs off with the core clock at the nominal 116 MHz (8.62 ns,
+mode `func`) and at 125 MHz (8.0 ns, mode `func125`), and `bist` is timed at
+8.0 ns for either grade. It keeps the die, pad ring, pins, pin order and ports
+of 1.1 to 2.2, so it drops into the same package and board (sign-off's
+`[frozen]` against 2.2's rebuilt DEF). `make signoff` on a clean checkout of
+commit 01ad0e3 rebuilt 2.2 to its checksum and gave SIGNOFF PASS with 30 checks
+passed (`lock` not applicable in that checkout's folder), and `signoff run
+--release` on the records commit b7e7429 gave SIGNOFF PASS with 32 checks passed
+([r16](runs/r16_release_2_3.rst)). Every own check of that run passed but
+`make bench-runs-125` and `make bench-netlist-125`, where the locked bench's
+`spi` run fails at 8.0 ns for a reason of the bench's own (*Open*, below). The
+release notes are in [doc/release.rst](doc/release.rst). Releases 1.1 to 2.2
+are rebuilt from their release commits (*Releases*, below).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| setup, `func125` and `bist` (8.0 ns) | at least +0.40 ns, 5% OCV, 3% uncertainty, at the slow corner | +0.454 ns (`spi_miso`, func125), +0.538 ns between registers; bist +0.460 ns; 2.1's layout at 8.0 ns: -0.082 ns | sign-off slack |
-| setup, `func` (8.62 ns) | at least +0.43 ns | +0.776 ns (`spi_miso`), +1.078 ns between registers; 2.1: +0.519 ns | sign-off slack |
-| hold, every mode and corner | at least +0.10 ns | +0.125 ns (fast); 2.1: +0.122 | sign-off slack |
-| hold and delay cells | at most 695 | 481 (2.1: 549), 145 of them on scan inputs and 122 on memory inputs | `make hold-classes` |
-| power in the virus window, 116 MHz | at most 34.5 mW | 31.29 mW (2.1: 31.27) | sign-off power |
-| virus power at 125 MHz | an estimate beside sign-off's | 31.05 mW by the timer's memory model, about 31.59 mW with the memories' energy of the nominal run | `make virus-power-125`, `doc/power.rst` |
-| routed wire | at most 1.1's 1.794 m | 1.756 m (2.1: 1.742) | the layout's last route |
-| core utilization | at most 52% with 1.1's outline | 51.23% functional | `make utilization` |
+| setup, `func125` and `bist` (8.0 ns) | at least +0.40 ns, 5% OCV, 3% uncertainty, at the slow corner | +0.499 ns (`spi_miso`, func125), +0.527 ns between registers; bist +0.503 ns; 2.2: +0.454 ns | sign-off slack |
+| setup, `func` (8.62 ns) | at least +0.43 ns | +0.821 ns (`spi_miso`), +1.063 ns between registers; 2.2: +0.776 ns and +1.139 ns | sign-off slack |
+| hold, every mode and corner | at least +0.10 ns | +0.118 ns (fast); 2.2: +0.125 | sign-off slack |
+| hold and delay cells | at most 695 | 418 (2.2: 481), 113 of them on scan inputs and 142 on memory inputs | `make hold-classes` |
+| power in the virus window, 116 MHz | at most 34.5 mW | 31.48 mW (2.2: 31.29) | sign-off power |
+| virus power at 125 MHz | an estimate beside sign-off's | 31.26 mW by the timer's memory model | `make virus-power-125`, `doc/power.rst` |
+| routed wire | at most 1.1's 1.794 m | 1.737 m (2.2: 1.756) | the layout's last route |
+| core utilization | at most 52% with 1.1's outline | 51.27% functional | `make utilization` |
 | segment time | at most 16,384 core cycles | 10,622 at 8.62 ns, 11,358 at 8.0 ns | bench `workload` |
 | workload run | under 50,000 core cycles | 43,761 at 8.62 ns, 47,065 at 8.0 ns | bench `workload` |
-| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.120%, VSS 0.061% (2.1: 0.132%, 0.067%); at 125 MHz about the same (estimate) | sign-off ir, `make ir-estimate-125` |
-| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.214% at 1.25x, worst buffer | `make ir-check` |
-| SPI launch flop's lead | within 0.5 ns of the mean at every corner | 0.415 ns slow, 0.256 typical, 0.162 fast | sign-off clocks |
-| clk_mm insertion from its pad | at most 3.5 ns | 1.57 to 2.57 ns slow, 0.66 to 1.05 ns fast | `make clk-mm-insertion` |
+| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.151%, VSS 0.062% (2.2: 0.120%, 0.061%) | sign-off ir |
+| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.249% at 1.25x, worst buffer | `make ir-check` |
+| SPI launch flop's lead | within 0.5 ns of the mean at every corner | 0.473 ns slow, 0.305 typical, 0.213 fast | sign-off clocks |
+| clk_mm insertion from its pad | at most 3.5 ns | 1.354 to 2.159 ns slow, 0.568 to 0.918 ns fast | `make clk-mm-insertion` |
 | die area | at most 5,294,601 um2 | 5,294,601 um2 | sign-off goals |
-| decap by tile | ten times the switched capacitance where room allows | 411 of 505 tiles at ten times, the other 94 full to their reserve; 3,034 pF | `make decap-tiles` |
+| decap by tile | ten times the switched capacitance where room allows | 419 of 514 tiles at ten times, the other 95 full to their reserve; 3,031 pF | `make decap-tiles` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30 and 20 of 20; 100% of lines and branches | sign-off mutants, coverage |
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
 
-The figures come from r15, the clean checkout of 9e92061; the later commits add
-the records, the sign-off figures in `runs/signoff.csv`, the documents, and
-b02237c, which writes the rebuild rules of 2.0 and 2.1 once as a make template
-with the same commands (`make release-2v1-check` gave the same MD5 after it), and
-three mends after a reading of the change: 647a6d9 in the tree and ECO stages, after
-which a rebuild from the tree stage gave the release's cts.def and final.def byte
-for byte, 996ff39, after which the timed BIST of the release layout passed again
-with one SDF a corner, and f85d62a, which writes the netlist bench's command once
-(same commands).
+The figures come from r16, the clean checkout of 01ad0e3; the later commits add
+the records, the sign-off figures in `runs/signoff.csv`, and the documents.
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
 
@@ -120,8 +115,9 @@ power on typical-only data, so those figures are estimates.
 
 * Release 1.2's change (`STATUS[2]`, `IRQ_EN[2]`) in `rtl/` and `tb/`; the
   bench is the locked one. `rtl/idc_sram_1p.v` writes its memory's port list
-  once. `make equivalence-1v2` proves the synthesized netlist equal to 1.2's
-  golden (its release commit with its patch).
+  once. `make equivalence-1v2` proved the synthesized netlists of 2.0 to 2.2
+  equal to 1.2's golden (its release commit with its patch); 2.3 changes the
+  function, so the job stays outside CI for those releases.
 * Release 2.0's hold recovery (`doc/plan.rst`, *Clock tree and hold*): every
   scene of the last repair reads its corner's extraction, hold repair pads
   only the ends that miss the margin (a hook of the layout tool in `tools/`),
@@ -135,17 +131,21 @@ power on typical-only data, so those figures are estimates.
   after the clock tree (`make cts-activity`), checked on the routed layout by
   `make decap-tiles`.
 * Releases 1.1 and 1.2 rebuilt from their release commit and compared with
-  their checksums (`make release-1v1-check`, `make release-1v2-check`); the
-  general ECO rules (scratch route and splice, GDS XOR by layer, spares
-  report) stay for the current layout's own metal changes.
+  their checksums (`make release-1v1-check`, `make release-1v2-check`). The
+  metal-change scripts (`make eco-layout`, `make eco-gds` with
+  `flow/patch_route.tcl`, `flow/patch_splice.py` and `flow/patch_finish.tcl`,
+  and `make gds-xor`) stay in the tree, outside the build and CI: they run at
+  commit 5551ba6, where `make release-1v2` builds 1.2's ECO with them, and were
+  not run on 2.3's layout. `make spares-report` still reads the spares of every
+  layout.
 * Release 2.1's clock gating (`doc/plan.rst`, *Clock gating*): a budget by
   register group from 2.0's tree-stage power table (`make gating-budget`,
   `runs/r14_gating_budget.tsv`), 83 new gates behind the clock-gate wrapper,
   every group left on a free clock listed with its reason, the tree stage's
   report of the gate enables and of setup across gated and free branches
   (`cts_gating.rpt`), and the budget against the measured power by group and
-  the coverage by unit (`make gating-measured`). `make equivalence-1v2` proves
-  the gated netlist equal to 1.2's golden with each gate taken as an enable.
+  the coverage by unit (`make gating-measured`). `make equivalence-1v2` proved
+  2.1's gated netlist equal to 1.2's golden with each gate taken as an enable.
 * The scan walk by hold slack after the tree (`doc/plan.rst`, *Modes and test*),
   the ECO stage's setup repair by sizing, and release 2.0 rebuilt from a352739
   and compared with its checksum (`make release-2v0-check`), whose DEF is the
@@ -164,10 +164,23 @@ power on typical-only data, so those figures are estimates.
   bench-netlist-125`), the timed BIST at both periods and both corners, and the
   fast grade's virus power and drop estimate (`make virus-power-125`, `make
   ir-estimate-125`). Release 2.1 is rebuilt from 3820154 and compared with its
-  checksum (`make release-2v1-check`), and its DEF is the start of `[frozen]`.
+  checksum (`make release-2v1-check`), and its DEF was the start of 2.2's `[frozen]`.
 * Sign-off's fault `gate_finishing_shut` shows that the scan flush of the routed
   netlist catches the strip assembler's gate with its test enable stuck at 0, and
   `make hold-classes-1v1` compares the hold cells with 1.1's rebuilt layout.
+* Release 2.3's mends (`doc/plan.rst`, *Resets*, *Modes and test*): the output
+  reset reaches clk_mm through two clk_mm flops and clears the mm port
+  synchronously, at the fourth to sixth `clk_mm` edge after the write, with the
+  FIFO's read side reset before its write side, so no output of clk_mm's
+  domain moves between `clk_mm` edges on a soft reset or BIST's hold; `scan_en`
+  passes an AND with `test_mode` beside the pads; every crossing and exception
+  has its true reason. The locked bench's monitor of the mm port's edges and its
+  `scan_en` check pass on the RTL and the routed netlist at both periods. The
+  new mutant survivor has a proof and sign-off's fault `out_ram_bypass_low`
+  (`tb/README.rst`), and `make equivalence-selftest` shows that the equivalence
+  job of the stitched netlist catches a changed reset value. Release 2.2 is
+  rebuilt from 9e92061 and compared with its checksum (`make
+  release-2v2-check`), and its DEF is the start of `[frozen]`.
 
 ### Open
 
@@ -176,52 +189,63 @@ and `make bench-netlist-125`). Its part `truncated_timing` takes the core cycle
 at which `irq` rises after the strip's last pixel in its first frame and aims
 the later frames' accesses from it. That edge repeats only where `clk_pix` is a
 whole number of core periods, as at 8.62 ns. At 8.0 ns it moves by up to a pixel
-period from frame to frame, and nine checks miss by as much. The other eleven
-runs pass at 8.0 ns, and the bench is locked. No locked limit misstates the
-requirements. Known weaknesses:
+period from frame to frame, and eight checks miss by as much (r16). The other
+eleven runs, and the `spi` run's own parts with its `scan_en` check, pass at
+8.0 ns, and the bench is locked. No locked limit misstates the requirements.
+Known weaknesses:
 
 * The SPI output's flop drives its pad through the two inverters of synthesis,
   not directly as the design review asked: over the 270 um from the core's last
   row to the pad's pin, the flop alone read 0.4 ns slower at the tree stage.
-* The layout's timer reads the SPI output about 0.2 ns below sign-off, because it
-  takes the budget from the reference register's early clock, so the tap is
-  chosen on a pessimistic figure (+0.26 ns at the ECO stage, +0.454 ns at
-  sign-off).
+* The layout's timer reads the SPI output about 0.13 ns below sign-off, because
+  it takes the budget from the reference register's early clock, so the tap is
+  chosen on a pessimistic figure (+0.367 ns at the ECO stage, +0.499 ns at
+  sign-off, r16).
 * The gate balancing only moves late gates up the tree. Gates whose flops are
   early, as `u_row2.u_gate_s1` under the transform's `issue` paths (about 0.2 ns),
-  stay, and the worst register path at 8.0 ns is one of them (+0.538 ns).
+  stay, and the worst register path at 8.0 ns is one of them (+0.527 ns, r16).
 * The scan walk still estimates each link's hold with the stitched link's load
-  (22 links under the margin by its estimate, 42 by the timer). It was not
-  mended, because the scan inputs' hold cells (145 in 141 chains, 2.1: 103) are
-  mostly single `sg13g2_buf_1` (136) added on the routed wires, where the
-  walk's estimate plays no part (run r15).
-* The fast grade's virus power reads the same as the nominal one by the timer's
-  model of the memories' clock energy, and about 0.5 mW more with the memories'
-  energy of the nominal run. Both figures and the drop scaled from sign-off's
-  are estimates (`doc/power.rst`).
+  (8 links under the margin by its estimate, 11 by the timer, r16). It was not
+  mended, because the scan inputs' hold cells (113 in 107 chains, 2.2: 145) are
+  mostly single `sg13g2_buf_1` (94) added on the routed wires, where the
+  walk's estimate plays no part.
+* The fast grade's virus power reads about the same as the nominal one by the
+  timer's model of the memories' clock energy (31.26 against 31.25 mW by `make
+  virus-power`, r16), and about 0.5 mW more with the memories' energy of the
+  nominal run (r15). Both figures and the drop scaled from sign-off's are
+  estimates (`doc/power.rst`).
 * The gating budget's load rate is read from the outputs that toggle, a lower
   bound of each enable's rate, so its saving is an upper bound for groups that
   load in the window. `mm_valid` and `mm_sync` stay on a free clock.
 * The two-port output memory's read clock now takes a tap six levels up its
   read side's tree, and hold at its inputs is kept by delay cells on them
-  (118 of the hold and delay cells, at its write and BIST inputs as well).
-* The hold margins were measured on the dry run's layout (`make hold-difference`,
-  r15) and not again on the release layout, which differs from it in the two
-  later repairs' margins and the decap in the sites of trimmed delay cells. Its
-  tree-stage DEF is the same. Sign-off hold reads +0.125 ns against the 0.10 ns
-  target.
-* The SB2 tile with the most power holds only 0.29 pF of decap (ratio 0.5),
-  because the cells at SB2's pins and the channel's blockage fill it; its
-  neighbours hold 2.9 to 6.5 pF. No check measures dynamic supply noise.
+  (125 of the hold and delay cells, at its write and BIST inputs as well, r16).
+* The hold margins were measured on 2.2's dry-run layout (`make
+  hold-difference`, r15) and not again on 2.2's or 2.3's release layout. Sign-off
+  hold of 2.3 reads +0.118 ns against the 0.10 ns target.
+* The SB2 tile with the most power holds only 0.09 pF of decap (ratio 0.1,
+  r16), because the cells at SB2's pins and the channel's blockage fill it; its
+  neighbours hold 2.7 to 6.9 pF. No check measures dynamic supply noise.
   Decap fills each tile to four sites under the 60-site reserve at the route
   stage, because the last repair can free a few sites in a tile.
 * The two mutant survivors (a clock gate's test enable stuck at 0 in the strip
-  assembler, and the clk_mm reset bypass in `idc_reset_sync`) are proved
-  equivalent at their module's outputs under assumptions that `tb/README.rst`
-  lists: `scan_en` is 0, and the output FIFO shows no word while its read side
-  is in reset. The first is seen only in scan shift, and sign-off's fault
-  `gate_finishing_shut` shows that the scan flush of the routed netlist catches
-  it.
+  assembler, and the bypass input of the output macro's read-capture reset
+  synchronizer stuck at 0 in `idc_reset_sync`) are proved equivalent at their
+  module's outputs under assumptions that `tb/README.rst` lists: `scan_en` is 0
+  for the first, `test_mode` is 0 for the second. Each is seen only in test
+  mode, and sign-off's faults `gate_finishing_shut` and `out_ram_bypass_low`
+  show that the scan flush of the routed netlist catches them.
+* On an output or pipeline reset, the output FIFO's read side enters reset
+  through an asynchronous clear that starts at a `clk_mm` edge, and the timer
+  does not time that clear arc to the read side's flops; it has a full `clk_mm`
+  period, 25 ns, before the next edge samples them.
+* The worst VDD point of 2.3 (0.151%, r16) is a single spot beside the pixel
+  interface's clock gate `u_gate_valid`, well above the core around it
+  (`doc/power.rst`); its cause was not traced, since it stays far under the
+  1.6% limit.
+* The mm port stops at the fourth to sixth `clk_mm` edge after the write's 24th
+  rising `spi_sck`, by the two clocks' phase; the bench's runs saw the fourth
+  and the fifth, so the sixth is argued, not seen.
 * The scan flush checks one bit per falling-edge tail flop per capture. It runs
   without delays, and no ATPG patterns exist.
 * The timed BIST run scales one extraction by 1.12 and 0.88 for its corners, as
@@ -249,8 +273,9 @@ gives each synthesized netlist's SHA-256 and each routed DEF's MD5, which
 netlist of 1.2 is the golden of its ECO. It is rebuilt but not compared. 2.0's
 synthesized netlist is byte for byte 1.2's golden netlist, and its routed DEF
 repeated in three builds at four threads (r13). Release 2.0 is rebuilt from its
-release commit a352739 in `build/release20/`, and release 2.1 from 3820154 in
-`build/release21/`, whose routed DEF is the start of 2.2's `[frozen]`.
+release commit a352739 in `build/release20/`, release 2.1 from 3820154 in
+`build/release21/`, and release 2.2 from 9e92061 in `build/release22/`, whose
+routed DEF is the start of 2.3's `[frozen]`.
 
 | Release | Commit | Sign-off configuration | Synthesized netlist (SHA-256) | Routed DEF (MD5) | Rebuild |
 |---|---|---|---|---|---|
@@ -259,7 +284,8 @@ release commit a352739 in `build/release20/`, and release 2.1 from 3820154 in
 | 1.2 | 5551ba6 | `signoff/idc_1v2.toml` at 5551ba6 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | b82e27a74ca2f5b8fac70274a8c2947a | `make release-1v2-check` |
 | 2.0 | 113ead8 (records a352739) | `signoff/idc.toml` at a352739 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | 99a9befb5683a631dd513019ef0fd4be | `make release-2v0-check` |
 | 2.1 | 3820154 | `signoff/idc.toml` at 3820154 | 412b1acc9950da16c2066adcbdc92f09f8910ea179449a3b4b87b598c9660749 | 826ff81fb03a6d794b78d2b127efafe6 | `make release-2v1-check` |
-| 2.2, both grades | 9e92061 (records 19a0c38) | `signoff/idc.toml` | 3a3d5898752bb31148f477770862de99ab36aaf1c3a17a3770f49c172634736a | ee792b2b9a084f8d84d99ffa0406d685 | `make gds`, `make signoff` |
+| 2.2, both grades | 9e92061 (records 19a0c38) | `signoff/idc.toml` at 9e92061 | 3a3d5898752bb31148f477770862de99ab36aaf1c3a17a3770f49c172634736a | ee792b2b9a084f8d84d99ffa0406d685 | `make release-2v2-check` |
+| 2.3, both grades | 01ad0e3 (records b7e7429) | `signoff/idc.toml` | f0f650bfd1f5302c284d678391f1b23c13a190f61a50225a76464fafde5d00c6 | a81d04849bcc3caca4d2c0fda67eb118 | `make gds`, `make signoff` |
 
 ## Building and testing
 
@@ -268,8 +294,7 @@ needs, runs the model's unit tests, sign-off's lock, design, bench, coverage
 and mutant checks, synthesis, the layout through scan stitching and spares, the
 placed-database check in every mode and the floorplan and scan check, each
 with its self-test, equivalence of the stitched netlist and its spares with the
-RTL, equivalence of the synthesized netlist with release 1.2's golden and its
-self-test, and early sign-off.
+RTL and its self-test on a changed copy of the RTL, and early sign-off.
 It ends with a line `ci: N passed, N failed`.
 
 | Command | Result |
@@ -283,14 +308,15 @@ It ends with a line `ci: N passed, N failed`.
 | `make spares`, `make gds` | the layout to the stitched placement with its spares, or to the filled GDS |
 | `make check-place`, `make check-floorplan` | the placed database against the constraints and the floorplan and scan targets |
 | `make equivalence` | proves the stitched netlist with its spares equal to the RTL |
-| `make equivalence-1v2` | proves the synthesized netlist of `rtl/` equal to release 1.2's RTL (its release commit with its patch) |
+| `make equivalence-selftest` | the same job on a copy of `rtl/` with `LIMIT`'s reset value changed, which must answer not equivalent |
+| `make equivalence-1v2` | compares the synthesized netlist of `rtl/` with release 1.2's RTL (its release commit with its patch); it held for 2.0 to 2.2 and does not apply to 2.3, whose function differs, so it is outside CI |
 | `make signoff-function`, `make signoff-early` | the sign-off checks that CI runs |
-| `make signoff` | the rebuild of 2.0 (the `[frozen]` start), sign-off of 2.1 and `make own-checks`; fails if any part does |
-| `make handoff` | the hand-off views of 2.1 (`build/handoff/`) |
+| `make signoff` | the rebuild of 2.2 (the `[frozen]` start), sign-off of 2.3 and `make own-checks`; fails if any part does |
+| `make handoff` | the hand-off views of 2.3 (`build/handoff/`) |
 | `make release-1v1-check`, `make release-1v2-check` | rebuild releases 1.1 and 1.2 from 5551ba6 and compare their checksums |
-| `make release-2v0-check` | rebuild release 2.0 from a352739 and compare its checksum |
+| `make release-2v0-check`, `make release-2v1-check`, `make release-2v2-check` | rebuild releases 2.0, 2.1 and 2.2 from a352739, 3820154 and 9e92061 and compare their checksums |
 | `make gating-budget`, `make gating-measured` | the clock-gating budget by register group from 2.0's tree stage, and this layout's power by group and coverage by unit against it |
-| `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`) |
+| `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`); last run at 5551ba6 for release 1.2, not on 2.3's layout |
 | `make hold-difference` | each stage's hold of every endpoint against sign-off's, which sets the repair margins |
 | `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast, at 8.0 and 8.62 ns |
 | `make virus-activity`, `make virus-power` | SAIF of the power-virus window from the routed netlist, and its power |
