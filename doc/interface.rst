@@ -212,7 +212,7 @@ first clk_core edge at which ``STATUS.BIST_DONE`` is 1, a run takes 36,580 to
 controller leaves idle five or six edges after that ``spi_sck`` edge, and the run
 from there to the setting of ``BIST_DONE`` takes 36,575 to 36,580 cycles with the
 phase of ``clk_mm`` at the clock mux's two hand-overs. The bench's runs counted
-36,583 and 36,584.
+36,583 and 36,584 (run r16).
 
 SEGS
 ----
