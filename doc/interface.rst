@@ -65,7 +65,11 @@ third rising ``clk_mm`` edge after that one, or the fourth where the first is to
 close to sample it. Counted from the 24th rising ``spi_sck`` of the write at the
 pads, that is the fourth, fifth or sixth rising ``clk_mm`` edge. A transfer at that edge
 or before it takes place as usual. ``mm_valid`` then stays 0 until the reset is
-released, and the stream restarts with a header.
+released, and the stream restarts with a header. A reset written and cleared
+while ``clk_mm`` is stopped stops and restarts the port in the same way once
+``clk_mm`` runs. The reset ends with the write that clears its bit: a strip
+captured after that write is kept, and its segment leaves the port after the
+restart, starting with its header.
 
 Each 32-bit FIFO word leaves as two half-words, bits 31:16 first. ``mm_sync`` is 1
 exactly with the first half-word of each header word H0, which carries the sync

@@ -367,8 +367,10 @@ grade's), and no clock may run faster than that. All three clocks must run while
 ``pix_fval`` is low between frames, and ``clk_mm`` may stop at any time: the mm
 port then holds, the output FIFO fills and stalls the encoder, and the chip
 carries on when the clock runs again. An output or pipeline reset written
-while ``clk_mm`` is stopped reaches the mm port once ``clk_mm`` runs, and a pixel
-reset released while ``clk_pix`` is stopped ends once ``clk_pix`` runs.
+while ``clk_mm`` is stopped reaches the mm port once ``clk_mm`` runs, and a
+strip captured after the write that clears it is kept and sent once ``clk_mm``
+runs. A pixel reset released while ``clk_pix`` is stopped ends once ``clk_pix``
+runs.
 
 From release 2.2 the same chip comes in two grades. Parts that pass a 125 MHz
 screen are the fast grade and run clk_core at 8.0 ns, and the others run it at
@@ -424,8 +426,12 @@ complete; one whose last pixel was captured later may be sent or dropped.
 
 No port accepts a transfer while the logic behind it is in reset. While the
 pixel reset is held no pixel is captured. The output reset stops the framer at
-once: it writes nothing and drops words until its next header after the
-release, so the stream always restarts at a header. It reaches the mm port
+once: while its bit is 1 the framer writes nothing and drops the segment in
+hand, so the stream always restarts at a header. The reset ends with the write
+that clears the bit. The framer then writes nothing until the FIFO has been
+flushed on both sides, which takes clk_mm edges, and a segment that starts in
+the meantime waits as it would for a full FIFO and is sent after the flush. It
+reaches the mm port
 through two clk_mm flops, so the port's outputs change only at rising clk_mm
 edges: ``mm_valid``, ``mm_sync`` and ``mm_data`` go to 0 at the third rising
 clk_mm edge after the clk_core edge that registers the reset (the fourth when the
@@ -908,9 +914,10 @@ rst_core_n       clk_core     ``rst_n``; for the registers, SPI, BIST and the cl
 rst_pipe_n       clk_core     ``rst_n``, ``CTRL.PIPE_RST`` or BIST running
 pix_clear        clk_core     level, 1 while the pixel or pipeline reset is held (synchronized)
 rst_pix_n        clk_pix      ``rst_n``, ``CTRL.PIX_RST``, ``CTRL.PIPE_RST`` or BIST running
-out_clear        clk_core     level, 1 while the output reset is held (``CTRL.OUT_RST``,
-                              ``CTRL.PIPE_RST`` or BIST running, registered) and until
-                              ``rst_outwr_n`` is released
+out_abandon      clk_core     level, 1 while the output reset is requested (``CTRL.OUT_RST``,
+                              ``CTRL.PIPE_RST`` or BIST running, registered)
+out_clear        clk_core     level, 1 while ``out_abandon`` is 1, and after it until the
+                              read side has been seen in reset and ``rst_outwr_n`` is released
 rst_outwr_n      clk_core     ``rst_n``, or the output reset once the read side is seen in reset
 rst_mm_n         clk_mm       ``rst_n`` only
 mm_stop          clk_mm       level, the output reset through two clk_mm flops; the mm port
@@ -921,9 +928,12 @@ rst_out_rd_n     clk_out_rd   ``rst_n``, or ``mm_stop``'s condition from just af
                               ``clk_out_rd``
 ===============  ===========  ===================================================================
 
-The output reset is held in clk_core until the read side is seen in reset, so
-a write that sets and clears ``CTRL.OUT_RST`` while clk_mm is stopped takes
-effect once clk_mm runs again.
+The output reset is held in clk_core (``out_clear``) until the read side is
+seen in reset, so a write that sets and clears ``CTRL.OUT_RST`` while clk_mm is
+stopped takes effect once clk_mm runs again. Only the request itself
+(``out_abandon``) makes the framer drop a segment; a strip captured after the
+clearing write is kept, waits while ``out_clear`` is 1, and is sent once clk_mm
+runs, with its header after the flush.
 
 With ``test_mode`` = 1 every one of these resets follows ``rst_n`` directly.
 
@@ -1011,7 +1021,9 @@ Framer to output FIFO
 
 ``fifo_wr_en`` writes ``fifo_wr_data[31:0]`` and is never asserted while
 ``fifo_full`` is 1. ``fifo_full`` is a registered flag from the FIFO's write
-side. While ``out_clear`` is 1 the framer writes nothing.
+side. While ``out_clear`` is 1 the framer writes nothing, and while
+``out_abandon`` is 1 it drops the segment in hand and ends the encoder's
+segment.
 
 Registers to units
 ------------------

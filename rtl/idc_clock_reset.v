@@ -3,7 +3,9 @@
 // clk_core. The pixel and pipeline resets are gated into their domains' synchronizers, so they assert at once and
 // release on their own clocks. The output reset reaches clk_mm through two flops first, so that the FIFO's read side
 // and the mm port stop and restart only at clk_mm edges, and the FIFO's write side enters reset only once its read
-// side is seen in reset. test_mode turns every soft reset off, leaving plain rst_n.
+// side is seen in reset. The framer abandons its segment only while the output reset is requested (out_abandon);
+// while the reset only waits for clk_mm to reach the read side (out_clear) it holds its FIFO write, as a full FIFO
+// does. test_mode turns every soft reset off, leaving plain rst_n.
 // While BIST runs the pipeline and output resets are held. The mux select only changes while the macro's read
 // capture flops (rst_out_ram_n) are held in reset, and bist_clk_ack tells BIST when the requested clock is settled.
 module idc_clock_reset (
@@ -24,6 +26,7 @@ module idc_clock_reset (
   output rst_pix_n,
   output rst_outwr_n,
   output out_clear,
+  output out_abandon,
   output rst_mm_n,
   output mm_stop,
   output clk_out_rd,
@@ -47,10 +50,11 @@ module idc_clock_reset (
   );
 
   // soft reset conditions
-  // out_hold stays up until the FIFO's read side is seen in reset, so an output reset that is
-  // written and cleared while clk_mm is stopped still takes effect once clk_mm runs again.
+  // out_req is the output reset as requested. out_hold stays up until the FIFO's read side is seen in reset, so an
+  // output reset that is written and cleared while clk_mm is stopped still takes effect once clk_mm runs again.
   reg pipe_hold;
   reg pix_hold;
+  reg out_req;
   reg out_hold;
   wire out_rd_running;
 
@@ -58,10 +62,12 @@ module idc_clock_reset (
     if (!rst_core_n) begin
       pipe_hold <= 1'b1;
       pix_hold <= 1'b1;
+      out_req <= 1'b1;
       out_hold <= 1'b1;
     end else begin
       pipe_hold <= ctrl_pipe_rst | bist_busy;
       pix_hold <= ctrl_pix_rst | ctrl_pipe_rst | bist_busy;
+      out_req <= ctrl_out_rst | ctrl_pipe_rst | bist_busy;
       out_hold <= ctrl_out_rst | ctrl_pipe_rst | bist_busy | (out_hold & out_rd_running);
     end
   end
@@ -137,6 +143,7 @@ module idc_clock_reset (
 
   assign pix_clear = pix_hold | ~pix_running;
   assign out_clear = out_hold | ~rst_outwr_n;
+  assign out_abandon = out_req;
 
   // read side clock select
   wire on_core;

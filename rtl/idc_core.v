@@ -31,6 +31,7 @@ module idc_core (
   wire rst_pix_n;
   wire rst_outwr_n;
   wire out_clear;
+  wire out_abandon;
   wire rst_mm_n;
   wire mm_stop;
   wire clk_out_rd;
@@ -169,6 +170,7 @@ module idc_core (
     .rst_pix_n(rst_pix_n),
     .rst_outwr_n(rst_outwr_n),
     .out_clear(out_clear),
+    .out_abandon(out_abandon),
     .rst_mm_n(rst_mm_n),
     .mm_stop(mm_stop),
     .clk_out_rd(clk_out_rd),
@@ -432,6 +434,7 @@ module idc_core (
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
     .out_clear(out_clear),
+    .out_abandon(out_abandon),
     .header_valid(header_valid),
     .header_frame(header_frame),
     .header_strip(header_strip),

@@ -1,12 +1,15 @@
 // Framer. For each segment we send the two header words, then the byte count's worth of
 // packer words with the bytes after the count cleared, and then end the segment, which also
-// stops the encoder when the count was truncated. While out_clear is 1 nothing is written and
-// the segment in hand is abandoned, so the output restarts at the next header.
+// stops the encoder when the count was truncated. While out_abandon (the output reset as
+// requested) is 1 the segment in hand is abandoned, so the output restarts at the next header.
+// While out_clear is 1 nothing is written, and a segment that starts then waits as it would
+// for a full FIFO; out_clear is 1 whenever out_abandon is.
 module idc_framer (
   input             clk_core,
   input             rst_pipe_n,
   input             scan_en,
   input             out_clear,
+  input             out_abandon,
 
   input             header_valid,
   input      [7:0]  header_frame,
@@ -49,10 +52,10 @@ module idc_framer (
   assign fifo_wr_en = write;
   assign fifo_wr_data = out_data;
   assign seg_end = (state == S_END);
-  assign word_ready = (state == S_DATA) & free & ~out_clear;
+  assign word_ready = (state == S_DATA) & free & ~out_abandon;
 
-  wire load_head0 = (state == S_HEAD0) & free & ~out_clear;
-  wire load_head1 = (state == S_HEAD1) & free & ~out_clear;
+  wire load_head0 = (state == S_HEAD0) & free & ~out_abandon;
+  wire load_head1 = (state == S_HEAD1) & free & ~out_abandon;
   wire load_data = word_valid & word_ready;
   wire final_word = (words_left == 15'd1);
 
@@ -74,7 +77,7 @@ module idc_framer (
 
   // Segment state and word count
   wire in_segment = (state == S_HEAD0) | (state == S_HEAD1) | (state == S_DATA);
-  wire advance = out_clear | load_head0 | load_head1 | (load_data & final_word);
+  wire advance = out_abandon | load_head0 | load_head1 | (load_data & final_word);
   wire state_load = (state == S_IDLE) ? header_valid : (in_segment ? advance : 1'b1);
   wire state_clock;
 
@@ -85,15 +88,15 @@ module idc_framer (
     .gclk(state_clock)
   );
 
-  // In S_DATA the clock only runs on out_clear or the final word.
+  // In S_DATA the clock only runs on out_abandon or the final word.
   always @(posedge state_clock or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       state <= S_IDLE;
     end else begin
       case (state)
-        S_IDLE: state <= out_clear ? S_END : S_HEAD0;
-        S_HEAD0: state <= out_clear ? S_END : S_HEAD1;
-        S_HEAD1: state <= (out_clear | (words_left == 15'd0)) ? S_END : S_DATA;
+        S_IDLE: state <= out_abandon ? S_END : S_HEAD0;
+        S_HEAD0: state <= out_abandon ? S_END : S_HEAD1;
+        S_HEAD1: state <= (out_abandon | (words_left == 15'd0)) ? S_END : S_DATA;
         S_DATA: state <= S_END;
         default: state <= S_IDLE;
       endcase
@@ -144,7 +147,7 @@ module idc_framer (
 
   idc_clock_gate u_flag_gate (
     .clk(clk_core),
-    .enable(out_clear | load | write),
+    .enable(out_abandon | load | write),
     .scan_en(scan_en),
     .gclk(flag_clock)
   );
@@ -153,7 +156,7 @@ module idc_framer (
     if (!rst_pipe_n) begin
       out_valid <= 1'b0;
       out_head <= 1'b0;
-    end else if (out_clear) begin
+    end else if (out_abandon) begin
       out_valid <= 1'b0;
       out_head <= 1'b0;
     end else if (load) begin
