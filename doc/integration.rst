@@ -5,10 +5,10 @@ Integration notes
 Didsburo-IDC is delivered as a padded die, 2,301 um square, with 16 pads on each
 side. Integration is therefore at the package, the board and the test floor.
 These notes give what they need beyond the ports and registers of the
-*Didsburo-IDC interface*. The figures are those of release 2.3, the layout
-handed off: unless a figure names another run, it comes from run r16 in
+*Didsburo-IDC interface*. The figures are those of release 2.4, the layout
+handed off: unless a figure names another run, it comes from run r17 in
 ``runs/``, the whole sign-off and own checks of a clean checkout of commit
-01ad0e3.
+a0b24ab.
 
 Pad ring
 ========
@@ -46,11 +46,11 @@ fast     1.32 V  3.6 V   -40 C
 =======  ======  ======  ===========
 
 A corner's voltage is the one at the cells. The static drop on the chip at 1.25
-times the power-virus power is 0.189% on VDD and 0.077% on VSS, 3.2 mV
-together (r16, ``make ir-check``), so the package and board must keep at least
+times the power-virus power is 0.234% on VDD and 0.074% on VSS, 3.7 mV
+together (r17, ``make ir-check``), so the package and board must keep at least
 1.084 V between the VDD and VSS pads for the slow corner to hold. The chip takes
-31.48 mW in the power-virus window at 116 MHz, 21.12 mW of it in the core and
-10.35 mW in the pads (r16, sign-off power, typical corner).
+31.26 mW in the power-virus window at 116 MHz, 20.90 mW of it in the core and
+10.36 mW in the pads (r17, sign-off power, typical corner).
 
 Power-up and reset
 ==================
@@ -91,31 +91,31 @@ Board timing
 
 The budgets below are those of the constraints (``constraints/idc_ports.sdc``)
 and the specification (*Budgets*). The slack is the worst of the ``func``,
-``func125`` and ``bist`` modes over the three corners in r16, read from
+``func125`` and ``bist`` modes over the three corners in r17, read from
 sign-off's timing tables (``timing/MODE/CORNER/sta.tsv``), and the last column
 turns it into what the board may use at the chip's pads. The pixel and mm
 figures are taken against the rising edge of the port's clock at its pad, and
 are the same in both grades.
 
 ===================  ================================  ==============  ===============================================
-Path                 Budget                            Slack (r16)     Left to the board
+Path                 Budget                            Slack (r17)     Left to the board
 ===================  ================================  ==============  ===============================================
-pixel inputs, setup  *Pixel port* of the interface     +17.76 ns slow  data may arrive until 32.76 ns after the edge,
-                                                                       1.72 ns before the next one
-pixel inputs, hold   the same delay as its minimum     +14.25 ns slow  data may change from 0.75 ns after the edge
-mm outputs, setup    *Mass-memory port*, less 0.75 ns  +1.78 ns slow   outputs are valid 6.22 ns after the edge, so
-                     of uncertainty                                    board and memory may take 18.03 ns
-mm outputs, hold     no minimum output delay           +1.80 ns fast   the memory's hold and board skew may reach 1.80 ns
-``mm_ready``, setup  *Mass-memory port*                +5.64 ns slow   ``mm_ready`` may arrive until 21.89 ns after the
+pixel inputs, setup  *Pixel port* of the interface     +17.79 ns slow  data may arrive until 32.79 ns after the edge,
+                                                                       1.69 ns before the next one
+pixel inputs, hold   the same delay as its minimum     +14.28 ns slow  data may change from 0.72 ns after the edge
+mm outputs, setup    *Mass-memory port*, less 0.75 ns  +0.88 ns slow   outputs are valid 7.12 ns after the edge, so
+                     of uncertainty                                    board and memory may take 17.13 ns
+mm outputs, hold     no minimum output delay           +1.84 ns fast   the memory's hold and board skew may reach 1.84 ns
+``mm_ready``, setup  *Mass-memory port*                +6.32 ns slow   ``mm_ready`` may arrive until 22.57 ns after the
                                                                        edge
-``mm_ready``, hold   *Mass-memory port*                +1.78 ns fast   ``mm_ready`` may change from 0.22 ns after the edge
-SPI inputs           45% of the core period from the   +1.03 ns slow   the master keeps to *SPI port* of the interface
+``mm_ready``, hold   *Mass-memory port*                +1.61 ns fast   ``mm_ready`` may change from 0.39 ns after the edge
+SPI inputs           45% of the core period from the   +1.09 ns slow   the master keeps to *SPI port* of the interface
                      mean clock arrival at the         (8.0 ns),
-                     registers                         +1.36 ns
+                     registers                         +1.42 ns
                                                        (8.62 ns)
-``spi_miso``         the same 45%, into 5 pF           +0.50 ns slow   about 11 ns of the low ``spi_sck`` phase at
+``spi_miso``         the same 45%, into 5 pF           +0.42 ns slow   about 11 ns of the low ``spi_sck`` phase at
                                                        (8.0 ns),       8.62 ns (below)
-                                                       +0.82 ns
+                                                       +0.74 ns
                                                        (8.62 ns)
 ===================  ================================  ==============  ===============================================
 
@@ -133,22 +133,22 @@ output pad paths of the slow corner, that is about 34 ns after the falling
 ``spi_sck`` at the pad at 8.62 ns, and less at 8.0 ns. A master at 10 MHz
 samples ``spi_miso`` at least 45 ns after that edge, so about 11 ns are left for
 the board and the master's setup. The ``spi_miso`` path is also the chip's
-worst setup path in r16, in both grades.
+worst setup path in r17, in both grades.
 
 The clk_mm insertion delay from its pad, on which the mm budgets rest, is
 checked by ``make clk-mm-insertion`` against 3.5 ns.
 
 =======  =======================  =======
-Corner   clk_mm insertion (r16)   Limit
+Corner   clk_mm insertion (r17)   Limit
 =======  =======================  =======
-slow     1.354 to 2.159 ns        3.5 ns
-typical  0.857 to 1.378 ns        3.5 ns
-fast     0.568 to 0.918 ns        3.5 ns
+slow     1.466 to 2.317 ns        3.5 ns
+typical  0.923 to 1.466 ns        3.5 ns
+fast     0.611 to 0.967 ns        3.5 ns
 =======  =======================  =======
 
 ``irq`` is a level that the processor samples on its own clock, and ``rst_n``
 is asynchronous. Both are only bounded inside the chip, to 8.0 ns, with slacks
-of +3.09 ns and +4.07 ns at the slow corner in r16. On the flight board,
+of +2.99 ns and +4.07 ns at the slow corner in r17. On the flight board,
 ``test_mode`` and ``scan_en`` are tied to 0.
 
 Scan test
@@ -160,18 +160,18 @@ output macro's read side onto clk_mm and routes the scan outputs to
 ``mm_data[7:0]``. ``scan_en`` at 1 shifts and at 0 captures. All three clock pads
 take one 20 MHz tester clock, in phase.
 
-=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========
-Chain  Clock     Scan in            Scan out           1.1         1.2         2.0         2.1         2.2         2.3
-=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========
-0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626    626, 626    626, 626    627, 627
-1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626    627, 626    627, 626    627, 626
-2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627    627, 627    627, 627    627, 627
-3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627    627, 627    627, 627    627, 627
-4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627    627, 627    627, 627    627, 627
-5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627    627, 627    627, 627    628, 628
-6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155    155, 155    155, 155    155, 155
-7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279    280, 279    280, 279    280, 279
-=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Chain  Clock     Scan in            Scan out           1.1         1.2         2.0         2.1         2.2         2.3         2.4
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626    626, 626    626, 626    627, 627    627, 627
+1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626    627, 626    627, 626    627, 626    627, 626
+2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627    627, 627    627, 627    627, 627    628, 628
+3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627    627, 627    627, 627    627, 627    627, 627
+4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627    627, 627    627, 627    627, 627    627, 627
+5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627    627, 627    627, 627    628, 628    628, 628
+6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155    155, 155    155, 155    155, 155    155, 155
+7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279    280, 279    280, 279    280, 279    280, 279
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Each release column gives the chain's flops and its shift cycles. The chains of
 1.1 hold all 4,194 flops (r09, r11). Release 1.2 adds ``IRQ_EN[2]`` to chain 2
@@ -189,7 +189,9 @@ output reset's way into clk_mm (``u_out_run_mm``) and the two that tell the
 output FIFO's write side that its read side is in reset (``u_out_rd_running``)
 are new, and the clk_mm reset synchronizer that only ``rst_n`` cleared
 (``u_sync_mm_hard``) is gone, since ``u_sync_mm`` now serves alone. Its
-longest chain takes 628 shift cycles (r16), and its order is that of
+longest chain takes 628 shift cycles (r16). Release 2.4 has 4,199 flops, with
+the register of the output reset's request (``out_req``) new; its longest
+chains take 628 shift cycles (r17), and its order is that of
 ``build/pnr/scan_chains.txt``. The rebuilds list their chains in their own
 build folders (*Releases* in the README).
 
@@ -206,27 +208,27 @@ outputs 10 ns before the next one (``constraints/idc_scan_ports.sdc``). The
 live.
 
 ================================  ==============  ==============
-Path in ``shift`` (r16)           Setup slack     Hold slack
+Path in ``shift`` (r17)           Setup slack     Hold slack
 ================================  ==============  ==============
-pixel inputs, the scan inputs     +43.49 ns slow  +0.22 ns slow
-SPI inputs and ``mm_ready``       +42.14 ns slow  +0.38 ns slow
-``scan_en``                       +19.19 ns slow  +0.20 ns slow
-``rst_n`` (recovery, removal)     +16.64 ns slow  +1.03 ns fast
-outputs to the strobe             +4.68 ns slow   +1.80 ns fast
-whole mode                        +4.68 ns slow   +0.118 ns fast
+pixel inputs, the scan inputs     +43.69 ns slow  +0.24 ns slow
+SPI inputs and ``mm_ready``       +42.82 ns slow  +0.19 ns slow
+``scan_en``                       +19.23 ns slow  +0.28 ns slow
+``rst_n`` (recovery, removal)     +17.60 ns slow  +1.04 ns fast
+outputs to the strobe             +5.60 ns slow   +1.84 ns fast
+whole mode                        +5.60 ns slow   +0.124 ns fast
 ================================  ==============  ==============
 
 So an input may change as early as about 0.8 ns after the clock edge, and the
-scan outputs of the rising-edge flops settle about 9.5 ns after it. The two
+scan outputs of the rising-edge flops settle about 10.4 ns after it. The two
 falling-edge tail flops drive ``mm_data[1]`` and ``mm_data[7]`` from the falling
-edge, so those outputs settle about 10.3 ns after it and leave the worst setup
+edge, so those outputs settle about 9.4 ns after it and leave the worst setup
 slack of the mode. The ``scan_en`` setup path ends at ``on_mm``, which leaves it
 half a cycle. ``scan_en`` reaches the core through an AND with ``test_mode``
 beside the pads, so the tester's ``test_mode`` at 1 passes it and the flight
 board's 0 holds every chain and clock gate in function. The scan flush bench
 (*Scan flush and unknown checks*) shifts all eight chains of the routed
 netlist and checks the captured values of both tail flops at the capture
-cycle's strobe (``make scan-flush``, r16). No ATPG patterns exist yet.
+cycle's strobe (``make scan-flush``, r17). No ATPG patterns exist yet.
 
 Release 1.2 for software
 ========================
@@ -346,10 +348,29 @@ constraints, budgets and grades are 2.2's, and software sees the registers of
   at 1 with ``test_mode`` at 0 changes nothing. Up to 2.2 it opened every clock
   gate and shifted every chain.
 
-``make handoff`` writes the views of 2.3 into ``build/handoff``, with the same
-files as before; the views of 2.2 are those that the ``make handoff`` of its
-release commit, 9e92061, writes. A test program must be made from 2.3's own
-chain list (*Scan test*).
+The views of 2.3 are those that the ``make handoff`` of its release commit,
+01ad0e3, writes. A test program must be made from 2.3's own chain list (*Scan
+test*).
+
+Release 2.4
+===========
+
+Release 2.4 is a new layout of 2.3 with one mend at the output reset, in the
+same two speed grades. Its pad ring, pads, pin order and ports are those of 2.3
+and 1.1, and sign-off's frozen check compares them with 2.3's rebuilt layout
+(r17), so the package and board take it without change. The constraints,
+budgets, grades and registers are 2.3's.
+
+* An output or pipeline reset ends with the SPI write that clears its bit. A
+  strip captured after that write is kept and its segment is sent, also when
+  the reset was written and cleared while ``clk_mm`` was stopped: the port
+  stops and restarts once ``clk_mm`` runs, and the segment follows the restart,
+  starting with its header. In 2.3 such a strip was coded and lost, and
+  neither ``SEGS`` nor ``STATUS.OVERRUN`` showed it.
+
+``make handoff`` writes the views of 2.4 into ``build/handoff``, with the same
+files as before. A test program must be made from 2.4's own chain list (*Scan
+test*).
 
 Memory BIST
 ===========
@@ -387,10 +408,10 @@ from 0 for L1 to 8 for OUT, so 3 to 6 are SB0 to SB3 and 7 is SIG.
 Sign-off state
 ==============
 
-Release 2.3 is signed off in both grades. The whole sign-off r16 of a clean
-checkout of commit 01ad0e3 ends with ``SIGNOFF PASS``, with setup +0.499 ns in
-``func125`` (``spi_miso``), +0.503 ns in ``bist`` and +0.821 ns in ``func``,
-and hold +0.118 ns, and ``signoff run --release`` on its records commit b7e7429
+Release 2.4 is signed off in both grades. The whole sign-off r17 of a clean
+checkout of commit a0b24ab ends with ``SIGNOFF PASS``, with setup +0.418 ns in
+``func125`` (``spi_miso``), +0.427 ns in ``bist`` and +0.740 ns in ``func``,
+and hold +0.124 ns, and ``signoff run --release`` on its records commit 53c4d13
 ends with ``SIGNOFF PASS`` (32 checks passed). The locked bench's ``spi`` run
 at 8.0 ns is open (``tb/pending``), for a reason of the bench given in the
 README (*Open*). Two points are not covered by any check:
@@ -398,8 +419,8 @@ README (*Open*). Two points are not covered by any check:
 ====================  ===========================================================  =====
 Point                 State                                                        Run
 ====================  ===========================================================  =====
-``mm_ready`` hold     only in ``make timing-paths-modes`` (*Board timing*)         r16
-scan patterns         only the flush runs, with no ATPG and no fault coverage      r16
+``mm_ready`` hold     only in ``make timing-paths-modes`` (*Board timing*)         r17
+scan patterns         only the flush runs, with no ATPG and no fault coverage      r17
 ====================  ===========================================================  =====
 
 The README gives the whole table of targets and results.

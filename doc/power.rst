@@ -193,13 +193,14 @@ Where the drop is
 
 The maps are ``ir_VDD.png`` and ``ir_VSS.png`` (copied into ``doc/images`` as
 ``ir_vdd.png`` and ``ir_vss.png``), and the power density is ``activity.png``.
-The copies in ``doc/images`` are drawn from release 2.3's release run (r16),
-and the description below is of r11 unless it names another run. In r16 the
-worst VDD point is a single spot at (829.9, 1080.5) um, 1.81 mV at the virus
-power, beside the pixel interface's clock gate ``u_gate_valid``, while the
-core around it stays under about half that; the cause of the spot was not
-traced. The worst VSS point is at (497.5, 510.3) um, 0.74 mV, south-west of
-SB2.
+The copies in ``doc/images`` are drawn from release 2.4's release run (r17),
+and the description below is of r11 unless it names another run. In r17 the
+worst VDD point is a single spot at (833.5, 1042.7) um, 2.24 mV at the virus
+power, at the clock buffer ``clkbuf_leaf_33__00565_`` beside the pixel
+interface's clock gate ``u_gate_valid``, where 2.3's worst point also lay
+(r16: (829.9, 1080.5) um, 1.81 mV), while the core around it stays under about
+half that; the cause of the spot was not traced. The worst VSS point is at
+(460.1, 1787.5) um, 0.71 mV, south of SB0.
 
 The drop follows the way to the supply pads more than the power density. VDD
 is fed at two pads on the east side, two on the south, one on the north and one

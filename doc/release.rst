@@ -2,6 +2,80 @@
 Didsburo-IDC releases
 ======================
 
+Release 2.4
+===========
+
+Release 2.4 is a new full mask set with one mend at the output reset, in 2.3's
+two speed grades, signed off in run r17 with ``signoff/idc.toml``. It keeps the
+die, pad ring, pads, pin order and ports of 1.1 to 2.3, which sign-off's frozen
+check compares with 2.3's rebuilt DEF, so it drops into the same board and
+package. The testbench is the locked one, whose ``reset_out`` run ends with a
+reset written and cleared while clk_mm is stopped.
+
+What changed
+------------
+
+* RTL, output reset: the framer abandons its segment only while the reset is
+  requested (``CTRL.OUT_RST``, ``CTRL.PIPE_RST`` or BIST running, registered in
+  clk_core as ``out_abandon``). Once the write that clears the bit has taken
+  effect, a strip is kept: while the reset still waits for clk_mm to reach the
+  output FIFO's read side, the framer holds its FIFO write as a full FIFO does,
+  and the segment leaves the port after the flush, starting with its header.
+  In 2.3 the framer abandoned every segment until the read side had been seen
+  in reset, so with clk_mm stopped a strip captured after the clearing write
+  was coded and lost, with nothing counted. The stop at a rising clk_mm edge,
+  the flush of both sides of the FIFO and the restart at a header are as in
+  2.3.
+* Sign-off: the start of ``[frozen]`` is 2.3's routed DEF, rebuilt by ``make
+  release-2v3-check``.
+* Layout: 2.3's flow and settings, run anew on the changed netlist; the scan
+  chains hold 4,199 flops (``out_req`` is new) in a new order (the integration
+  notes' *Scan test*).
+
+Figures
+-------
+
+=================================  ======================  ======================  ==============
+Target                             2.3 (r16)               2.4 (r17)               Limit
+=================================  ======================  ======================  ==============
+setup, func125 and bist, 8.0 ns    +0.499 ns (spi_miso)    +0.418 ns (spi_miso)    at least +0.40
+setup, func, 8.62 ns               +0.821 ns (spi_miso)    +0.740 ns (spi_miso)    at least +0.43
+hold, every mode and corner        +0.118 ns               +0.124 ns               at least +0.10
+hold and delay cells               418                     503                     at most 695
+power in the virus window          31.48 mW                31.26 mW                at most 34.5
+power at 125 MHz (estimate)        31.26 mW                31.02 mW                -
+routed wire                        1.737 m                 1.736 m                 at most 1.794
+core utilization, functional       51.27%                  51.29%                  at most 52%
+IR, VDD                            0.151%                  0.187%                  1.6%
+=================================  ======================  ======================  ==============
+
+The worst VDD point of 2.4 lies at (829, 1043) um, at a clock buffer beside the
+pixel interface's gate ``u_gate_valid``, where 2.3's worst point also lay, and
+reads 2.24 mV at the virus power.
+
+Release 2.3 stays buildable. ``make release-2v3-check`` rebuilds it in a
+worktree of its release commit, 01ad0e3, at four threads and compares its
+routed DEF with MD5 a81d0484. ``make signoff`` runs it, because 2.3's DEF is the
+start of the frozen check. ``make release-2v2-check``, ``release-2v1-check``,
+``release-2v0-check``, ``release-1v1-check`` and ``release-1v2-check`` rebuild
+the earlier releases as before.
+
+Known limits
+------------
+
+* The locked bench's ``spi`` run still fails at 8.0 ns in ``truncated_timing``,
+  for the bench's reason given under release 2.2, and is listed in
+  ``tb/pending``.
+* The SPI output keeps +0.018 ns over its 0.40 ns target at 8.0 ns, less than
+  2.3's +0.099 ns: the tree stage's choice of the SPI launch flop's tap is made
+  on the layout timer's figure, which reads this output about 0.1 ns low.
+* The mm outputs keep +0.88 ns over the specification's output budget, against
+  2.3's +1.78 ns, because the repair left two small inverters between
+  ``mm_data[2]``'s flop and its pad. What the integration notes give as left to
+  the board and memory falls from 18.03 ns to 17.13 ns (*Board timing*).
+* The known limits of release 2.3 below stand, but for the figures that the
+  table above replaces.
+
 Release 2.3
 ===========
 

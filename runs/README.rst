@@ -190,3 +190,13 @@ standard-cell area without the macros and pads.
      - 0
      - 23,210 placed, 480 of them spares
      - 0.448
+   * - `r17 <r17_release_2_4.rst>`_
+     - a0b24ab
+     - release 2.4: whole sign-off of a new layout with strips kept after an output or pipeline reset cleared while clk_mm is stopped, from a clean checkout
+     - +0.418 (func125), +0.740 (func)
+     - 0.00
+     - +0.124
+     - 0 after detailed route
+     - 0
+     - 23,322 placed, 480 of them spares
+     - 0.449

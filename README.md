@@ -19,45 +19,45 @@ shows the straps of the north VDD and VSS pads to the core ring.
 
 ## Status
 
-**Release 2.3.** Release 2.3 is a new mask set with two mends at the ports in
-2.2's two speed grades: an output or pipeline reset now stops the mass-memory
-port at a rising `clk_mm` edge, and `scan_en` passes an AND with `test_mode`.
-The same layout signs off with the core clock at the nominal 116 MHz (8.62 ns,
-mode `func`) and at 125 MHz (8.0 ns, mode `func125`), and `bist` is timed at
-8.0 ns for either grade. It keeps the die, pad ring, pins, pin order and ports
-of 1.1 to 2.2, so it drops into the same package and board (sign-off's
-`[frozen]` against 2.2's rebuilt DEF). `make signoff` on a clean checkout of
-commit 01ad0e3 rebuilt 2.2 to its checksum and gave SIGNOFF PASS with 30 checks
-passed (`lock` not applicable in that checkout's folder), and `signoff run
---release` on the records commit b7e7429 gave SIGNOFF PASS with 32 checks passed
-([r16](runs/r16_release_2_3.rst)). Every own check of that run passed but
+**Release 2.4.** Release 2.4 is a new mask set with one mend at the output
+reset in 2.3's two speed grades: a strip captured after the write that clears
+`CTRL.OUT_RST` or `CTRL.PIPE_RST` is kept and sent, also when that reset
+was written and cleared while `clk_mm` was stopped. The same layout signs off
+with the core clock at the nominal 116 MHz (8.62 ns, mode `func`) and at
+125 MHz (8.0 ns, mode `func125`), and `bist` is timed at 8.0 ns for either
+grade. It keeps the die, pad ring, pins, pin order and ports of 1.1 to 2.3, so
+it drops into the same package and board (sign-off's `[frozen]` against 2.3's
+rebuilt DEF). `make signoff` on a clean checkout of commit a0b24ab rebuilt 2.3
+to its checksum and gave SIGNOFF PASS with 31 checks passed, and `signoff run
+--release` on the records commit 53c4d13 gave SIGNOFF PASS with 32 checks passed
+([r17](runs/r17_release_2_4.rst)). Every own check of that run passed but
 `make bench-runs-125` and `make bench-netlist-125`, where the locked bench's
 `spi` run fails at 8.0 ns for a reason of the bench's own (*Open*, below). The
-release notes are in [doc/release.rst](doc/release.rst). Releases 1.1 to 2.2
+release notes are in [doc/release.rst](doc/release.rst). Releases 1.1 to 2.3
 are rebuilt from their release commits (*Releases*, below).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| setup, `func125` and `bist` (8.0 ns) | at least +0.40 ns, 5% OCV, 3% uncertainty, at the slow corner | +0.499 ns (`spi_miso`, func125), +0.527 ns between registers; bist +0.503 ns; 2.2: +0.454 ns | sign-off slack |
-| setup, `func` (8.62 ns) | at least +0.43 ns | +0.821 ns (`spi_miso`), +1.063 ns between registers; 2.2: +0.776 ns and +1.139 ns | sign-off slack |
-| hold, every mode and corner | at least +0.10 ns | +0.118 ns (fast); 2.2: +0.125 | sign-off slack |
-| hold and delay cells | at most 695 | 418 (2.2: 481), 113 of them on scan inputs and 142 on memory inputs | `make hold-classes` |
-| power in the virus window, 116 MHz | at most 34.5 mW | 31.48 mW (2.2: 31.29) | sign-off power |
-| virus power at 125 MHz | an estimate beside sign-off's | 31.26 mW by the timer's memory model | `make virus-power-125`, `doc/power.rst` |
-| routed wire | at most 1.1's 1.794 m | 1.737 m (2.2: 1.756) | the layout's last route |
-| core utilization | at most 52% with 1.1's outline | 51.27% functional | `make utilization` |
+| setup, `func125` and `bist` (8.0 ns) | at least +0.40 ns, 5% OCV, 3% uncertainty, at the slow corner | +0.418 ns (`spi_miso`, func125), +0.518 ns between registers; bist +0.427 ns; 2.3: +0.499 ns | sign-off slack |
+| setup, `func` (8.62 ns) | at least +0.43 ns | +0.740 ns (`spi_miso`), +1.005 ns between registers; 2.3: +0.821 ns and +1.063 ns | sign-off slack |
+| hold, every mode and corner | at least +0.10 ns | +0.124 ns (fast); 2.3: +0.118 | sign-off slack |
+| hold and delay cells | at most 695 | 503 (2.3: 418), 130 of them on scan inputs and 233 on memory inputs | `make hold-classes` |
+| power in the virus window, 116 MHz | at most 34.5 mW | 31.26 mW (2.3: 31.48) | sign-off power |
+| virus power at 125 MHz | an estimate beside sign-off's | 31.02 mW by the timer's memory model | `make virus-power-125`, `doc/power.rst` |
+| routed wire | at most 1.1's 1.794 m | 1.736 m (2.3: 1.737) | the layout's last route |
+| core utilization | at most 52% with 1.1's outline | 51.29% functional | `make utilization` |
 | segment time | at most 16,384 core cycles | 10,622 at 8.62 ns, 11,358 at 8.0 ns | bench `workload` |
 | workload run | under 50,000 core cycles | 43,761 at 8.62 ns, 47,065 at 8.0 ns | bench `workload` |
-| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.151%, VSS 0.062% (2.2: 0.120%, 0.061%) | sign-off ir |
-| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.249% at 1.25x, worst buffer | `make ir-check` |
-| SPI launch flop's lead | within 0.5 ns of the mean at every corner | 0.473 ns slow, 0.305 typical, 0.213 fast | sign-off clocks |
-| clk_mm insertion from its pad | at most 3.5 ns | 1.354 to 2.159 ns slow, 0.568 to 0.918 ns fast | `make clk-mm-insertion` |
+| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.187%, VSS 0.059% (2.3: 0.151%, 0.062%) | sign-off ir |
+| IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.299% at 1.25x, worst buffer | `make ir-check` |
+| SPI launch flop's lead | within 0.5 ns of the mean at every corner | 0.390 ns slow, 0.226 typical, 0.138 fast | sign-off clocks |
+| clk_mm insertion from its pad | at most 3.5 ns | 1.466 to 2.317 ns slow, 0.611 to 0.967 ns fast | `make clk-mm-insertion` |
 | die area | at most 5,294,601 um2 | 5,294,601 um2 | sign-off goals |
-| decap by tile | ten times the switched capacitance where room allows | 419 of 514 tiles at ten times, the other 95 full to their reserve; 3,031 pF | `make decap-tiles` |
+| decap by tile | ten times the switched capacitance where room allows | 428 of 518 tiles at ten times, the other 90 full to their reserve; 3,030 pF | `make decap-tiles` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30 and 20 of 20; 100% of lines and branches | sign-off mutants, coverage |
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
 
-The figures come from r16, the clean checkout of 01ad0e3; the later commits add
+The figures come from r17, the clean checkout of a0b24ab; the later commits add
 the records, the sign-off figures in `runs/signoff.csv`, and the documents.
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
@@ -116,8 +116,8 @@ power on typical-only data, so those figures are estimates.
 * Release 1.2's change (`STATUS[2]`, `IRQ_EN[2]`) in `rtl/` and `tb/`; the
   bench is the locked one. `rtl/idc_sram_1p.v` writes its memory's port list
   once. `make equivalence-1v2` proved the synthesized netlists of 2.0 to 2.2
-  equal to 1.2's golden (its release commit with its patch); 2.3 changes the
-  function, so the job stays outside CI for those releases.
+  equal to 1.2's golden (its release commit with its patch); 2.3 and 2.4
+  change the function, so the job stays outside CI for those releases.
 * Release 2.0's hold recovery (`doc/plan.rst`, *Clock tree and hold*): every
   scene of the last repair reads its corner's extraction, hold repair pads
   only the ends that miss the margin (a hook of the layout tool in `tools/`),
@@ -136,8 +136,8 @@ power on typical-only data, so those figures are estimates.
   `flow/patch_route.tcl`, `flow/patch_splice.py` and `flow/patch_finish.tcl`,
   and `make gds-xor`) stay in the tree, outside the build and CI: they run at
   commit 5551ba6, where `make release-1v2` builds 1.2's ECO with them, and were
-  not run on 2.3's layout. `make spares-report` still reads the spares of every
-  layout.
+  not run on the layouts of 2.3 and 2.4. `make spares-report` still reads the
+  spares of every layout.
 * Release 2.1's clock gating (`doc/plan.rst`, *Clock gating*): a budget by
   register group from 2.0's tree-stage power table (`make gating-budget`,
   `runs/r14_gating_budget.tsv`), 83 new gates behind the clock-gate wrapper,
@@ -180,7 +180,16 @@ power on typical-only data, so those figures are estimates.
   (`tb/README.rst`), and `make equivalence-selftest` shows that the equivalence
   job of the stitched netlist catches a changed reset value. Release 2.2 is
   rebuilt from 9e92061 and compared with its checksum (`make
-  release-2v2-check`), and its DEF is the start of `[frozen]`.
+  release-2v2-check`), and its DEF was the start of 2.3's `[frozen]`.
+* Release 2.4's mend (`doc/plan.rst`, *Clocks*, *Resets*): the framer abandons
+  a segment only while the output or pipeline reset is requested
+  (`out_abandon`), and while the reset only waits for clk_mm to reach the
+  output FIFO's read side it holds its FIFO write as a full FIFO does, so a
+  strip captured after the clearing write is sent once clk_mm runs. The locked
+  bench's `reset_out` run, which ends with that case, passes on the RTL and the
+  routed netlist at both periods. Release 2.3 is rebuilt from 01ad0e3 and
+  compared with its checksum (`make release-2v3-check`), and its DEF is the
+  start of `[frozen]`.
 
 ### Open
 
@@ -189,7 +198,7 @@ and `make bench-netlist-125`). Its part `truncated_timing` takes the core cycle
 at which `irq` rises after the strip's last pixel in its first frame and aims
 the later frames' accesses from it. That edge repeats only where `clk_pix` is a
 whole number of core periods, as at 8.62 ns. At 8.0 ns it moves by up to a pixel
-period from frame to frame, and eight checks miss by as much (r16). The other
+period from frame to frame, and eight checks miss by as much (r17). The other
 eleven runs, and the `spi` run's own parts with its `scan_en` check, pass at
 8.0 ns, and the bench is locked. No locked limit misstates the requirements.
 Known weaknesses:
@@ -197,21 +206,22 @@ Known weaknesses:
 * The SPI output's flop drives its pad through the two inverters of synthesis,
   not directly as the design review asked: over the 270 um from the core's last
   row to the pad's pin, the flop alone read 0.4 ns slower at the tree stage.
-* The layout's timer reads the SPI output about 0.13 ns below sign-off, because
+* The layout's timer reads the SPI output about 0.11 ns below sign-off, because
   it takes the budget from the reference register's early clock, so the tap is
-  chosen on a pessimistic figure (+0.367 ns at the ECO stage, +0.499 ns at
-  sign-off, r16).
+  chosen on a pessimistic figure (+0.308 ns at the ECO stage, +0.418 ns at
+  sign-off, r17). At 8.0 ns the output keeps 0.018 ns over its target.
 * The gate balancing only moves late gates up the tree. Gates whose flops are
   early, as `u_row2.u_gate_s1` under the transform's `issue` paths (about 0.2 ns),
-  stay, and the worst register path at 8.0 ns is one of them (+0.527 ns, r16).
+  stay, and the worst register path at 8.0 ns is one of them (+0.518 ns, r17).
 * The scan walk still estimates each link's hold with the stitched link's load
-  (8 links under the margin by its estimate, 11 by the timer, r16). It was not
-  mended, because the scan inputs' hold cells (113 in 107 chains, 2.2: 145) are
-  mostly single `sg13g2_buf_1` (94) added on the routed wires, where the
+  (11 links under the margin by its estimate, 29 by the timer, r17). It was not
+  mended, because the scan inputs' hold cells (130 in 126 chains, 2.3: 113) are
+  mostly single `sg13g2_buf_1` (113) added on the routed wires, where the
   walk's estimate plays no part.
 * The fast grade's virus power reads about the same as the nominal one by the
-  timer's model of the memories' clock energy (31.26 against 31.25 mW by `make
-  virus-power`, r16), and about 0.5 mW more with the memories' energy of the
+  timer's model of the memories' clock energy (31.02 mW by `make
+  virus-power-125` and by `make virus-power`, r17), and about 0.5 mW more with
+  the memories' energy of the
   nominal run (r15). Both figures and the drop scaled from sign-off's are
   estimates (`doc/power.rst`).
 * The gating budget's load rate is read from the outputs that toggle, a lower
@@ -219,13 +229,13 @@ Known weaknesses:
   load in the window. `mm_valid` and `mm_sync` stay on a free clock.
 * The two-port output memory's read clock now takes a tap six levels up its
   read side's tree, and hold at its inputs is kept by delay cells on them
-  (125 of the hold and delay cells, at its write and BIST inputs as well, r16).
+  (113 of the hold and delay cells, at its write and BIST inputs as well, r17).
 * The hold margins were measured on 2.2's dry-run layout (`make
-  hold-difference`, r15) and not again on 2.2's or 2.3's release layout. Sign-off
-  hold of 2.3 reads +0.118 ns against the 0.10 ns target.
-* The SB2 tile with the most power holds only 0.09 pF of decap (ratio 0.1,
-  r16), because the cells at SB2's pins and the channel's blockage fill it; its
-  neighbours hold 2.7 to 6.9 pF. No check measures dynamic supply noise.
+  hold-difference`, r15) and not again on the release layouts of 2.2 to 2.4.
+  Sign-off hold of 2.4 reads +0.124 ns against the 0.10 ns target.
+* The SB2 tile with the most power holds no decap (r17), because the cells at
+  SB2's pins and the channel's blockage leave 44 free sites, under the 60-site
+  reserve; its neighbours hold 2.8 to 6.5 pF. No check measures dynamic supply noise.
   Decap fills each tile to four sites under the 60-site reserve at the route
   stage, because the last repair can free a few sites in a tile.
 * The two mutant survivors (a clock gate's test enable stuck at 0 in the strip
@@ -239,8 +249,9 @@ Known weaknesses:
   through an asynchronous clear that starts at a `clk_mm` edge, and the timer
   does not time that clear arc to the read side's flops; it has a full `clk_mm`
   period, 25 ns, before the next edge samples them.
-* The worst VDD point of 2.3 (0.151%, r16) is a single spot beside the pixel
-  interface's clock gate `u_gate_valid`, well above the core around it
+* The worst VDD point of 2.4 (0.187%, r17), a clock buffer of clk_core's
+  tree, is the single spot beside the pixel interface's clock gate
+  `u_gate_valid` that also held 2.3's worst point, well above the core around it
   (`doc/power.rst`); its cause was not traced, since it stays far under the
   1.6% limit.
 * The mm port stops at the fourth to sixth `clk_mm` edge after the write's 24th
@@ -274,8 +285,9 @@ netlist of 1.2 is the golden of its ECO. It is rebuilt but not compared. 2.0's
 synthesized netlist is byte for byte 1.2's golden netlist, and its routed DEF
 repeated in three builds at four threads (r13). Release 2.0 is rebuilt from its
 release commit a352739 in `build/release20/`, release 2.1 from 3820154 in
-`build/release21/`, and release 2.2 from 9e92061 in `build/release22/`, whose
-routed DEF is the start of 2.3's `[frozen]`.
+`build/release21/`, release 2.2 from 9e92061 in `build/release22/`, and
+release 2.3 from 01ad0e3 in `build/release23/`, whose routed DEF is the start of
+2.4's `[frozen]`.
 
 | Release | Commit | Sign-off configuration | Synthesized netlist (SHA-256) | Routed DEF (MD5) | Rebuild |
 |---|---|---|---|---|---|
@@ -285,7 +297,8 @@ routed DEF is the start of 2.3's `[frozen]`.
 | 2.0 | 113ead8 (records a352739) | `signoff/idc.toml` at a352739 | e88bc313a07be57d71a9d137b8318aa06cf4f019120ffa2b52c589c61b01b750 | 99a9befb5683a631dd513019ef0fd4be | `make release-2v0-check` |
 | 2.1 | 3820154 | `signoff/idc.toml` at 3820154 | 412b1acc9950da16c2066adcbdc92f09f8910ea179449a3b4b87b598c9660749 | 826ff81fb03a6d794b78d2b127efafe6 | `make release-2v1-check` |
 | 2.2, both grades | 9e92061 (records 19a0c38) | `signoff/idc.toml` at 9e92061 | 3a3d5898752bb31148f477770862de99ab36aaf1c3a17a3770f49c172634736a | ee792b2b9a084f8d84d99ffa0406d685 | `make release-2v2-check` |
-| 2.3, both grades | 01ad0e3 (records b7e7429) | `signoff/idc.toml` | f0f650bfd1f5302c284d678391f1b23c13a190f61a50225a76464fafde5d00c6 | a81d04849bcc3caca4d2c0fda67eb118 | `make gds`, `make signoff` |
+| 2.3, both grades | 01ad0e3 (records b7e7429) | `signoff/idc.toml` at 01ad0e3 | f0f650bfd1f5302c284d678391f1b23c13a190f61a50225a76464fafde5d00c6 | a81d04849bcc3caca4d2c0fda67eb118 | `make release-2v3-check` |
+| 2.4, both grades | a0b24ab (records 53c4d13) | `signoff/idc.toml` | 4e07a8d945885623e8590fb811229118f16fae2549468745030c8f4dfb96ccd9 | 5d042c4a5416f85e0791ff89fb42f9ed | `make gds`, `make signoff` |
 
 ## Building and testing
 
@@ -309,14 +322,14 @@ It ends with a line `ci: N passed, N failed`.
 | `make check-place`, `make check-floorplan` | the placed database against the constraints and the floorplan and scan targets |
 | `make equivalence` | proves the stitched netlist with its spares equal to the RTL |
 | `make equivalence-selftest` | the same job on a copy of `rtl/` with `LIMIT`'s reset value changed, which must answer not equivalent |
-| `make equivalence-1v2` | compares the synthesized netlist of `rtl/` with release 1.2's RTL (its release commit with its patch); it held for 2.0 to 2.2 and does not apply to 2.3, whose function differs, so it is outside CI |
+| `make equivalence-1v2` | compares the synthesized netlist of `rtl/` with release 1.2's RTL (its release commit with its patch); it held for 2.0 to 2.2 and does not apply to 2.3 and 2.4, whose function differs, so it is outside CI |
 | `make signoff-function`, `make signoff-early` | the sign-off checks that CI runs |
-| `make signoff` | the rebuild of 2.2 (the `[frozen]` start), sign-off of 2.3 and `make own-checks`; fails if any part does |
-| `make handoff` | the hand-off views of 2.3 (`build/handoff/`) |
+| `make signoff` | the rebuild of 2.3 (the `[frozen]` start), sign-off of 2.4 and `make own-checks`; fails if any part does |
+| `make handoff` | the hand-off views of 2.4 (`build/handoff/`) |
 | `make release-1v1-check`, `make release-1v2-check` | rebuild releases 1.1 and 1.2 from 5551ba6 and compare their checksums |
-| `make release-2v0-check`, `make release-2v1-check`, `make release-2v2-check` | rebuild releases 2.0, 2.1 and 2.2 from a352739, 3820154 and 9e92061 and compare their checksums |
+| `make release-2v0-check`, `make release-2v1-check`, `make release-2v2-check`, `make release-2v3-check` | rebuild releases 2.0 to 2.3 from a352739, 3820154, 9e92061 and 01ad0e3 and compare their checksums |
 | `make gating-budget`, `make gating-measured` | the clock-gating budget by register group from 2.0's tree stage, and this layout's power by group and coverage by unit against it |
-| `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`); last run at 5551ba6 for release 1.2, not on 2.3's layout |
+| `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`); last run at 5551ba6 for release 1.2, not on the layouts of 2.3 and 2.4 |
 | `make hold-difference` | each stage's hold of every endpoint against sign-off's, which sets the repair margins |
 | `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast, at 8.0 and 8.62 ns |
 | `make virus-activity`, `make virus-power` | SAIF of the power-virus window from the routed netlist, and its power |
