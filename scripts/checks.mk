@@ -54,7 +54,8 @@ CLOCK_INSERTION = $(PYTHON) scripts/clock_insertion.py --sdc constraints/idc_fun
 clk-mm-insertion:
 	@$(CLOCK_INSERTION) --def $(FINAL_DEF) --log-dir $(REPORTS)/clk_mm_insertion
 
-# The self-test puts delay cells in place of clk_mm's tree buffers and expects the slow corner to fail.
+# The self-test puts delay cells in place of clk_mm's tree buffers and expects the slow corner to
+# fail on its limit, and the check to fail without sign-off's extraction.
 clk-mm-insertion-selftest:
 	@mkdir -p $(SELFTEST)
 	@net=$$(grep -m1 '( u_pad_clk_mm p2c )' $(FINAL_DEF) | awk '{print $$2}'); \
@@ -62,9 +63,18 @@ clk-mm-insertion-selftest:
 	    inside && $$1 == "-" && $$2 ~ tree && $$3 ~ /^sg13g2_buf_/ {sub($$3, "sg13g2_dlygate4sd3_1")} {print}' \
 	  $(FINAL_DEF) > $(SELFTEST)/slow_clk_mm.def
 	@if $(CLOCK_INSERTION) --def $(SELFTEST)/slow_clk_mm.def --log-dir $(SELFTEST) --corners slow \
-	  --name clk-mm-insertion-bad; then \
+	  --name clk-mm-insertion-bad > $(SELFTEST)/clk_mm_insertion_bad.log; then \
 	  echo 'clk-mm-insertion-selftest: FAIL, a tree of delay cells passed'; exit 1; fi
+	@grep -q '^FAIL slow: .* insertion min ' $(SELFTEST)/clk_mm_insertion_bad.log \
+	  || { cat $(SELFTEST)/clk_mm_insertion_bad.log; echo 'clk-mm-insertion-selftest: FAIL, the check stopped for another reason'; exit 1; }
 	@echo 'clk-mm-insertion-selftest: PASS, the tree of delay cells was caught'
+	@if $(PYTHON) scripts/clock_insertion.py --sdc constraints/idc_func.sdc --parasitics $(SELFTEST)/no_parasitics \
+	  --def $(FINAL_DEF) --log-dir $(SELFTEST) --corners slow --name clk-mm-insertion-no-spef \
+	  > $(SELFTEST)/clk_mm_insertion_no_spef.log; then \
+	  echo 'clk-mm-insertion-selftest: FAIL, the check passed without an extraction'; exit 1; fi
+	@grep -q '^FAIL slow: not run, for want of its SPEF' $(SELFTEST)/clk_mm_insertion_no_spef.log \
+	  || { cat $(SELFTEST)/clk_mm_insertion_no_spef.log; echo 'clk-mm-insertion-selftest: FAIL, the check stopped for another reason'; exit 1; }
+	@echo 'clk-mm-insertion-selftest: PASS, the missing extraction was caught'
 
 # core utilization
 # The outline is release 1.1's, kept for its package, so the recovered cells may only lower it.

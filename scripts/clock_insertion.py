@@ -16,14 +16,17 @@ SPEF_NAMES = {
 
 def run_corner(corner, args):
     spef = os.path.join(args.parasitics, SPEF_NAMES[corner])
+    log_path = os.path.join(args.log_dir, f"clock_insertion_{corner}.log")
+    if not os.path.isfile(spef):
+        # The insertion is judged on sign-off's extraction only, never on an estimate.
+        return corner, None, [], [f"no SPEF {spef}: name a sign-off run that extracted it (SIGNOFF_OUT)"], log_path
     environment = dict(os.environ)
     environment.update({
         "CHECK_CORNER": corner,
         "CHECK_DEF": args.def_file,
         "CHECK_SDC": args.sdc,
-        "CHECK_SPEF": spef if os.path.isfile(spef) else "",
+        "CHECK_SPEF": spef,
     })
-    log_path = os.path.join(args.log_dir, f"clock_insertion_{corner}.log")
     with open(log_path, "w") as log:
         status = subprocess.run(
             [args.openroad, "-no_splash", "-no_init", "-threads", "1", "-exit", args.script],
@@ -62,6 +65,10 @@ def main():
     for corner, status, arrivals, notes, log_path in results:
         for note in notes:
             print(f"{corner}: {note}")
+        if status is None:
+            print(f"FAIL {corner}: not run, for want of its SPEF")
+            failed = True
+            continue
         if status != 0 or not arrivals:
             print(f"FAIL {corner}: the timer gave no clk_mm clock pins (exit {status}), see {log_path}")
             failed = True

@@ -18,13 +18,7 @@ foreach lib $liberty($corner) {
 }
 read_def $::env(CHECK_DEF)
 
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  puts "note: no SPEF for $corner, wires estimated from placement"
-}
+read_spef $::env(CHECK_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
