@@ -52,6 +52,24 @@ release-2v3-check`` rebuilds it from 01ad0e3 at four threads and compares its
 routed DEF with r16's MD5 (``eco/release_2v3.md5``). ``make signoff`` runs it
 first; its rebuild gave ``pnr/final.def: OK``.
 
+Dry run
+=======
+
+Before the release run, the working build of the same layout inputs ran
+``signoff run --only slack,electrical`` (both passed, setup +0.418 ns, hold
++0.124 ns) and then a whole ``make signoff-run`` into its own folder. Every
+check passed but ``record``, 18 of 19: ``excepted_endpoints`` read 900 against
+2.3's recorded 896, as the new register makes expected; the release run's
+``--record`` wrote the new figures. ``make own-checks`` was then started without
+``SIGNOFF_OUT``, so the checks that read sign-off's outputs (IR, activity, virus
+power, pad currents, decap tiles, the named paths) stopped for want of them,
+and ``make clk-mm-insertion`` passed on wires estimated from placement, which it
+then took in place of a missing extraction (1.733 to 2.647 ns at slow; 1.466 to
+2.317 ns on the extraction). Those figures are not used, and the check now
+fails without the extraction (2bb6da6). The other checks passed when run again
+on the dry run's folder, and the release run below ran all of them on its own
+outputs.
+
 Sign-off
 ========
 
