@@ -58,7 +58,9 @@ are rebuilt from their release commits (*Releases*, below).
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
 
 The figures come from r17, the clean checkout of a0b24ab; the later commits add
-the records, the sign-off figures in `runs/signoff.csv`, and the documents.
+the records, the sign-off figures in `runs/signoff.csv`, the documents, and a
+clk_mm insertion check that fails without sign-off's extraction (2bb6da6), which
+gives r17's figures on the same layout's extraction.
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
 
