@@ -102,4 +102,4 @@ signoff-run: $(BUILD)/synth/idc_chip.v $(BUILD)/pnr/final.def $(BUILD)/gds/idc_c
 own-checks: utilization clk-mm-insertion ir-check activity-map check-signal-layers scan-flush xprop \
   bist-netlist virus-activity virus-power virus-activity-125 virus-power-125 ir-estimate-125 \
   bench-runs-125 bench-netlist-125 mutant-proofs pad-currents decap-report decap-tiles hold-classes \
-  timing-paths-modes spares-report
+  timing-paths-modes spares-report wide-space

@@ -221,3 +221,38 @@ gds-xor-selftest: $(GDS_XOR_SAMPLE)
 	@grep -q 'FAIL, cannot read' $(GDS_XOR_SELFTEST)/missing.log || \
 	  { echo 'gds-xor-selftest: FAIL, the missing file stopped the check for another reason'; exit 1; }
 	@echo 'gds-xor-selftest: PASS, the missing file was caught'
+
+# TopMetal2 space beside wide lines (the kit's rule TM2.bR) in the chip's GDS
+.PHONY: wide-space wide-space-selftest
+WIDE_SPACE = $(PYTHON_EXE) scripts/wide_space.py
+WIDE_SPACE_GDS ?= $(BUILD)/gds/idc_chip.gds
+
+wide-space: $(WIDE_SPACE_GDS)
+	@mkdir -p $(REPORTS)
+	@$(WIDE_SPACE) $< --report $(REPORTS)/wide_space.rpt
+
+# The self-test cuts an 80 um window out of the north core edge, where the top TopMetal2
+# strap runs beside the inner ring and the outer ring beside that, and moves the window's
+# largest TopMetal2 shape, a ring, 1 um towards the other ring. The window must pass, the
+# moved ring must give one marker at 4 um, and a missing file must fail.
+WIDE_SPACE_WINDOW = 1135,1995,1215,2055
+WIDE_SPACE_SELFTEST = $(SELFTEST)/wide_space
+
+wide-space-selftest: $(WIDE_SPACE_GDS)
+	@mkdir -p $(WIDE_SPACE_SELFTEST)
+	@$(PYTHON_EXE) scripts/gds_move_shape.py $< $(WIDE_SPACE_SELFTEST)/window.gds --window $(WIDE_SPACE_WINDOW)
+	@$(PYTHON_EXE) scripts/gds_move_shape.py $(WIDE_SPACE_SELFTEST)/window.gds $(WIDE_SPACE_SELFTEST)/moved.gds \
+	  --layer 134/0 --by 0,-1
+	@$(WIDE_SPACE) $(WIDE_SPACE_SELFTEST)/window.gds > $(WIDE_SPACE_SELFTEST)/window.log 2>&1 || \
+	  { cat $(WIDE_SPACE_SELFTEST)/window.log; echo 'wide-space-selftest: FAIL, the window failed'; exit 1; }
+	@if $(WIDE_SPACE) $(WIDE_SPACE_SELFTEST)/moved.gds > $(WIDE_SPACE_SELFTEST)/moved.log 2>&1; then \
+	  echo 'wide-space-selftest: FAIL, a ring moved to 4 um passed'; exit 1; fi
+	@grep -E '^MARKER|^wide-space' $(WIDE_SPACE_SELFTEST)/moved.log
+	@[ "$$(grep -c '^MARKER TM2.bR .* 4.000 um apart' $(WIDE_SPACE_SELFTEST)/moved.log)" = 1 ] || \
+	  { echo 'wide-space-selftest: FAIL, the check stopped for another reason'; exit 1; }
+	@echo 'wide-space-selftest: PASS, the ring moved to 4 um was caught'
+	@if $(WIDE_SPACE) $(WIDE_SPACE_SELFTEST)/missing.gds > $(WIDE_SPACE_SELFTEST)/missing.log 2>&1; then \
+	  echo 'wide-space-selftest: FAIL, a missing file passed'; exit 1; fi
+	@grep -q 'FAIL, cannot read' $(WIDE_SPACE_SELFTEST)/missing.log || \
+	  { echo 'wide-space-selftest: FAIL, the missing file stopped the check for another reason'; exit 1; }
+	@echo 'wide-space-selftest: PASS, the missing file was caught'
