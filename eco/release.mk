@@ -1,4 +1,4 @@
-# Rebuilds of releases 1.1 and 1.2 from 1.2's release commit, and of releases 2.0 to 2.3 from their own
+# Rebuilds of releases 1.1 and 1.2 from 1.2's release commit, and of releases 2.0 to 2.4 from their own
 
 # Both releases are built by that commit's own make in a worktree of it, with a build
 # folder of their own, so that no stage stamp is shared with this tree's build. THREADS
@@ -76,10 +76,11 @@ release-1v2-check-selftest: release-1v2
 	  || { echo 'release-1v2-check-selftest: FAIL, the check stopped for another reason'; exit 1; }
 	@echo 'release-1v2-check-selftest: PASS, the moved cell was caught'
 
-# releases 2.0 to 2.3
+# releases 2.0 to 2.4
 # Each is built by its release commit's own make in a worktree and build folder of its own
 # under the build, at THREADS=4 as recorded, and its routed DEF is compared with its MD5.
-# 2.3's DEF is the start of [frozen] for this tree; each release's predecessor was that of it.
+# 2.3's DEF is the start of [frozen] for this tree, as it was for 2.4; the start of each
+# earlier release was its predecessor's DEF.
 release_def_compare = grep -E '^[0-9a-f]{32}  pnr/final.def$$' $(1) | (cd $(2) && md5sum --check --strict -)
 
 # $(1) tag of the targets (2v0), $(2) of the variables (2V0), $(3) folder under the build,
@@ -124,3 +125,4 @@ $(eval $(call full_release,2v0,2V0,release20,a35273920dcadba65efe34bfdf540cbf030
 $(eval $(call full_release,2v1,2V1,release21,38201549dde510ad20fc646ca21c310b843c9ec9,eco/release_2v1.md5))
 $(eval $(call full_release,2v2,2V2,release22,9e9206189cf5c665c3d2a6073d82d66bad049f45,eco/release_2v2.md5))
 $(eval $(call full_release,2v3,2V3,release23,01ad0e31b1b2dd3485b5a3a8372851e2510ea9d2,eco/release_2v3.md5))
+$(eval $(call full_release,2v4,2V4,release24,a0b24ab3d4214f52fc37119ff4bc96840d519cda,eco/release_2v4.md5))

@@ -1,4 +1,4 @@
-# Sign-off of the chip level, release 2.4, at 116 MHz and at the fast grade's 125 MHz
+# Sign-off of the chip level, release 2.5, at 116 MHz and at the fast grade's 125 MHz
 include = ["signoff/idc.limits.toml", "signoff/idc_chip.toml"]
 design = "design.json"
 patience = 3
@@ -16,7 +16,7 @@ gds = "$build/gds/idc_chip.gds"
 [frozen]
 start = "$build/release23/build/pnr/final.def"
 keep = ["pins", "pin_order", "outline", "ports"]
-reason = "release 2.4 is a new mask set on the die and pad ring of releases 1.1 to 2.3 and goes into the same package and board, so its outline, pins, pin order and ports stay those of 2.3, which kept those of 1.1"
+reason = "release 2.5 is a new mask set on the die and pad ring of releases 1.1 to 2.4 and goes into the same package and board, so its outline, pins, pin order and ports stay those of 2.3, which kept those of 1.1 and which 2.4 kept"
 
 # The surviving mutant of the strip assembler in the routed netlist: the test enable of
 # u_gate_finishing tied low, so its flop (finishing, on chain 3) holds in shift. The copy
