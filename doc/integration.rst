@@ -5,10 +5,10 @@ Integration notes
 Didsburo-IDC is delivered as a padded die, 2,301 um square, with 16 pads on each
 side. Integration is therefore at the package, the board and the test floor.
 These notes give what they need beyond the ports and registers of the
-*Didsburo-IDC interface*. The figures are those of release 2.4, the layout
-handed off: unless a figure names another run, it comes from run r17 in
+*Didsburo-IDC interface*. The figures are those of release 2.5, the layout
+handed off: unless a figure names another run, it comes from run r18 in
 ``runs/``, the whole sign-off and own checks of a clean checkout of commit
-a0b24ab.
+7592a98.
 
 Pad ring
 ========
@@ -47,10 +47,10 @@ fast     1.32 V  3.6 V   -40 C
 
 A corner's voltage is the one at the cells. The static drop on the chip at 1.25
 times the power-virus power is 0.234% on VDD and 0.074% on VSS, 3.7 mV
-together (r17, ``make ir-check``), so the package and board must keep at least
+together (r18, ``make ir-check``), so the package and board must keep at least
 1.084 V between the VDD and VSS pads for the slow corner to hold. The chip takes
 31.26 mW in the power-virus window at 116 MHz, 20.90 mW of it in the core and
-10.36 mW in the pads (r17, sign-off power, typical corner).
+10.36 mW in the pads (r18, sign-off power, typical corner).
 
 Power-up and reset
 ==================
@@ -91,14 +91,14 @@ Board timing
 
 The budgets below are those of the constraints (``constraints/idc_ports.sdc``)
 and the specification (*Budgets*). The slack is the worst of the ``func``,
-``func125`` and ``bist`` modes over the three corners in r17, read from
+``func125`` and ``bist`` modes over the three corners in r18, read from
 sign-off's timing tables (``timing/MODE/CORNER/sta.tsv``), and the last column
 turns it into what the board may use at the chip's pads. The pixel and mm
 figures are taken against the rising edge of the port's clock at its pad, and
 are the same in both grades.
 
 ===================  ================================  ==============  ===============================================
-Path                 Budget                            Slack (r17)     Left to the board
+Path                 Budget                            Slack (r18)     Left to the board
 ===================  ================================  ==============  ===============================================
 pixel inputs, setup  *Pixel port* of the interface     +17.79 ns slow  data may arrive until 32.79 ns after the edge,
                                                                        1.69 ns before the next one
@@ -133,22 +133,22 @@ output pad paths of the slow corner, that is about 34 ns after the falling
 ``spi_sck`` at the pad at 8.62 ns, and less at 8.0 ns. A master at 10 MHz
 samples ``spi_miso`` at least 45 ns after that edge, so about 11 ns are left for
 the board and the master's setup. The ``spi_miso`` path is also the chip's
-worst setup path in r17, in both grades.
+worst setup path in r18, in both grades.
 
 The clk_mm insertion delay from its pad, on which the mm budgets rest, is
 checked by ``make clk-mm-insertion`` against 3.5 ns.
 
 =======  =======================  =======
-Corner   clk_mm insertion (r17)   Limit
+Corner   clk_mm insertion (r18)   Limit
 =======  =======================  =======
-slow     1.466 to 2.317 ns        3.5 ns
-typical  0.923 to 1.466 ns        3.5 ns
+slow     1.466 to 2.316 ns        3.5 ns
+typical  0.922 to 1.466 ns        3.5 ns
 fast     0.611 to 0.967 ns        3.5 ns
 =======  =======================  =======
 
 ``irq`` is a level that the processor samples on its own clock, and ``rst_n``
 is asynchronous. Both are only bounded inside the chip, to 8.0 ns, with slacks
-of +2.99 ns and +4.07 ns at the slow corner in r17. On the flight board,
+of +2.99 ns and +4.07 ns at the slow corner in r18. On the flight board,
 ``test_mode`` and ``scan_en`` are tied to 0.
 
 Scan test
@@ -160,18 +160,18 @@ output macro's read side onto clk_mm and routes the scan outputs to
 ``mm_data[7:0]``. ``scan_en`` at 1 shifts and at 0 captures. All three clock pads
 take one 20 MHz tester clock, in phase.
 
-=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Chain  Clock     Scan in            Scan out           1.1         1.2         2.0         2.1         2.2         2.3         2.4
-=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626    626, 626    626, 626    627, 627    627, 627
-1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626    627, 626    627, 626    627, 626    627, 626
-2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627    627, 627    627, 627    627, 627    628, 628
-3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627    627, 627    627, 627    627, 627    627, 627
-4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627    627, 627    627, 627    627, 627    627, 627
-5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627    627, 627    627, 627    628, 628    628, 628
-6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155    155, 155    155, 155    155, 155    155, 155
-7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279    280, 279    280, 279    280, 279    280, 279
-=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Chain  Clock     Scan in            Scan out           1.1         1.2         2.0         2.1         2.2         2.3         2.4         2.5
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+0      clk_core  ``pix_data[0]``    ``mm_data[0]``     626, 626    626, 626    626, 626    626, 626    626, 626    627, 627    627, 627    627, 627
+1      clk_core  ``pix_data[1]``    ``mm_data[1]``     627, 626    627, 626    627, 626    627, 626    627, 626    627, 626    627, 626    627, 626
+2      clk_core  ``pix_data[2]``    ``mm_data[2]``     626, 626    627, 627    627, 627    627, 627    627, 627    627, 627    628, 628    628, 628
+3      clk_core  ``pix_data[3]``    ``mm_data[3]``     627, 627    628, 628    627, 627    627, 627    627, 627    627, 627    627, 627    627, 627
+4      clk_core  ``pix_data[4]``    ``mm_data[4]``     626, 626    626, 626    627, 627    627, 627    627, 627    627, 627    627, 627    627, 627
+5      clk_core  ``pix_data[5]``    ``mm_data[5]``     627, 627    627, 627    627, 627    627, 627    627, 627    628, 628    628, 628    628, 628
+6      clk_pix   ``pix_data[6]``    ``mm_data[6]``     155, 155    155, 155    155, 155    155, 155    155, 155    155, 155    155, 155    155, 155
+7      clk_mm    ``pix_data[7]``    ``mm_data[7]``     280, 279    280, 279    280, 279    280, 279    280, 279    280, 279    280, 279    280, 279
+=====  ========  =================  =================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Each release column gives the chain's flops and its shift cycles. The chains of
 1.1 hold all 4,194 flops (r09, r11). Release 1.2 adds ``IRQ_EN[2]`` to chain 2
@@ -192,7 +192,8 @@ are new, and the clk_mm reset synchronizer that only ``rst_n`` cleared
 longest chain takes 628 shift cycles (r16). Release 2.4 has 4,199 flops, with
 the register of the output reset's request (``out_req``) new; its longest
 chains take 628 shift cycles (r17), and its order is that of
-``build/pnr/scan_chains.txt``. The rebuilds list their chains in their own
+``build/pnr/scan_chains.txt``. Release 2.5 keeps 2.4's chains in 2.4's order,
+since its layout is 2.4's up to the last hold repair (r18). The rebuilds list their chains in their own
 build folders (*Releases* in the README).
 
 The two falling-edge flops of the BIST clock mux (``on_core`` and ``on_mm``) end
@@ -208,7 +209,7 @@ outputs 10 ns before the next one (``constraints/idc_scan_ports.sdc``). The
 live.
 
 ================================  ==============  ==============
-Path in ``shift`` (r17)           Setup slack     Hold slack
+Path in ``shift`` (r18)           Setup slack     Hold slack
 ================================  ==============  ==============
 pixel inputs, the scan inputs     +43.69 ns slow  +0.24 ns slow
 SPI inputs and ``mm_ready``       +42.82 ns slow  +0.19 ns slow
@@ -228,7 +229,7 @@ beside the pads, so the tester's ``test_mode`` at 1 passes it and the flight
 board's 0 holds every chain and clock gate in function. The scan flush bench
 (*Scan flush and unknown checks*) shifts all eight chains of the routed
 netlist and checks the captured values of both tail flops at the capture
-cycle's strobe (``make scan-flush``, r17). No ATPG patterns exist yet.
+cycle's strobe (``make scan-flush``, r18). No ATPG patterns exist yet.
 
 Release 1.2 for software
 ========================
@@ -368,9 +369,25 @@ budgets, grades and registers are 2.3's.
   starting with its header. In 2.3 such a strip was coded and lost, and
   neither ``SEGS`` nor ``STATUS.OVERRUN`` showed it.
 
-``make handoff`` writes the views of 2.4 into ``build/handoff``, with the same
-files as before. A test program must be made from 2.4's own chain list (*Scan
-test*).
+The views of 2.4 are those that the ``make handoff`` of its release commit,
+a0b24ab, writes.
+
+Release 2.5
+===========
+
+Release 2.5 is a new mask set of 2.4's design with one mend in the core's
+supply grid, in the same two speed grades. Its pad ring, pads, pin order and
+ports are those of 2.4, 2.3 and 1.1, and sign-off's frozen check compares them
+with 2.3's rebuilt layout (r18), so the package and board take it without
+change. The constraints, budgets, grades, registers and scan chains are 2.4's.
+
+* The top TopMetal2 strap of the core grid keeps 5.24 um from the core ring
+  beside it, where 2.4's kept 4.24 um, under the kit's 5 um (rule TM2.bR).
+  Nothing at the pads, ports or registers changes, and the figures of *Board
+  timing* are 2.4's to the last digit given.
+
+``make handoff`` writes the views of 2.5 into ``build/handoff``, with the same
+files as before. 2.5's chain list is 2.4's, so 2.4's test program applies.
 
 Memory BIST
 ===========
@@ -408,19 +425,20 @@ from 0 for L1 to 8 for OUT, so 3 to 6 are SB0 to SB3 and 7 is SIG.
 Sign-off state
 ==============
 
-Release 2.4 is signed off in both grades. The whole sign-off r17 of a clean
-checkout of commit a0b24ab ends with ``SIGNOFF PASS``, with setup +0.418 ns in
+Release 2.5 is signed off in both grades. The whole sign-off r18 of a clean
+checkout of commit 7592a98 ends with ``SIGNOFF PASS``, with setup +0.418 ns in
 ``func125`` (``spi_miso``), +0.427 ns in ``bist`` and +0.740 ns in ``func``,
-and hold +0.124 ns, and ``signoff run --release`` on its records commit 53c4d13
-ends with ``SIGNOFF PASS`` (32 checks passed). The locked bench's ``spi`` run
+and hold +0.124 ns, and ``signoff run --release`` on its records commit c510658
+ends with ``SIGNOFF PASS`` (32 checks passed). ``make wide-space`` finds no
+TopMetal2 space under the kit's TM2.bR in its GDS. The locked bench's ``spi`` run
 at 8.0 ns is open (``tb/pending``), for a reason of the bench given in the
 README (*Open*). Two points are not covered by any check:
 
 ====================  ===========================================================  =====
 Point                 State                                                        Run
 ====================  ===========================================================  =====
-``mm_ready`` hold     only in ``make timing-paths-modes`` (*Board timing*)         r17
-scan patterns         only the flush runs, with no ATPG and no fault coverage      r17
+``mm_ready`` hold     only in ``make timing-paths-modes`` (*Board timing*)         r18
+scan patterns         only the flush runs, with no ATPG and no fault coverage      r18
 ====================  ===========================================================  =====
 
 The README gives the whole table of targets and results.

@@ -217,8 +217,8 @@ controller leaves idle five or six edges after that ``spi_sck`` edge, and the ru
 from there to the setting of ``BIST_DONE`` takes 36,575 to 36,580 cycles with the
 phase of ``clk_mm`` at the clock mux's two hand-overs. The bench's runs counted
 36,583 and 36,584 on release 2.3's RTL (run r16), whose BIST controller and clock
-mux 2.4 keeps unchanged; the timed BIST run on the routed netlist counts the same
-36,584 and 36,585 cycles on 2.4 as on 2.3 (runs r16 and r17).
+mux 2.4 and 2.5 keep unchanged; the timed BIST run on the routed netlist counts
+the same 36,584 and 36,585 cycles on 2.4 and 2.5 as on 2.3 (runs r16 to r18).
 
 SEGS
 ----

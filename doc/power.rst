@@ -193,14 +193,14 @@ Where the drop is
 
 The maps are ``ir_VDD.png`` and ``ir_VSS.png`` (copied into ``doc/images`` as
 ``ir_vdd.png`` and ``ir_vss.png``), and the power density is ``activity.png``.
-The copies in ``doc/images`` are drawn from release 2.4's release run (r17),
-and the description below is of r11 unless it names another run. In r17 the
-worst VDD point is a single spot at (833.5, 1042.7) um, 2.24 mV at the virus
+The copies in ``doc/images`` are drawn from release 2.5's release run (r18),
+and the description below is of r11 unless it names another run. In r18 the
+worst VDD point is a single spot at (828.9, 1042.8) um, 2.24 mV at the virus
 power, at the clock buffer ``clkbuf_leaf_33__00565_`` beside the pixel
-interface's clock gate ``u_gate_valid``, where 2.3's worst point also lay
-(r16: (829.9, 1080.5) um, 1.81 mV), while the core around it stays under about
-half that; the cause of the spot was not traced. The worst VSS point is at
-(460.1, 1787.5) um, 0.71 mV, south of SB0.
+interface's clock gate ``u_gate_valid``, where the worst points of 2.3 and
+2.4 also lay (r16: (829.9, 1080.5) um, 1.81 mV), while the core around it
+stays under about half that; the cause of the spot was not traced. The worst
+VSS point is at (456.4, 1788.2) um, 0.71 mV, south of SB0.
 
 The drop follows the way to the supply pads more than the power density. VDD
 is fed at two pads on the east side, two on the south, one on the north and one
@@ -287,7 +287,9 @@ pad straps                 one from each core supply pad's pin to its ring, in
                            metal; VSS TopMetal2 on the east and west, TopMetal1
                            on the north and south, 28 to 49 um)
 core straps                TopMetal1 and TopMetal2, 6 um wide, one pair every 60 um,
-                           over the whole core and the memories
+                           over the whole core and the memories; the TopMetal2
+                           pairs start 19 um above the core's lower edge, so
+                           that the top one keeps 5.24 um from the inner ring
 cell rails                 Metal1, 0.44 um, on every row, with a via stack to
                            TopMetal1 at each strap
 encoder band               Metal5, 1 um, every eight rows (30.24 um) between the

@@ -2,6 +2,71 @@
 Didsburo-IDC releases
 ======================
 
+Release 2.5
+===========
+
+Release 2.5 is a new full mask set of 2.4's design with one mend in the core's
+supply grid, in 2.4's two speed grades, signed off in run r18 with
+``signoff/idc.toml``. Its RTL, constraints, testbench and every other layout
+setting are 2.4's, and it keeps the die, pad ring, pads, pin order and ports
+of 1.1 to 2.4, which sign-off's frozen check compares with 2.3's rebuilt DEF,
+so it drops into the same board and package.
+
+What changed
+------------
+
+* Layout, core grid: the TopMetal2 straps lie 1 um lower, starting 19 um above
+  the core's lower edge. The top pair ends at the core's upper edge, and its
+  VDD strap, which crosses that edge, now keeps 5.24 um from the 10 um inner
+  VSS ring. The kit's rule TM2.bR asks for 5 um beside a line wider than 5 um
+  over a run of more than 50 um. In 2.4 that strap ran 4.24 um from the ring
+  over 1,686 um, one marker at (1175.12, 2018.62) um. The TopVia2 arrays move
+  with the straps. The strap of the west VSS pad, whose pieces keep 5 um
+  from the core straps' ends, has 48.5 um of metal where 2.4's had 49.0 um. The placement is 2.4's. The last hold
+  repair, on the new extraction, added one buffer and gave some of its cells
+  and wires other places and names, so the lower masks change as well.
+* Check: ``make wide-space``, one of the own checks, checks TM2.bR on the
+  chip's GDS. Sign-off's DRC passed 2.4, and the kit's deck run on its
+  TopMetal2 table alone, deep and flat, printed no marker on 2.4's GDS
+  either. The own check gives 2.4's marker and none on 2.5.
+
+Figures
+-------
+
+=================================  ======================  ======================  ==============
+Target                             2.4 (r17)               2.5 (r18)               Limit
+=================================  ======================  ======================  ==============
+setup, func125 and bist, 8.0 ns    +0.418 ns (spi_miso)    +0.418 ns (spi_miso)    at least +0.40
+setup, func, 8.62 ns               +0.740 ns (spi_miso)    +0.740 ns (spi_miso)    at least +0.43
+hold, every mode and corner        +0.124 ns               +0.124 ns               at least +0.10
+hold and delay cells               503                     504                     at most 695
+power in the virus window          31.26 mW                31.26 mW                at most 34.5
+power at 125 MHz (estimate)        31.02 mW                31.02 mW                -
+routed wire                        1.736 m                 1.736 m                 at most 1.794
+core utilization, functional       51.29%                  51.29%                  at most 52%
+IR, VDD                            0.187%                  0.187%                  1.6%
+TM2.bR markers (``wide-space``)    1                       0                       none
+=================================  ======================  ======================  ==============
+
+The worst register path at 8.0 ns reads +0.515 ns (2.4: +0.518 ns). The worst
+VDD point is 2.4's, at the clock buffer beside ``u_gate_valid``.
+
+Release 2.4 stays buildable. ``make release-2v4-check`` rebuilds it in a
+worktree of its release commit, a0b24ab, at four threads and compares its
+routed DEF with MD5 5d042c4a. ``make release-2v3-check`` still runs in ``make
+signoff``, because 2.3's DEF is the start of the frozen check, and the
+earlier rebuilds are as before.
+
+Known limits
+------------
+
+* Sign-off's DRC passed 2.4 with its TM2.bR fault, and the kit's deck, run on
+  its TopMetal2 table alone, printed no marker on 2.4's GDS. ``make
+  wide-space`` checks that one rule by its own reading of the kit's rule
+  table. Whether the deck misses other recommended rules in the same way was
+  not examined, and no other rule has an own check.
+* The known limits of release 2.4 below stand, with the same figures.
+
 Release 2.4
 ===========
 

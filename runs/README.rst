@@ -200,3 +200,13 @@ standard-cell area without the macros and pads.
      - 0
      - 23,322 placed, 480 of them spares
      - 0.449
+   * - `r18 <r18_release_2_5.rst>`_
+     - 7592a98
+     - release 2.5: whole sign-off of 2.4's design with the top TopMetal2 strap 5.24 um from the core ring (TM2.bR), from a clean checkout
+     - +0.418 (func125), +0.740 (func)
+     - 0.00
+     - +0.124
+     - 0 after detailed route
+     - 0
+     - 23,323 placed, 480 of them spares
+     - 0.449

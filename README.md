@@ -19,48 +19,51 @@ shows the straps of the north VDD and VSS pads to the core ring.
 
 ## Status
 
-**Release 2.4.** Release 2.4 is a new mask set with one mend at the output
-reset in 2.3's two speed grades: a strip captured after the write that clears
-`CTRL.OUT_RST` or `CTRL.PIPE_RST` is kept and sent, also when that reset
-was written and cleared while `clk_mm` was stopped. The same layout signs off
-with the core clock at the nominal 116 MHz (8.62 ns, mode `func`) and at
+**Release 2.5.** Release 2.5 is a new mask set of 2.4's design, in 2.4's two
+speed grades, with one mend in the core's supply grid: the top TopMetal2 strap
+keeps the kit's 5 um space (rule TM2.bR) to the core ring beside it, which
+2.4's did not (4.24 um). The RTL is 2.4's, in which a strip captured after the
+write that clears `CTRL.OUT_RST` or `CTRL.PIPE_RST` is kept and sent, also when
+that reset was written and cleared while `clk_mm` was stopped. The layout signs
+off with the core clock at the nominal 116 MHz (8.62 ns, mode `func`) and at
 125 MHz (8.0 ns, mode `func125`), and `bist` is timed at 8.0 ns for either
-grade. It keeps the die, pad ring, pins, pin order and ports of 1.1 to 2.3, so
+grade. It keeps the die, pad ring, pins, pin order and ports of 1.1 to 2.4, so
 it drops into the same package and board (sign-off's `[frozen]` against 2.3's
-rebuilt DEF). `make signoff` on a clean checkout of commit a0b24ab rebuilt 2.3
+rebuilt DEF). `make signoff` on a clean checkout of commit 7592a98 rebuilt 2.3
 to its checksum and gave SIGNOFF PASS with 31 checks passed, and `signoff run
---release` on the records commit 53c4d13 gave SIGNOFF PASS with 32 checks passed
-([r17](runs/r17_release_2_4.rst)). Every own check of that run passed but
+--release` on the records commit c510658 gave SIGNOFF PASS with 32 checks passed
+([r18](runs/r18_release_2_5.rst)). Every own check of that run passed but
 `make bench-runs-125` and `make bench-netlist-125`, where the locked bench's
-`spi` run fails at 8.0 ns for a reason of the bench's own (*Open*, below). The
-release notes are in [doc/release.rst](doc/release.rst). Releases 1.1 to 2.3
-are rebuilt from their release commits (*Releases*, below).
+`spi` run fails at 8.0 ns for a reason of the bench's own (*Open*, below).
+`make wide-space`, the own check of TM2.bR, gives no marker on 2.5 and 2.4's
+one marker on 2.4. The release notes are in [doc/release.rst](doc/release.rst).
+Releases 1.1 to 2.4 are rebuilt from their release commits (*Releases*,
+below).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| setup, `func125` and `bist` (8.0 ns) | at least +0.40 ns, 5% OCV, 3% uncertainty, at the slow corner | +0.418 ns (`spi_miso`, func125), +0.518 ns between registers; bist +0.427 ns; 2.3: +0.499 ns | sign-off slack |
-| setup, `func` (8.62 ns) | at least +0.43 ns | +0.740 ns (`spi_miso`), +1.005 ns between registers; 2.3: +0.821 ns and +1.063 ns | sign-off slack |
-| hold, every mode and corner | at least +0.10 ns | +0.124 ns (fast); 2.3: +0.118 | sign-off slack |
-| hold and delay cells | at most 695 | 503 (2.3: 418), 130 of them on scan inputs and 233 on memory inputs | `make hold-classes` |
-| power in the virus window, 116 MHz | at most 34.5 mW | 31.26 mW (2.3: 31.48) | sign-off power |
-| virus power at 125 MHz | an estimate beside sign-off's | 31.02 mW by the timer's memory model | `make virus-power-125`, `doc/power.rst` |
-| routed wire | at most 1.1's 1.794 m | 1.736 m (2.3: 1.737) | the layout's last route |
+| setup, `func125` and `bist` (8.0 ns) | at least +0.40 ns, 5% OCV, 3% uncertainty, at the slow corner | +0.418 ns (`spi_miso`, func125), +0.515 ns between registers; bist +0.427 ns; 2.4: +0.418 ns | sign-off slack |
+| setup, `func` (8.62 ns) | at least +0.43 ns | +0.740 ns (`spi_miso`), +1.005 ns between registers; 2.4: the same | sign-off slack |
+| hold, every mode and corner | at least +0.10 ns | +0.124 ns (fast); 2.4: +0.124 | sign-off slack |
+| hold and delay cells | at most 695 | 504 (2.4: 503), 131 of them on scan inputs and 233 on memory inputs | `make hold-classes` |
+| power in the virus window, 116 MHz | at most 34.5 mW | 31.26 mW (2.4: 31.26) | sign-off power |
+| virus power at 125 MHz | an estimate beside sign-off's | 31.02 mW by the timer's memory model (2.4: 31.02) | `make virus-power-125`, `doc/power.rst` |
+| routed wire | at most 1.1's 1.794 m | 1.736 m (2.4: 1.736) | the layout's last route |
 | core utilization | at most 52% with 1.1's outline | 51.29% functional | `make utilization` |
 | segment time | at most 16,384 core cycles | 10,622 at 8.62 ns, 11,358 at 8.0 ns | bench `workload` |
 | workload run | under 50,000 core cycles | 43,761 at 8.62 ns, 47,065 at 8.0 ns | bench `workload` |
-| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.187%, VSS 0.059% (2.3: 0.151%, 0.062%) | sign-off ir |
+| static IR drop per rail | 1.6% at the virus power (2% at 1.25x) | VDD 0.187%, VSS 0.059% (2.4: the same) | sign-off ir |
 | IR drop at clock buffers | 1.2% at the virus power (1.5% at 1.25x) | 0.299% at 1.25x, worst buffer | `make ir-check` |
 | SPI launch flop's lead | within 0.5 ns of the mean at every corner | 0.390 ns slow, 0.226 typical, 0.138 fast | sign-off clocks |
-| clk_mm insertion from its pad | at most 3.5 ns | 1.466 to 2.317 ns slow, 0.611 to 0.967 ns fast | `make clk-mm-insertion` |
+| clk_mm insertion from its pad | at most 3.5 ns | 1.466 to 2.316 ns slow, 0.611 to 0.967 ns fast | `make clk-mm-insertion` |
 | die area | at most 5,294,601 um2 | 5,294,601 um2 | sign-off goals |
 | decap by tile | ten times the switched capacitance where room allows | 428 of 518 tiles at ten times, the other 90 full to their reserve; 3,030 pF | `make decap-tiles` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30 and 20 of 20; 100% of lines and branches | sign-off mutants, coverage |
 | DRC, LVS | clean | 0 markers; 26 of 26 | sign-off drc, lvs |
+| TopMetal2 space beside wide lines (TM2.bR) | at least 5 um | 0 markers, 5.24 um at the top strap (2.4: 1 marker, 4.24 um) | `make wide-space` |
 
-The figures come from r17, the clean checkout of a0b24ab; the later commits add
-the records, the sign-off figures in `runs/signoff.csv`, the documents, and a
-clk_mm insertion check that fails without sign-off's extraction (2bb6da6), which
-gives r17's figures on the same layout's extraction.
+The figures come from r18, the clean checkout of 7592a98; the later commits add
+the records, the sign-off figures in `runs/signoff.csv`, and the documents.
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
 
@@ -111,14 +114,15 @@ power on typical-only data, so those figures are estimates.
   values, four-state reset check, clock-buffer IR and the 1.25x maps, clk_mm
   insertion, utilization, signal layers, the timed BIST run, the virus
   activity, the mutant proofs, the pad currents, the decap report, the decap
-  of each tile against its switching power, the named timing paths, and the
+  of each tile against its switching power, the named timing paths, the
+  TopMetal2 space beside wide lines in the GDS (`make wide-space`), and the
   floorplan (with the spares) and placed-database checks
   of CI.
 
 * Release 1.2's change (`STATUS[2]`, `IRQ_EN[2]`) in `rtl/` and `tb/`; the
   bench is the locked one. `rtl/idc_sram_1p.v` writes its memory's port list
   once. `make equivalence-1v2` proved the synthesized netlists of 2.0 to 2.2
-  equal to 1.2's golden (its release commit with its patch); 2.3 and 2.4
+  equal to 1.2's golden (its release commit with its patch); 2.3 to 2.5
   change the function, so the job stays outside CI for those releases.
 * Release 2.0's hold recovery (`doc/plan.rst`, *Clock tree and hold*): every
   scene of the last repair reads its corner's extraction, hold repair pads
@@ -138,7 +142,7 @@ power on typical-only data, so those figures are estimates.
   `flow/patch_route.tcl`, `flow/patch_splice.py` and `flow/patch_finish.tcl`,
   and `make gds-xor`) stay in the tree, outside the build and CI: they run at
   commit 5551ba6, where `make release-1v2` builds 1.2's ECO with them, and were
-  not run on the layouts of 2.3 and 2.4. `make spares-report` still reads the
+  not run on the layouts of 2.3 to 2.5. `make spares-report` still reads the
   spares of every layout.
 * Release 2.1's clock gating (`doc/plan.rst`, *Clock gating*): a budget by
   register group from 2.0's tree-stage power table (`make gating-budget`,
@@ -192,6 +196,12 @@ power on typical-only data, so those figures are estimates.
   routed netlist at both periods. Release 2.3 is rebuilt from 01ad0e3 and
   compared with its checksum (`make release-2v3-check`), and its DEF is the
   start of `[frozen]`.
+* Release 2.5's mend (`flow/pdn.tcl`, *core grid*): the TopMetal2 straps start
+  19 um above the core's lower edge, so the top VDD strap, which crosses the
+  core's upper edge, keeps 5.24 um from the 10 um inner VSS ring, over the
+  5 um of the kit's rule TM2.bR. `make wide-space` checks that rule on the
+  chip's GDS and is one of the own checks. Release 2.4 is rebuilt from a0b24ab
+  and compared with its checksum (`make release-2v4-check`).
 
 ### Open
 
@@ -200,29 +210,35 @@ and `make bench-netlist-125`). Its part `truncated_timing` takes the core cycle
 at which `irq` rises after the strip's last pixel in its first frame and aims
 the later frames' accesses from it. That edge repeats only where `clk_pix` is a
 whole number of core periods, as at 8.62 ns. At 8.0 ns it moves by up to a pixel
-period from frame to frame, and eight checks miss by as much (r17). The other
+period from frame to frame, and eight checks miss by as much (r18). The other
 eleven runs, and the `spi` run's own parts with its `scan_en` check, pass at
 8.0 ns, and the bench is locked. No locked limit misstates the requirements.
 Known weaknesses:
 
+* Sign-off's DRC passed 2.4 with its TM2.bR fault, and the kit's deck, run on
+  its TopMetal2 table alone, deep and flat, printed no marker on 2.4's GDS.
+  `make wide-space` checks that one rule by its own reading of the kit's rule
+  table. Whether the deck misses other recommended rules in the same way was
+  not examined, and no other rule has an own check.
 * The SPI output's flop drives its pad through the two inverters of synthesis,
   not directly as the design review asked: over the 270 um from the core's last
   row to the pad's pin, the flop alone read 0.4 ns slower at the tree stage.
 * The layout's timer reads the SPI output about 0.11 ns below sign-off, because
   it takes the budget from the reference register's early clock, so the tap is
-  chosen on a pessimistic figure (+0.308 ns at the ECO stage, +0.418 ns at
-  sign-off, r17). At 8.0 ns the output keeps 0.018 ns over its target.
+  chosen on a pessimistic figure (+0.307 ns at the ECO stage, +0.418 ns at
+  sign-off, r18). At 8.0 ns the output keeps 0.018 ns over its target.
 * The gate balancing only moves late gates up the tree. Gates whose flops are
   early, as `u_row2.u_gate_s1` under the transform's `issue` paths (about 0.2 ns),
-  stay, and the worst register path at 8.0 ns is one of them (+0.518 ns, r17).
+  stay, and the worst register path at 8.0 ns is one of them (+0.515 ns, r18).
 * The scan walk still estimates each link's hold with the stitched link's load
-  (11 links under the margin by its estimate, 29 by the timer, r17). It was not
-  mended, because the scan inputs' hold cells (130 in 126 chains, 2.3: 113) are
-  mostly single `sg13g2_buf_1` (113) added on the routed wires, where the
+  (11 links under the margin by its estimate, 29 by the timer, r17; r18's tree
+  stage is the same). It was not
+  mended, because the scan inputs' hold cells (131 in 127 chains, r18; 2.4: 130) are
+  mostly single `sg13g2_buf_1` (114) added on the routed wires, where the
   walk's estimate plays no part.
 * The fast grade's virus power reads about the same as the nominal one by the
   timer's model of the memories' clock energy (31.02 mW by `make
-  virus-power-125` and by `make virus-power`, r17), and about 0.5 mW more with
+  virus-power-125` and by `make virus-power`, r18), and about 0.5 mW more with
   the memories' energy of the
   nominal run (r15). Both figures and the drop scaled from sign-off's are
   estimates (`doc/power.rst`).
@@ -231,11 +247,11 @@ Known weaknesses:
   load in the window. `mm_valid` and `mm_sync` stay on a free clock.
 * The two-port output memory's read clock now takes a tap six levels up its
   read side's tree, and hold at its inputs is kept by delay cells on them
-  (113 of the hold and delay cells, at its write and BIST inputs as well, r17).
+  (113 of the hold and delay cells, at its write and BIST inputs as well, r18).
 * The hold margins were measured on 2.2's dry-run layout (`make
-  hold-difference`, r15) and not again on the release layouts of 2.2 to 2.4.
-  Sign-off hold of 2.4 reads +0.124 ns against the 0.10 ns target.
-* The SB2 tile with the most power holds no decap (r17), because the cells at
+  hold-difference`, r15) and not again on the release layouts of 2.2 to 2.5.
+  Sign-off hold of 2.5 reads +0.124 ns against the 0.10 ns target.
+* The SB2 tile with the most power holds no decap (r18), because the cells at
   SB2's pins and the channel's blockage leave 44 free sites, under the 60-site
   reserve; its neighbours hold 2.8 to 6.5 pF. No check measures dynamic supply noise.
   Decap fills each tile to four sites under the 60-site reserve at the route
@@ -251,9 +267,9 @@ Known weaknesses:
   through an asynchronous clear that starts at a `clk_mm` edge, and the timer
   does not time that clear arc to the read side's flops; it has a full `clk_mm`
   period, 25 ns, before the next edge samples them.
-* The worst VDD point of 2.4 (0.187%, r17), a clock buffer of clk_core's
+* The worst VDD point of 2.5 (0.187%, r18), a clock buffer of clk_core's
   tree, is the single spot beside the pixel interface's clock gate
-  `u_gate_valid` that also held 2.3's worst point, well above the core around it
+  `u_gate_valid` that also held the worst points of 2.3 and 2.4, well above the core around it
   (`doc/power.rst`); its cause was not traced, since it stays far under the
   1.6% limit.
 * The mm port stops at the fourth to sixth `clk_mm` edge after the write's 24th
@@ -289,7 +305,8 @@ repeated in three builds at four threads (r13). Release 2.0 is rebuilt from its
 release commit a352739 in `build/release20/`, release 2.1 from 3820154 in
 `build/release21/`, release 2.2 from 9e92061 in `build/release22/`, and
 release 2.3 from 01ad0e3 in `build/release23/`, whose routed DEF is the start of
-2.4's `[frozen]`.
+2.5's `[frozen]` as it was of 2.4's, and release 2.4 from a0b24ab in
+`build/release24/`. 2.5's synthesized netlist is 2.4's.
 
 | Release | Commit | Sign-off configuration | Synthesized netlist (SHA-256) | Routed DEF (MD5) | Rebuild |
 |---|---|---|---|---|---|
@@ -300,7 +317,8 @@ release 2.3 from 01ad0e3 in `build/release23/`, whose routed DEF is the start of
 | 2.1 | 3820154 | `signoff/idc.toml` at 3820154 | 412b1acc9950da16c2066adcbdc92f09f8910ea179449a3b4b87b598c9660749 | 826ff81fb03a6d794b78d2b127efafe6 | `make release-2v1-check` |
 | 2.2, both grades | 9e92061 (records 19a0c38) | `signoff/idc.toml` at 9e92061 | 3a3d5898752bb31148f477770862de99ab36aaf1c3a17a3770f49c172634736a | ee792b2b9a084f8d84d99ffa0406d685 | `make release-2v2-check` |
 | 2.3, both grades | 01ad0e3 (records b7e7429) | `signoff/idc.toml` at 01ad0e3 | f0f650bfd1f5302c284d678391f1b23c13a190f61a50225a76464fafde5d00c6 | a81d04849bcc3caca4d2c0fda67eb118 | `make release-2v3-check` |
-| 2.4, both grades | a0b24ab (records 53c4d13) | `signoff/idc.toml` | 4e07a8d945885623e8590fb811229118f16fae2549468745030c8f4dfb96ccd9 | 5d042c4a5416f85e0791ff89fb42f9ed | `make gds`, `make signoff` |
+| 2.4, both grades | a0b24ab (records 53c4d13) | `signoff/idc.toml` at a0b24ab | 4e07a8d945885623e8590fb811229118f16fae2549468745030c8f4dfb96ccd9 | 5d042c4a5416f85e0791ff89fb42f9ed | `make release-2v4-check` |
+| 2.5, both grades | 7592a98 (records c510658) | `signoff/idc.toml` | 4e07a8d945885623e8590fb811229118f16fae2549468745030c8f4dfb96ccd9 | a18c96fe9291129047f8e944c19232c1 | `make gds`, `make signoff` |
 
 ## Building and testing
 
@@ -324,14 +342,14 @@ It ends with a line `ci: N passed, N failed`.
 | `make check-place`, `make check-floorplan` | the placed database against the constraints and the floorplan and scan targets |
 | `make equivalence` | proves the stitched netlist with its spares equal to the RTL |
 | `make equivalence-selftest` | the same job on a copy of `rtl/` with `LIMIT`'s reset value changed, which must answer not equivalent |
-| `make equivalence-1v2` | compares the synthesized netlist of `rtl/` with release 1.2's RTL (its release commit with its patch); it held for 2.0 to 2.2 and does not apply to 2.3 and 2.4, whose function differs, so it is outside CI |
+| `make equivalence-1v2` | compares the synthesized netlist of `rtl/` with release 1.2's RTL (its release commit with its patch); it held for 2.0 to 2.2 and does not apply to 2.3 to 2.5, whose function differs, so it is outside CI |
 | `make signoff-function`, `make signoff-early` | the sign-off checks that CI runs |
-| `make signoff` | the rebuild of 2.3 (the `[frozen]` start), sign-off of 2.4 and `make own-checks`; fails if any part does |
-| `make handoff` | the hand-off views of 2.4 (`build/handoff/`) |
+| `make signoff` | the rebuild of 2.3 (the `[frozen]` start), sign-off of 2.5 and `make own-checks`; fails if any part does |
+| `make handoff` | the hand-off views of 2.5 (`build/handoff/`) |
 | `make release-1v1-check`, `make release-1v2-check` | rebuild releases 1.1 and 1.2 from 5551ba6 and compare their checksums |
-| `make release-2v0-check`, `make release-2v1-check`, `make release-2v2-check`, `make release-2v3-check` | rebuild releases 2.0 to 2.3 from a352739, 3820154, 9e92061 and 01ad0e3 and compare their checksums |
+| `make release-2v0-check`, `make release-2v1-check`, `make release-2v2-check`, `make release-2v3-check`, `make release-2v4-check` | rebuild releases 2.0 to 2.4 from a352739, 3820154, 9e92061, 01ad0e3 and a0b24ab and compare their checksums |
 | `make gating-budget`, `make gating-measured` | the clock-gating budget by register group from 2.0's tree stage, and this layout's power by group and coverage by unit against it |
-| `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`); last run at 5551ba6 for release 1.2, not on the layouts of 2.3 and 2.4 |
+| `make eco-layout`, `make eco-gds` | a metal-only change by the edit script `ECO_EDIT` on a base database (`flow/README.rst`); last run at 5551ba6 for release 1.2, not on the layouts of 2.3 to 2.5 |
 | `make hold-difference` | each stage's hold of every endpoint against sign-off's, which sets the repair margins |
 | `make bist-netlist` | memory BIST on the routed netlist with SDF, slow and fast, at 8.0 and 8.62 ns |
 | `make virus-activity`, `make virus-power` | SAIF of the power-virus window from the routed netlist, and its power |
@@ -345,6 +363,7 @@ It ends with a line `ci: N passed, N failed`.
 | `make hold-classes` | the routed layout's hold and delay cells by the pins at the end of their chains |
 | `make hold-classes-1v1` | the same count beside release 1.1's layout, which `make release-1v1` rebuilds in `build/release/build` (`HOLD_BASE_DEF`); it fails without that layout |
 | `make decap-tiles` | the decap of each 50 um tile against ten times what it switches per core cycle |
+| `make wide-space` | TopMetal2 space beside lines wider than 5 um (the kit's TM2.bR) in the chip's GDS |
 
 `build/` may be a link to a cache folder. Each layout stage restarts only when
 the content of its inputs changes.
