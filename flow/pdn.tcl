@@ -63,10 +63,11 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # touch the core's edge, by more than the TopMetal1 spacing. Any nearer, pdngen cuts
 # the inner ring beside them, and the pad straps there run on across the core to the
 # far ring, displacing top straps and breaking TM2.bR.
-# The TopMetal2 straps start 1 um lower than the TopMetal1 straps. Their top pair ends at
-# the core's top edge, whose VDD strap crosses that edge and runs beside the 10 um inner
-# ring along the whole core: 19 um keeps it 5.24 um from the ring, more than the 5 um
-# that TM2.bR asks beside a line wider than 5 um over a run of more than 50 um.
+# The TopMetal2 straps run across the core and start 19 um above its lower edge. Their
+# top pair ends at the core's upper edge, and its VDD strap crosses that edge and runs
+# beside the 10 um inner ring along the whole core: 19 um keeps it 5.24 um from the ring,
+# more than the 5 um that TM2.bR asks beside a line wider than 5 um over a run of more
+# than 50 um.
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10 -spacings 5 \
   -core_offsets 6 -connect_to_pads

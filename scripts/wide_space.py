@@ -21,6 +21,7 @@ import klayout.db as db
 TOPMETAL2 = (134, 0)
 IND = (27, 0)
 RULE = "TM2.bR"
+RULE_KEYS = ("TM2_bR", "TM2_bR_w", "TM2_bR_cr")   # space, width, run in the kit's table
 
 
 def rule_values(table_path):
@@ -34,15 +35,15 @@ def rule_values(table_path):
     def walk(node):
         if isinstance(node, dict):
             for key, value in node.items():
-                if key in ("TM2_bR", "TM2_bR_w", "TM2_bR_cr"):
+                if key in RULE_KEYS:
                     found[key] = float(value)
                 walk(value)
 
     walk(rules)
-    missing = [key for key in ("TM2_bR", "TM2_bR_w", "TM2_bR_cr") if key not in found]
+    missing = [key for key in RULE_KEYS if key not in found]
     if missing:
         sys.exit(f"wide-space: FAIL, the rule table {table_path} has no {', '.join(missing)}")
-    return found["TM2_bR"], found["TM2_bR_w"], found["TM2_bR_cr"]
+    return tuple(found[key] for key in RULE_KEYS)
 
 
 def projection(pair):
