@@ -63,7 +63,9 @@ below).
 | TopMetal2 space beside wide lines (TM2.bR) | at least 5 um | 0 markers, 5.24 um at the top strap (2.4: 1 marker, 4.24 um) | `make wide-space` |
 
 The figures come from r18, the clean checkout of 7592a98; the later commits add
-the records, the sign-off figures in `runs/signoff.csv`, and the documents.
+the records, the sign-off figures in `runs/signoff.csv`, the documents, and a
+tidy of a comment in `flow/pdn.tcl` and of `scripts/wide_space.py` (721c5e4),
+after which the working build gave r18's routed DEF and GDS byte for byte.
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
 
