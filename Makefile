@@ -81,7 +81,7 @@ check-signal-layers-selftest: $(BUILD)/pnr/final.def
 	  echo 'check-signal-layers-selftest: FAIL, a wire on TopMetal1 passed'; exit 1; fi
 	@echo 'check-signal-layers-selftest: PASS, the wire on TopMetal1 was caught'
 
-# The whole sign-off of release 2.4 from a clean checkout: the rebuild of release 2.3,
+# The whole sign-off of release 2.5 from a clean checkout: the rebuild of release 2.3,
 # whose routed DEF is the start of [frozen], then sign-off of this tree's layout, then
 # the own checks. Each part runs even when one before it fails, and the target fails if
 # any did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

@@ -383,8 +383,9 @@ change. The constraints, budgets, grades, registers and scan chains are 2.4's.
 
 * The top TopMetal2 strap of the core grid keeps 5.24 um from the core ring
   beside it, where 2.4's kept 4.24 um, under the kit's 5 um (rule TM2.bR).
-  Nothing at the pads, ports or registers changes, and the figures of *Board
-  timing* are 2.4's to the last digit given.
+  Nothing at the pads, ports or registers changes. The slacks of *Board
+  timing* are 2.4's to the last digit given, and the clk_mm insertion moved by
+  1 ps.
 
 ``make handoff`` writes the views of 2.5 into ``build/handoff``, with the same
 files as before. 2.5's chain list is 2.4's, so 2.4's test program applies.

@@ -146,8 +146,8 @@ register path at 8.0 ns is ``u_row2.issue[3]`` to ``u_row2.s1_a[22]``,
 (+0.124 ns at fast). The SPI launch flop leads the registers' mean by 0.390 ns
 at slow and 0.226 ns at typical (sign-off clocks). The worst slack of each port
 group, read from sign-off's timing tables by a script outside the tree, is
-r17's to the third decimal, so the integration notes' *Board timing* holds as
-it stands. ``make clk-mm-insertion``: 1.466 to 2.316 ns at slow, 0.922 to
+r17's to the third decimal, so the slack table of the integration notes'
+*Board timing* holds as it stands. ``make clk-mm-insertion``: 1.466 to 2.316 ns at slow, 0.922 to
 1.466 at typical, 0.611 to 0.967 at fast.
 
 Power, IR and decap
