@@ -224,7 +224,8 @@ gds-xor-selftest: $(GDS_XOR_SAMPLE)
 
 # TopMetal2 space beside wide lines (the kit's rule TM2.bR) in the chip's GDS
 .PHONY: wide-space wide-space-selftest
-WIDE_SPACE = $(PYTHON_EXE) scripts/wide_space.py
+KIT_DRC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+WIDE_SPACE = $(PYTHON_EXE) scripts/wide_space.py --rules $(KIT_DRC_RULES)
 WIDE_SPACE_GDS ?= $(BUILD)/gds/idc_chip.gds
 
 wide-space: $(WIDE_SPACE_GDS)

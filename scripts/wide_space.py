@@ -70,9 +70,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
     parser.add_argument("--top", help="top cell (default: the layout's one top cell)")
-    parser.add_argument("--rules", default=os.path.join(
-        os.environ.get("PDK_ROOT", "/opt/pdk"),
-        "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"))
+    parser.add_argument("--rules", required=True, help="the kit's DRC rule table (JSON)")
     parser.add_argument("--report", help="marker list to write")
     args = parser.parse_args()
 
