@@ -65,7 +65,9 @@ below).
 The figures come from r18, the clean checkout of 7592a98; the later commits add
 the records, the sign-off figures in `runs/signoff.csv`, the documents, and a
 tidy of a comment in `flow/pdn.tcl` and of `scripts/wide_space.py` (721c5e4),
-after which the working build gave r18's routed DEF and GDS byte for byte.
+after which the working build gave r18's routed DEF and GDS byte for byte, and
+the kit's rule table passed to that script by make (ea73525), after which
+`make wide-space` and its self-test gave r18's result on that GDS again.
 Power, IR and the memories' timing rest on the SRAMs' abstract views, and their
 power on typical-only data, so those figures are estimates.
 
